@@ -26,7 +26,7 @@ step() {
 }
 
 # sign-off of the sources, both levels, beside the partition's placement
-function_checks=lock,design,bench,mutants
+function_checks=lock,design,bench,mutants,coverage
 (step signoff-verifier signoff run signoff/verifier.toml --only $function_checks; echo "$passed $failed" >build/ci/verifier.count) &
 verifier_job=$!
 

@@ -45,6 +45,7 @@ export CORE_MARGIN = 4
 export SRAM_PIN_HALO = 15
 export SRAM_SIDE_HALO = 5
 export SRAM_SOFT_DEPTH = 25
+export EAST_PIN_SPAN = 600
 -include $(WORK_HOME)/floorplan.mk
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = flow/common/tracks.tcl
@@ -81,8 +82,6 @@ export HOLD_SLACK_MARGIN = 0.03
 # routing
 # The partitions' abstracts block every layer up to TopMetal1, so the top's nets stay in the strips and channels.
 export PRE_GLOBAL_ROUTE_TCL = flow/verifier/pre_global_route.tcl
-# No repair at global route: timing is judged on the extracted database.
-export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

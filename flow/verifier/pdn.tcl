@@ -1,5 +1,5 @@
 # Top grid: Metal1 rails and TopMetal1 straps in the top's own area, TopMetal2 straps over everything,
-# Metal5 straps across the log SRAMs
+# TopMetal1 straps across the log SRAMs
 
 # supply connections
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -22,8 +22,8 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partitions -macro -cells $::env(PARTITION_MASTER) -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
-# log SRAMs: Metal5 straps across their upright Metal4 supply pins, joined to TopMetal1
+# log SRAMs: turned a quarter, so their Metal4 supply pins lie across the strip and TopMetal1 straps cross them
 define_pdn_grid -name srams -macro -cells $::env(SRAM_MASTER) -voltage_domains CORE
-add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -pitch 15.0 -offset 6.0
-add_pdn_connect -grid srams -layers {Metal4 Metal5}
-add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
+add_pdn_stripe -grid srams -layer TopMetal1 -width 2.2 -pitch 15.0 -offset 4.0
+add_pdn_connect -grid srams -layers {Metal4 TopMetal1}
+add_pdn_connect -grid srams -layers {TopMetal1 TopMetal2}

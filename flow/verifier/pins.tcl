@@ -35,7 +35,8 @@ place_along_edge {wr_clk wr_rst_n} west [expr {$middle + 4}] [expr {$middle - 4}
 # east: clock, reset and the two links at mid height, beside the arbiters
 set east [concat core_clk core_rst_n verdict_valid verdict_ready [bus_bits verdict_data 24] \
   replay_valid replay_ready replay_last [bus_bits replay_id 13] [bus_bits replay_data 64]]
-place_along_edge $east east [expr {$middle + 300}] [expr {$middle - 300}] Metal3
+set half_span [expr {$::env(EAST_PIN_SPAN) / 2.0}]
+place_along_edge $east east [expr {$middle + $half_span}] [expr {$middle - $half_span}] Metal3
 
 # north: AHB-Lite over the east strip
 set bus [concat hclk hresetn hsel [bus_bits haddr 12] [bus_bits htrans 2] hwrite [bus_bits hsize 3] \
