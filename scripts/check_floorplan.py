@@ -11,7 +11,7 @@ import sys
 import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from flow_config import read_config  # noqa: E402
+from flow_config import read_config, union_area  # noqa: E402
 
 import odb  # noqa: E402
 
@@ -48,17 +48,6 @@ def box_of(shape):
 
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
-
-
-def union_area(boxes):
-    xs = sorted({x for box in boxes for x in (box[0], box[2])})
-    ys = sorted({y for box in boxes for y in (box[1], box[3])})
-    area = 0
-    for x1, x2 in zip(xs, xs[1:]):
-        for y1, y2 in zip(ys, ys[1:]):
-            if any(box[0] <= x1 and x2 <= box[2] and box[1] <= y1 and y2 <= box[3] for box in boxes):
-                area += (x2 - x1) * (y2 - y1)
-    return area
 
 
 def side_of(box, die):

@@ -6,7 +6,7 @@ LEVEL ?= head_group
 CORNER ?= slow
 CHECK_TIMEOUT ?= 7200
 
-.PHONY: xprop scan-shift flat-timing clock-tree channels checks
+.PHONY: xprop scan-shift flat-timing clock-tree channels utilization checks
 
 # four-state reset check on the RTL, or on NETLIST (the top's; the partition's netlist is added to it)
 xprop:
@@ -47,6 +47,13 @@ clock-tree:
 channels:
 	CHECK_ODB=$(CHECK_ODB) timeout $(CHECK_TIMEOUT) openroad -python -exit scripts/channel_check.py
 
+# routed standard-cell utilization of LEVEL, from its 6_final.odb (UTILIZATION_ODB to name another)
+# The script prints its own verdict line before exit status 1, so only a crash or time-out gets one here.
+utilization:
+	timeout $(CHECK_TIMEOUT) openroad -python -threads 1 -exit scripts/utilization.py --level $(LEVEL) \
+	  $(if $(UTILIZATION_ODB),--odb $(UTILIZATION_ODB)) \
+	  || { status=$$?; [ $$status -eq 1 ] || echo "utilization: FAIL: openroad ended with exit status $$status"; exit 1; }
+
 # every check once, as make signoff runs them
 checks:
 	$(MAKE) --no-print-directory xprop
@@ -57,3 +64,4 @@ checks:
 	$(MAKE) --no-print-directory flat-timing CORNER=fast
 	$(MAKE) --no-print-directory clock-tree
 	$(MAKE) --no-print-directory channels
+	$(MAKE) --no-print-directory utilization LEVEL=head_group

@@ -47,7 +47,7 @@ foreach level {head_group verifier} variable {PARTITION TOP} {
   set netlist [expr {[info exists ::env(${variable}_NETLIST)] ? $::env(${variable}_NETLIST) : "$results/6_final.v"}]
   set netlists($level) [input_file "$level netlist" $netlist]
   set spef ""
-  foreach candidate [list $root/build/signoff/$level/parasitics/$corner.spef $results/6_final_$corner.spef \
+  foreach candidate [list $root/build/signoff/$level/parasitics/$cell_corner.spef $results/6_final_$corner.spef \
                        $results/6_final.spef] {
     if {[file exists $candidate]} {
       set spef $candidate
@@ -60,7 +60,7 @@ foreach level {head_group verifier} variable {PARTITION TOP} {
   if {$spef eq "" && $dry_run} {
     puts "flat-timing: WARNING: no SPEF for $level at $corner, so its wires have no parasitics"
   } elseif {$spef eq ""} {
-    lappend missing "$level SPEF at $corner (build/signoff/$level/parasitics/$corner.spef or the flow's 6_final.spef)"
+    lappend missing "$level SPEF at $corner (build/signoff/$level/parasitics/$cell_corner.spef or the flow's 6_final.spef)"
   } else {
     set spefs($level) [input_file "$level SPEF at $corner" $spef]
   }
@@ -198,6 +198,9 @@ foreach path_end [find_timing_paths -path_delay min_max -path_group {asynchronou
   set clock [sta::get_name [$path_end target_clk]]
   set slack [$path_end slack]
   dict incr checked "$clock $role"
+  set endpoint [get_full_name [[$path_end vertex] pin]]
+  set endpoint_slack($endpoint,$role) $slack
+  set endpoint_clock($endpoint) $clock
   if {![info exists reset_worst($clock,$role)] || $slack < $reset_worst($clock,$role)} {
     set reset_worst($clock,$role) $slack
   }
@@ -221,6 +224,162 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 puts "flat-timing: $recovery_pins of $async_pins register reset pins have a recovery check"
 if {$recovery_pins < $async_pins} {
   puts "flat-timing: [expr {$async_pins - $recovery_pins}] reset pins have no recovery check"
+  set failed 1
+}
+
+# every reset source, by the cell or port that drives its tree
+# Each reset pin is traced back through buffers and inverters. A source is then a top reset port, the output of a
+# reset synchronizer or stage (its test-mode bypass where it has one), or any other cell that reaches a reset pin.
+proc net_driver {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver ""
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_driver] && ![$other is_hierarchical]} {
+      set driver $other
+      break
+    }
+  }
+  $iterator finish
+  return $driver
+}
+
+# The root is the output of the first cell behind the buffers and inverters, or the top port.
+proc tree_root {pin} {
+  global root_of
+  set root ""
+  set visited {}
+  while {[llength $visited] < 1000} {
+    set driver [net_driver $pin]
+    if {$driver eq ""} {
+      break
+    }
+    set name [get_full_name $driver]
+    if {[info exists root_of($name)]} {
+      set root $root_of($name)
+      break
+    }
+    lappend visited $name
+    set root $driver
+    if {[$driver is_top_level_port]} {
+      break
+    }
+    set instance [$driver instance]
+    set cell [$instance liberty_cell]
+    if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} {
+      break
+    }
+    set pin [lindex [get_pins -of_objects $instance -filter "direction == input"] 0]
+  }
+  foreach name $visited {
+    set root_of($name) $root
+  }
+  return $root
+}
+
+# Each source is named with the register behind it, which for a synchronizer or stage is its last flop.
+set registers {}
+foreach register [all_registers -edge_triggered -cells] {
+  dict set registers [get_full_name $register] 1
+}
+proc describe_source {root} {
+  global registers source_cell source_register
+  if {$root eq ""} {
+    set source_cell(undriven) "-"
+    set source_register(undriven) "-"
+    return undriven
+  }
+  if {[$root is_top_level_port]} {
+    set source [get_full_name $root]
+    set source_cell($source) port
+    set source_register($source) "-"
+    return $source
+  }
+  set instance [$root instance]
+  set source [get_full_name $instance]
+  if {[info exists source_cell($source)]} {
+    return $source
+  }
+  set source_cell($source) [get_property $instance ref_name]
+  set behind {}
+  if {[dict exists $registers $source]} {
+    lappend behind $source
+  } else {
+    foreach input [get_pins -of_objects $instance -filter "direction == input"] {
+      set input_root [tree_root $input]
+      if {$input_root ne "" && ![$input_root is_top_level_port]} {
+        set name [get_full_name [$input_root instance]]
+        if {[dict exists $registers $name]} {
+          lappend behind $name
+        }
+      }
+    }
+  }
+  set source_register($source) [expr {[llength $behind] ? [join $behind ,] : "-"}]
+  return $source
+}
+
+set source_pins {}
+set source_clocks {}
+foreach pin [all_registers -edge_triggered -async_pins] {
+  set source [describe_source [tree_root $pin]]
+  set endpoint [get_full_name $pin]
+  dict incr source_pins $source
+  if {[info exists endpoint_clock($endpoint)]} {
+    dict set source_clocks $source $endpoint_clock($endpoint) 1
+  }
+  foreach role {recovery removal} {
+    if {![info exists endpoint_slack($endpoint,$role)]} {
+      continue
+    }
+    set slack $endpoint_slack($endpoint,$role)
+    if {![info exists source_worst($source,$role)] || $slack < $source_worst($source,$role)} {
+      set source_worst($source,$role) $slack
+    }
+  }
+}
+foreach port [get_ports -quiet {*rst_n* *resetn*}] {
+  set name [get_full_name $port]
+  if {[get_property $port direction] eq "input" && ![dict exists $source_pins $name]} {
+    dict set source_pins $name 0
+    set source_cell($name) port
+    set source_register($name) "-"
+  }
+}
+
+puts ""
+puts [format "%-5s %-30s %-16s %-22s %6s %14s %14s  %s" "" source cell clocks pins "recovery (ns)" "removal (ns)" \
+          "register behind"]
+set source_checks 0
+foreach source [lsort [dict keys $source_pins]] {
+  set clocks "-"
+  if {[dict exists $source_clocks $source]} {
+    set clocks [join [lsort [dict keys [dict get $source_clocks $source]]] ,]
+  }
+  set slacks {}
+  foreach role {recovery removal} {
+    if {[info exists source_worst($source,$role)]} {
+      lappend slacks [format %.3f [expr {$source_worst($source,$role) * 1e9}]]
+      incr source_checks
+    } else {
+      lappend slacks none
+    }
+  }
+  puts [format "reset %-30s %-16s %-22s %6d %14s %14s  %s" $source $source_cell($source) $clocks \
+          [dict get $source_pins $source] {*}$slacks $source_register($source)]
+}
+foreach source [lsort [dict keys $source_pins]] {
+  if {[dict get $source_pins $source] == 0} {
+    puts "flat-timing: reset port $source reaches no asynchronous reset pin"
+  }
+}
+puts "flat-timing: [dict size $source_pins] reset sources"
+if {$source_checks == 0} {
+  puts "flat-timing: no reset source has a recovery or removal check"
   set failed 1
 }
 

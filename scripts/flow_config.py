@@ -16,3 +16,16 @@ def lef_macro_size(path, name):
     text = open(path).read()
     found = re.search(r"MACRO\s+%s\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)" % re.escape(name), text, re.S)
     return float(found.group(1)), float(found.group(2))
+
+
+# area covered by a set of (x1, y1, x2, y2) boxes, overlaps counted once
+def union_area(boxes):
+    boxes = [box for box in boxes if box[0] < box[2] and box[1] < box[3]]
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    ys = sorted({y for box in boxes for y in (box[1], box[3])})
+    area = 0
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            if any(box[0] <= x1 and x2 <= box[2] and box[1] <= y1 and y2 <= box[3] for box in boxes):
+                area += (x2 - x1) * (y2 - y1)
+    return area
