@@ -31,6 +31,7 @@ bench:
 	signoff run signoff/verifier.toml --only lock,design,bench
 
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 
 # what CI runs on every landing

@@ -15,6 +15,10 @@ ORFS = $(ORFS_STOCK) RTL_FILES="$(RTL_FILES)"
 HEAD_GROUP_FLOW = $(ORFS) DESIGN_CONFIG=flow/head_group/config.mk WORK_HOME=build/head_group
 VERIFIER_FLOW = $(ORFS) DESIGN_CONFIG=flow/verifier/config.mk WORK_HOME=build/verifier
 HEAD_GROUP_RESULTS = build/head_group/results/ihp-sg13g2/head_group/base
+# The partition is signed off, and placed in the top, from its ECO variant (flow/eco.mk).
+HEAD_GROUP_VARIANT ?= eco
+export HEAD_GROUP_VARIANT
+HEAD_GROUP_SIGNED = build/head_group/results/ihp-sg13g2/head_group/$(HEAD_GROUP_VARIANT)
 VERIFIER_RESULTS = build/verifier/results/ihp-sg13g2/verifier/base
 STDCELL_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -66,10 +70,10 @@ synth-verifier:
 $(VERIFIER_RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/verifier/config.mk
 	$(VERIFIER_FLOW) synth
 
-build/verifier/floorplan.mk: $(VERIFIER_RESULTS)/1_2_yosys.v $(HEAD_GROUP_RESULTS)/head_group.lef flow/verifier/config.mk scripts/size_floorplan.py
+build/verifier/floorplan.mk: $(VERIFIER_RESULTS)/1_2_yosys.v $(HEAD_GROUP_SIGNED)/head_group.lef flow/verifier/config.mk scripts/size_floorplan.py
 	$(PYTHON) scripts/size_floorplan.py --netlist $< --top verifier --config flow/verifier/config.mk \
 	  --liberty $(STDCELL_LIBERTY) --sram-lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
-	  --partition-lef $(HEAD_GROUP_RESULTS)/head_group.lef --output $@
+	  --partition-lef $(HEAD_GROUP_SIGNED)/head_group.lef --output $@
 
 floorplan-verifier: build/verifier/floorplan.mk
 	$(VERIFIER_FLOW) floorplan
@@ -87,10 +91,12 @@ final-verifier: route-verifier
 	$(VERIFIER_FLOW) finish
 
 # Both levels from synthesis to their final databases, GDS and the partition's views, for make signoff
-# The partition's routed views come first, since the top is floorplanned and timed with them.
+# The partition is routed, extracted by sign-off and repaired by its ECO, whose views the top is floorplanned and
+# timed with.
 .PHONY: signoff-flow
 signoff-flow:
-	$(MAKE) --no-print-directory abstract-head_group
+	$(MAKE) --no-print-directory final-head_group
+	$(MAKE) --no-print-directory eco-head_group
 	$(MAKE) --no-print-directory final-verifier
 
 # CI: the partition from synthesis through global placement, then the flow's own checks on that database
@@ -167,16 +173,16 @@ image-verifier:
 	$(VERIFIER_FLOW) 3_place.odb.def
 	$(PYTHON_EXE) flow/common/layout_image.py $(VERIFIER_RESULTS)/3_place.odb.def runs/verifier_placed.png \
 	  $(IMAGE_WIDTH) $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-	  $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(HEAD_GROUP_RESULTS)/head_group.lef
+	  $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(HEAD_GROUP_SIGNED)/head_group.lef
 
 # Pictures of the routed levels, from the final DEF with the signal layers drawn
 .PHONY: image-head_group-routed image-verifier-routed
 image-head_group-routed:
-	$(PYTHON_EXE) flow/common/layout_image.py --routed $(HEAD_GROUP_RESULTS)/6_final.def runs/head_group_routed.png \
+	$(PYTHON_EXE) flow/common/layout_image.py --routed $(HEAD_GROUP_SIGNED)/6_final.def runs/head_group_routed.png \
 	  $(IMAGE_WIDTH) $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	  $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 image-verifier-routed:
 	$(PYTHON_EXE) flow/common/layout_image.py --routed $(VERIFIER_RESULTS)/6_final.def runs/verifier_routed.png \
 	  $(IMAGE_WIDTH) $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-	  $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(HEAD_GROUP_RESULTS)/head_group.lef
+	  $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(HEAD_GROUP_SIGNED)/head_group.lef

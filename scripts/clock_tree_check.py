@@ -9,6 +9,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_config import results_dir  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -55,7 +58,7 @@ def database(level, given):
         if not path.exists():
             fail(f"{path} does not exist")
         return path
-    results = ROOT / f"build/{level}/results/ihp-sg13g2/{level}/base"
+    results = Path(results_dir(ROOT, level))
     for name in ["6_final.odb", "4_cts.odb"]:
         if (results / name).exists():
             return results / name

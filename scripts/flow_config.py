@@ -1,5 +1,6 @@
 """Plain settings of a flow configuration (export NAME = value lines without make references)."""
 
+import os
 import re
 
 
@@ -29,3 +30,9 @@ def union_area(boxes):
             if any(box[0] <= x1 and x2 <= box[2] and box[1] <= y1 and y2 <= box[3] for box in boxes):
                 area += (x2 - x1) * (y2 - y1)
     return area
+
+
+# A level's flow results. The partition is signed off from its ECO variant unless HEAD_GROUP_VARIANT names another.
+def results_dir(root, level):
+    variant = os.environ.get("HEAD_GROUP_VARIANT", "eco") if level == "head_group" else "base"
+    return os.path.join(root, f"build/{level}/results/ihp-sg13g2/{level}/{variant}")

@@ -10,6 +10,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_config import results_dir  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
@@ -36,7 +39,7 @@ def fail(message):
 
 
 def results(level):
-    return ROOT / f"build/{level}/results/ihp-sg13g2/{level}/base"
+    return Path(results_dir(ROOT, level))
 
 
 def run(command, log, timeout):

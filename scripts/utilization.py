@@ -8,7 +8,7 @@ import sys
 import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from flow_config import read_config, union_area  # noqa: E402
+from flow_config import read_config, results_dir, union_area  # noqa: E402
 
 import odb  # noqa: E402
 
@@ -39,7 +39,7 @@ def main():
     target = float(target)
 
     # database
-    path = args.odb or os.path.join(ROOT, f"build/{args.level}/results/ihp-sg13g2/{args.level}/base/6_final.odb")
+    path = args.odb or os.path.join(results_dir(ROOT, args.level), "6_final.odb")
     print(f"utilization: {args.level} from {path}")
     if not os.path.isfile(path):
         finish(False, f"{path} does not exist")

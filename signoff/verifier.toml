@@ -2,6 +2,10 @@ include = "signoff/verifier.limits.toml"
 design = "design.json"
 patience = 4
 
+# the partition's ECO variant, as make signoff builds it
+[vars]
+partition = "eco"
+
 [files]
 synth = "build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v"
 odb = "build/verifier/results/ihp-sg13g2/verifier/base/6_final.odb"
@@ -23,9 +27,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "head_group"
-lef = "build/head_group/results/ihp-sg13g2/head_group/base/head_group.lef"
-gds = "build/head_group/results/ihp-sg13g2/head_group/base/6_final.gds"
-lib = { slow = "build/head_group/results/ihp-sg13g2/head_group/base/head_group_slow.lib", typical = "build/head_group/results/ihp-sg13g2/head_group/base/head_group_typ.lib", fast = "build/head_group/results/ihp-sg13g2/head_group/base/head_group_fast.lib" }
+lef = "build/head_group/results/ihp-sg13g2/head_group/$partition/head_group.lef"
+gds = "build/head_group/results/ihp-sg13g2/head_group/$partition/6_final.gds"
+lib = { slow = "build/head_group/results/ihp-sg13g2/head_group/$partition/head_group_slow.lib", typical = "build/head_group/results/ihp-sg13g2/head_group/$partition/head_group_typ.lib", fast = "build/head_group/results/ihp-sg13g2/head_group/$partition/head_group_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -6,7 +6,8 @@ export DESIGN_NICKNAME = verifier
 
 export SRAM_MASTER = RM_IHPSG13_1P_256x32_c2_bm_bist
 export PARTITION_MASTER = head_group
-PARTITION_VIEWS = build/head_group/results/ihp-sg13g2/head_group/base
+# The partition's views come from the flow variant that make names (its ECO for sign-off), else from its own route.
+PARTITION_VIEWS = build/head_group/results/ihp-sg13g2/head_group/$(or $(HEAD_GROUP_VARIANT),base)
 
 # libraries and corners
 # The 256x32 SRAM is only in the PDK, and its views are used from there. The partition's views exist once
