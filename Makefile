@@ -57,9 +57,9 @@ VIEWS = build/views
 views: signoff-flow
 	mkdir -p $(VIEWS)
 	for corner in slow typ fast; do \
-	  $(VERIFIER_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; \
-	  cp $(VERIFIER_RESULTS)/verifier_$$corner.lib $(VIEWS)/verifier_$$corner.lib || exit 1; \
+	  $(VERIFIER_FLOW) FLOW_VARIANT=$(VERIFIER_VARIANT) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; \
+	  cp $(VERIFIER_SIGNED)/verifier_$$corner.lib $(VIEWS)/verifier_$$corner.lib || exit 1; \
 	done
-	cp $(VERIFIER_RESULTS)/verifier.lef $(VERIFIER_RESULTS)/6_final.gds $(VERIFIER_RESULTS)/6_final.v $(VIEWS)/
-	cp $(VERIFIER_RESULTS)/6_final.spef $(VIEWS)/verifier.spef
+	cp $(VERIFIER_SIGNED)/verifier.lef $(VERIFIER_SIGNED)/6_final.gds $(VERIFIER_SIGNED)/6_final.v $(VIEWS)/
+	cp $(VERIFIER_SIGNED)/6_final.spef $(VIEWS)/verifier.spef
 	cp constraints/verifier_func.sdc constraints/verifier_shift.sdc $(VIEWS)/

@@ -1,41 +1,50 @@
-# ECO on the routed partition, as the flow variant eco: make eco-head_group
+# ECO on a routed level, as the flow variant eco: make eco-head_group, make eco-verifier
 
 ifndef HEAD_GROUP_FLOW
 include flow/flow.mk
 endif
 
-# The ECO times the source database on the parasitics that sign-off extracts from it. That extraction runs here,
-# with the configuration pointed at the unrepaired database.
-ECO_SOURCE ?= $(HEAD_GROUP_RESULTS)/6_final.odb
-ECO_PARASITICS ?= build/signoff/head_group_base/parasitics
-HEAD_GROUP_ECO = $(HEAD_GROUP_FLOW) FLOW_VARIANT=eco
-HEAD_GROUP_ECO_RESULTS = build/head_group/results/ihp-sg13g2/head_group/eco
+# The ECO times the routed database on the parasitics that sign-off extracts from it, so that extraction runs first,
+# with the level's configuration pointed at the database before the ECO (-D LEVEL=base). The ECO then repairs
+# capacitance, setup and hold, routes only what it touched, and the flow's own steps write the report, netlist, SPEF
+# and GDS. A partition's views follow, one corner per session.
+ECO_SCRIPT = flow/common/eco.tcl
+ECO_SETTINGS_head_group = ECO_ROUTE_LAYERS_TCL=flow/common/global_route_layers.tcl
+ECO_SETTINGS_verifier = ECO_ROUTE_LAYERS_TCL=flow/verifier/route_layers.tcl
+ECO_SIGNOFF_VAR_head_group = partition
+ECO_SIGNOFF_VAR_verifier = top
 
-$(ECO_PARASITICS)/slow_1p08V_125C.spef: $(ECO_SOURCE)
-	signoff run signoff/head_group.toml -D partition=base --only parasitics --out $(dir $(ECO_PARASITICS))
-	test -f $(ECO_PARASITICS)/slow_1p08V_125C.spef -a -f $(ECO_PARASITICS)/fast_1p32V_m40C.spef
+define eco_level
+$(1)_ECO_FLOW = $$($(2)) FLOW_VARIANT=eco $$(ECO_SETTINGS_$(1))
+$(1)_ECO_SOURCE = build/$(1)/results/ihp-sg13g2/$(1)/base/6_final.odb
+$(1)_ECO_PARASITICS = build/signoff/$(1)_base/parasitics
+$(1)_ECO_RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/eco
 
-ECO_FILL = $(HEAD_GROUP_ECO_RESULTS)/6_1_fill.odb
-ECO_FINAL = $(HEAD_GROUP_ECO_RESULTS)/6_final.gds
-ECO_VIEWS = $(HEAD_GROUP_ECO_RESULTS)/head_group_fast.lib
+$$($(1)_ECO_PARASITICS)/slow_1p08V_125C.spef: $$($(1)_ECO_SOURCE)
+	signoff run signoff/$(1).toml -D $$(ECO_SIGNOFF_VAR_$(1))=base --only parasitics --out build/signoff/$(1)_base
+	test -f $$($(1)_ECO_PARASITICS)/slow_1p08V_125C.spef -a -f $$($(1)_ECO_PARASITICS)/fast_1p32V_m40C.spef
 
-.PHONY: eco-head_group
-eco-head_group: $(ECO_VIEWS)
+$$($(1)_ECO_RESULTS)/6_1_fill.odb: $$($(1)_ECO_PARASITICS)/slow_1p08V_125C.spef $$(ECO_SCRIPT)
+	rm -f $$@
+	$$($(1)_ECO_FLOW) run RUN_SCRIPT=$$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$$(abspath $$($(1)_ECO_SOURCE)) ECO_PARASITICS=$$(abspath $$($(1)_ECO_PARASITICS))
+	test -f $$@
 
-$(ECO_FILL): $(ECO_PARASITICS)/slow_1p08V_125C.spef flow/head_group/eco.tcl
-	rm -f $@
-	$(HEAD_GROUP_ECO) run RUN_SCRIPT=flow/head_group/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE=$(abspath $(ECO_SOURCE)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS))
-	test -f $@
+$$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_ECO_RESULTS)/6_1_fill.odb
+	cp $$($(1)_ECO_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/6_final.sdc
+	$$($(1)_ECO_FLOW) do-6_report do-gds
+endef
 
-# final report, database, netlist, SPEF and GDS by the flow's own steps
-$(ECO_FINAL): $(ECO_FILL)
-	cp $(HEAD_GROUP_ECO_RESULTS)/6_1_fill.sdc $(HEAD_GROUP_ECO_RESULTS)/6_final.sdc
-	$(HEAD_GROUP_ECO) do-6_report do-gds
+$(eval $(call eco_level,head_group,HEAD_GROUP_FLOW))
+$(eval $(call eco_level,verifier,VERIFIER_FLOW))
 
 # one timing view per corner, each in a session of its own
-$(ECO_VIEWS): $(ECO_FINAL)
+$(head_group_ECO_RESULTS)/head_group_fast.lib: $(head_group_ECO_RESULTS)/6_final.gds
 	for corner in slow typ fast; do \
-	  $(HEAD_GROUP_ECO) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; \
-	  sed -i "s/^library (head_group)/library (head_group_$$corner)/" $(HEAD_GROUP_ECO_RESULTS)/head_group_$$corner.lib; \
+	  $(head_group_ECO_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; \
+	  sed -i "s/^library (head_group)/library (head_group_$$corner)/" $(head_group_ECO_RESULTS)/head_group_$$corner.lib; \
 	done
+
+.PHONY: eco-head_group eco-verifier
+eco-head_group: $(head_group_ECO_RESULTS)/head_group_fast.lib
+eco-verifier: $(verifier_ECO_RESULTS)/6_final.gds

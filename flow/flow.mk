@@ -15,10 +15,12 @@ ORFS = $(ORFS_STOCK) RTL_FILES="$(RTL_FILES)"
 HEAD_GROUP_FLOW = $(ORFS) DESIGN_CONFIG=flow/head_group/config.mk WORK_HOME=build/head_group
 VERIFIER_FLOW = $(ORFS) DESIGN_CONFIG=flow/verifier/config.mk WORK_HOME=build/verifier
 HEAD_GROUP_RESULTS = build/head_group/results/ihp-sg13g2/head_group/base
-# The partition is signed off, and placed in the top, from its ECO variant (flow/eco.mk).
+# Both levels are signed off from their ECO variants (flow/eco.mk), and the top places the partition's.
 HEAD_GROUP_VARIANT ?= eco
-export HEAD_GROUP_VARIANT
+VERIFIER_VARIANT ?= eco
+export HEAD_GROUP_VARIANT VERIFIER_VARIANT
 HEAD_GROUP_SIGNED = build/head_group/results/ihp-sg13g2/head_group/$(HEAD_GROUP_VARIANT)
+VERIFIER_SIGNED = build/verifier/results/ihp-sg13g2/verifier/$(VERIFIER_VARIANT)
 VERIFIER_RESULTS = build/verifier/results/ihp-sg13g2/verifier/base
 STDCELL_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -91,13 +93,14 @@ final-verifier: route-verifier
 	$(VERIFIER_FLOW) finish
 
 # Both levels from synthesis to their final databases, GDS and the partition's views, for make signoff
-# The partition is routed, extracted by sign-off and repaired by its ECO, whose views the top is floorplanned and
-# timed with.
+# Each level is routed, extracted by sign-off and repaired by its ECO. The top is floorplanned and timed with the
+# views of the partition's ECO.
 .PHONY: signoff-flow
 signoff-flow:
 	$(MAKE) --no-print-directory final-head_group
 	$(MAKE) --no-print-directory eco-head_group
 	$(MAKE) --no-print-directory final-verifier
+	$(MAKE) --no-print-directory eco-verifier
 
 # CI: the partition from synthesis through global placement, then the flow's own checks on that database
 # The checks print a verdict line that make tests, so a check that could not run also fails the target.
@@ -183,6 +186,6 @@ image-head_group-routed:
 	  $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 image-verifier-routed:
-	$(PYTHON_EXE) flow/common/layout_image.py --routed $(VERIFIER_RESULTS)/6_final.def runs/verifier_routed.png \
+	$(PYTHON_EXE) flow/common/layout_image.py --routed $(VERIFIER_SIGNED)/6_final.def runs/verifier_routed.png \
 	  $(IMAGE_WIDTH) $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	  $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(HEAD_GROUP_SIGNED)/head_group.lef

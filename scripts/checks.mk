@@ -24,7 +24,7 @@ FLAT_WORK = $(CHECKS_WORK)/flat
 flat-timing:
 	mkdir -p $(FLAT_WORK)
 	@for level in head_group verifier; do \
-	  results=build/$$level/results/ihp-sg13g2/$$level/$$([ $$level = head_group ] && echo $(HEAD_GROUP_VARIANT) || echo base); \
+	  results=build/$$level/results/ihp-sg13g2/$$level/$$([ $$level = head_group ] && echo $(HEAD_GROUP_VARIANT) || echo $(VERIFIER_VARIANT)); \
 	  netlist=$(FLAT_WORK)/$${level}_$(FLAT_STAGE).v; \
 	  rm -f $$netlist; \
 	  if [ -f $$results/$(FLAT_STAGE).v ]; then \

@@ -43,7 +43,8 @@ foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
 # netlists and parasitics of both levels
 # A level's SPEF is sign-off's extraction of the corner when it exists, else the flow's own.
 foreach level {head_group verifier} variable {PARTITION TOP} {
-  set variant [expr {$level eq "head_group" && [info exists ::env(HEAD_GROUP_VARIANT)] ? $::env(HEAD_GROUP_VARIANT) : "base"}]
+  set variant_name [string toupper $level]_VARIANT
+  set variant [expr {[info exists ::env($variant_name)] ? $::env($variant_name) : "eco"}]
   set results $root/build/$level/results/ihp-sg13g2/$level/$variant
   set netlist [expr {[info exists ::env(${variable}_NETLIST)] ? $::env(${variable}_NETLIST) : "$results/6_final.v"}]
   set netlists($level) [input_file "$level netlist" $netlist]

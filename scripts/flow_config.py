@@ -32,7 +32,8 @@ def union_area(boxes):
     return area
 
 
-# A level's flow results. The partition is signed off from its ECO variant unless HEAD_GROUP_VARIANT names another.
+# A level's flow results. Both levels are signed off from their ECO variants unless HEAD_GROUP_VARIANT or
+# VERIFIER_VARIANT names another.
 def results_dir(root, level):
-    variant = os.environ.get("HEAD_GROUP_VARIANT", "eco") if level == "head_group" else "base"
+    variant = os.environ.get(f"{level.upper()}_VARIANT", "eco")
     return os.path.join(root, f"build/{level}/results/ihp-sg13g2/{level}/{variant}")

@@ -2,14 +2,15 @@ include = "signoff/verifier.limits.toml"
 design = "design.json"
 patience = 4
 
-# the partition's ECO variant, as make signoff builds it
+# Both levels' ECO variants, as make signoff builds them; -D top=base judges the top's database before its ECO.
 [vars]
 partition = "eco"
+top = "eco"
 
 [files]
 synth = "build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v"
-odb = "build/verifier/results/ihp-sg13g2/verifier/base/6_final.odb"
-gds = "build/verifier/results/ihp-sg13g2/verifier/base/6_final.gds"
+odb = "build/verifier/results/ihp-sg13g2/verifier/$top/6_final.odb"
+gds = "build/verifier/results/ihp-sg13g2/verifier/$top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,35 +32,35 @@ lef = "build/head_group/results/ihp-sg13g2/head_group/$partition/head_group.lef"
 gds = "build/head_group/results/ihp-sg13g2/head_group/$partition/6_final.gds"
 lib = { slow = "build/head_group/results/ihp-sg13g2/head_group/$partition/head_group_slow.lib", typical = "build/head_group/results/ihp-sg13g2/head_group/$partition/head_group_typ.lib", fast = "build/head_group/results/ihp-sg13g2/head_group/$partition/head_group_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "Every register is a word at a word address and is accessed only with hsize 2, so haddr[1:0] is not decoded; NONSEQ and SEQ transfers are served alike, so htrans[0] is not read; no register has a writable bit above bit 3 (CONTROL bits 3:0, THRESHOLD bits 2:0), so hwdata[31:4] is not stored"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the chip's core reset, asynchronous to core_clk, is released through a two-flop reset synchronizer"
 
+# The top is synthesized flat, so the handshake registers take the names of the module outputs they drive.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave*request_q*"]
+from = ["u_ahb_slave.request", "u_register_file.acknowledge", "u_register_file.core_ready"]
 modes = ["func"]
-reason = "AHB request into core_clk, four-phase handshake"
+reason = "four-phase AHB request into core_clk, and its acknowledge and core-ready back into hclk, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave*address_q*", "u_ahb_slave*write_q*", "u_ahb_slave*write_data_q*"]
+from = ["u_ahb_slave.address", "u_ahb_slave.write", "u_ahb_slave.write_data"]
 modes = ["func"]
-reason = "address, direction and write data held by the AHB slave while its request is up"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_file*acknowledge_q*", "u_register_file*armed_q*"]
-modes = ["func"]
-reason = "acknowledge and core-ready back into hclk, four-phase handshake"
+reason = "address, direction and write data held by the AHB slave while its request is up, and taken by the register file only once the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_file*read_data_q*"]
+from = ["u_register_file.read_data"]
 modes = ["func"]
-reason = "read data held by the register file while its acknowledge is up"
+reason = "read data held by the register file while its acknowledge is up, and taken by the AHB slave only once the synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "other"

@@ -8,6 +8,6 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
 # Hold margin of the repair at global route, when the level sets one of its own
-if {[env_var_exists_and_non_empty GRT_HOLD_SLACK_MARGIN]} {
+if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)] && $::env(GRT_HOLD_SLACK_MARGIN) ne ""} {
   set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 }

@@ -1,4 +1,4 @@
-# Timing and capacitance ECO on the routed partition
+# Timing and capacitance ECO on a routed level
 
 proc report_slack {stage} {
   foreach corner $::env(CORNERS) {
@@ -63,11 +63,8 @@ foreach net [$block getNets] {
   }
 }
 
-# global-route capacity as the partition was routed
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+# global-route capacity as the level was routed
+source $::env(ECO_ROUTE_LAYERS_TCL)
 global_route -start_incremental
 
 # capacitance
