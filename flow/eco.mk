@@ -10,7 +10,10 @@ endif
 # and GDS. A partition's views follow, one corner per session.
 ECO_SCRIPT = flow/common/eco.tcl
 ECO_SETTINGS_head_group = ECO_ROUTE_LAYERS_TCL=flow/common/global_route_layers.tcl
-ECO_SETTINGS_verifier = ECO_ROUTE_LAYERS_TCL=flow/verifier/route_layers.tcl
+# At the top, the repairs keep wider margins, since the nets that the ECO adds are timed without wires: a first round
+# with the partition's margins left -0.073 ns of setup and SRAM pins over their slew and capacitance limits.
+ECO_SETTINGS_verifier = ECO_ROUTE_LAYERS_TCL=flow/verifier/route_layers.tcl ECO_CASE_PORTS=test_mode \
+  ECO_SETUP_MARGIN=0.3 ECO_CAP_MARGIN=30 ECO_SLEW_MARGIN=20
 ECO_SIGNOFF_VAR_head_group = partition
 ECO_SIGNOFF_VAR_verifier = top
 

@@ -20,3 +20,12 @@ verifier_route_f,2026-12-20,verifier,5_2_route,,,,,1028,,"stopped after 7 iterat
 verifier_route_g,2026-12-20,verifier,5_1_grt,,,,2192,,,"Metal4 and TopMetal1 kept off the log SRAMs: global routing failed (GRT-0116); the keep-out was taken out again"
 verifier_floorplan_g,2026-12-20,verifier,5_1_grt,-0.61,-8.49,-0.52,0,,,"log SRAMs face each other across a 110 um channel (lower one mirrored); Metal4 to TopMetal1 at adjustment 0; worst setup on the AHB address to register file read data bound; core_clk +0.01"
 verifier_floorplan_g,2026-12-20,verifier,5_2_route,,,,,1423,,"stopped in the 10th iteration at 1423 markers, 1427 of 1468 over the lower log SRAM at the 5th; 49 SRAM nets still reach cells below it; not routed"
+verifier_route_r,2026-12-20,verifier,5_1_grt,0.06,,,0,,,"log SRAMs turned by R270, pins west, stacked at the east edge above the east pins; repair at global route (7 setup endpoints, 10 hold buffers); earlier partition views"
+verifier_route_r,2026-12-20,verifier,5_2_route,,,,,0,,"0 violations after 46 iterations (29 min 46 s, 6 threads); stopped in the second antenna round to rebuild on the new partition views"
+hg_route_3,2026-12-20,head_group,5_1_grt,0.24,0,,0,,,"make final-head_group NUM_CORES=8 from synthesis on the current RTL; 3512 hold buffers after the tree, 243 at global route"
+hg_route_3,2026-12-20,head_group,6_final,0.17,0,,,0,,"flow's extraction; detailed route 12512 to 0 in 4 iterations, 29 min; 50 min from synthesis"
+hg_signoff_3,2026-12-21,head_group,signoff,-0.293,,-0.048,,0,,"whole run, 72 min: 25 checks pass incl. DRC, LVS, gatesim, mutants, coverage; setup on the flush to 72 clock-gate enables, hold at SRAM A_DIN (fast)"
+hg_eco_3,2026-12-21,head_group,eco,0.050,0,0.050,,0,,"make eco-head_group on hg_signoff_3's parasitics: 1 buffer for capacitance, 3 upsized, 465 hold buffers; 943 nets routed again"
+verifier_route_h,2026-12-21,verifier,6_final,-0.39,-0.80,,0,0,,"make final-verifier NUM_CORES=8 on the partition's third-route views; detailed route 0 after 16 iterations and three antenna rounds, 47 min 42 s"
+verifier_pre,2026-12-21,verifier,signoff,-1.062,-13.01,-0.102,,,,"sign-off without DRC and the bench group: setup on the AHB address to register file read data bound, hold at the log SRAMs' A_ADDR, slew and capacitance"
+verifier_eco_h,2026-12-21,verifier,eco,0.143,0,0.054,,0,,"make eco-verifier on verifier_pre's parasitics: 10 buffers for slew and capacitance, 22 upsized, 21 hold buffers; 146 nets routed again"

@@ -93,14 +93,27 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: [llength $held] nets over the fanout limit only by their diodes"
-repair_design -cap_margin 10 -verbose
+
+# A port held by case analysis is constant to the resizer, so its net is never buffered. Such ports are released
+# for repair_design alone (the top's test_mode crosses the die to every partition, 5.3 ns of slew unrepaired).
+set case_ports [expr {[info exists ::env(ECO_CASE_PORTS)] ? $::env(ECO_CASE_PORTS) : ""}]
+foreach port $case_ports {
+  unset_case_analysis [get_ports $port]
+}
+set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin -verbose
+foreach port $case_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 foreach net $held {
   $net setDoNotTouch 0
 }
 report_slack design
 
 # setup, then hold
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 report_slack setup
 repair_timing -hold -hold_margin 0.05 -verbose
 report_slack hold
