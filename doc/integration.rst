@@ -1,7 +1,7 @@
 Integration notes for Quarterhorse-RWV
 ======================================
 
-The chip integrates the top level ``verifier`` as one hard block of about 2,480 um by 3,660 um. Its west edge faces the
+The chip integrates the top level ``verifier`` as one hard block of 2,498.4 um by 4,898.88 um. Its west edge faces the
 four read channels and the write formatter, its east edge the rewrite scheduler, its north edge the AHB fabric and its
 south edge the test controller. The pins and registers are given in the interface specification (Interface of
 Quarterhorse-RWV), and the rules and budgets behind them in the specification (Specification of Quarterhorse-RWV). These

@@ -573,9 +573,10 @@ pins in core_clk and 8 south test pins. On the west edge that is one pin every 5
 The top is about 2,480 um wide and 3,660 um tall. The four partitions stack on the west edge, group 0 at the north, with
 20 um plain channels between them, so they take 4 x 880 + 3 x 20 = 3,580 um of the height, and the rest is core margin.
 A 30 um strip along the west edge holds the top's input buffers and the wr_clk distribution. East of a 20 um channel, a
-strip of about 470 um holds the top logic. Its width is set by the log SRAMs (416.64 um by 118.78 um) and their halos.
-The AHB slave and register file sit at its north under the AHB pins, the two log SRAMs below them, and the arbiters at
-mid height beside the east link pins and core_clk. The width adds up to 30 + 1,950 + 20 + 470 = 2,470 um and the core
+strip of about 470 um holds the top logic. The AHB slave and register file sit at its north under the AHB pins and the
+arbiters at mid height beside the east link pins and core_clk. The two log SRAMs (416.64 um by 118.78 um) are turned a
+quarter, so that their pins face west into the strip, and stand one above the other against the east edge just above
+the east pins. No net then has to cross an SRAM, whose Metal4 supply pins and straps leave no track over it. The width adds up to 30 + 1,950 + 20 + 470 = 2,470 um and the core
 margin.
 
 ========= ================================================================= ======

@@ -17,37 +17,41 @@ ECO_SETTINGS_verifier = ECO_ROUTE_LAYERS_TCL=flow/verifier/route_layers.tcl ECO_
 ECO_SIGNOFF_VAR_head_group = partition
 ECO_SIGNOFF_VAR_verifier = top
 
-define eco_level
-$(1)_ECO_FLOW = $$($(2)) FLOW_VARIANT=eco $$(ECO_SETTINGS_$(1))
-$(1)_ECO_SOURCE = build/$(1)/results/ihp-sg13g2/$(1)/base/6_final.odb
-$(1)_ECO_PARASITICS = build/signoff/$(1)_base/parasitics
-$(1)_ECO_RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/eco
+# A round reads the database of SOURCE and writes the variant VARIANT. The top takes a second round on its first
+# round's database and sign-off parasitics, because the nets that a round adds are timed without wires, and the
+# second round sees them routed (the first left -0.67 ns of setup and SRAM inputs over their slew limit).
+define eco_round
+$(1)_$(4)_FLOW = $$($(2)) FLOW_VARIANT=$(4) $$(ECO_SETTINGS_$(1))
+$(1)_$(4)_SOURCE = build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.odb
+$(1)_$(4)_PARASITICS = build/signoff/$(1)_$(3)/parasitics
+$(1)_$(4)_RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/$(4)
 
-$$($(1)_ECO_PARASITICS)/slow_1p08V_125C.spef: $$($(1)_ECO_SOURCE)
-	signoff run signoff/$(1).toml -D $$(ECO_SIGNOFF_VAR_$(1))=base --only parasitics --out build/signoff/$(1)_base
-	test -f $$($(1)_ECO_PARASITICS)/slow_1p08V_125C.spef -a -f $$($(1)_ECO_PARASITICS)/fast_1p32V_m40C.spef
+$$($(1)_$(4)_PARASITICS)/slow_1p08V_125C.spef: build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.gds
+	signoff run signoff/$(1).toml -D $$(ECO_SIGNOFF_VAR_$(1))=$(3) --only parasitics --out build/signoff/$(1)_$(3)
+	test -f $$($(1)_$(4)_PARASITICS)/slow_1p08V_125C.spef -a -f $$($(1)_$(4)_PARASITICS)/fast_1p32V_m40C.spef
 
-$$($(1)_ECO_RESULTS)/6_1_fill.odb: $$($(1)_ECO_PARASITICS)/slow_1p08V_125C.spef $$(ECO_SCRIPT)
+$$($(1)_$(4)_RESULTS)/6_1_fill.odb: $$($(1)_$(4)_PARASITICS)/slow_1p08V_125C.spef $$(ECO_SCRIPT)
 	rm -f $$@
-	$$($(1)_ECO_FLOW) run RUN_SCRIPT=$$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE=$$(abspath $$($(1)_ECO_SOURCE)) ECO_PARASITICS=$$(abspath $$($(1)_ECO_PARASITICS))
+	$$($(1)_$(4)_FLOW) run RUN_SCRIPT=$$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$$(abspath $$($(1)_$(4)_SOURCE)) ECO_PARASITICS=$$(abspath $$($(1)_$(4)_PARASITICS))
 	test -f $$@
 
-$$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_ECO_RESULTS)/6_1_fill.odb
-	cp $$($(1)_ECO_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/6_final.sdc
-	$$($(1)_ECO_FLOW) do-6_report do-gds
+$$($(1)_$(4)_RESULTS)/6_final.gds: $$($(1)_$(4)_RESULTS)/6_1_fill.odb
+	cp $$($(1)_$(4)_RESULTS)/6_1_fill.sdc $$($(1)_$(4)_RESULTS)/6_final.sdc
+	$$($(1)_$(4)_FLOW) do-6_report do-gds
 endef
 
-$(eval $(call eco_level,head_group,HEAD_GROUP_FLOW))
-$(eval $(call eco_level,verifier,VERIFIER_FLOW))
+$(eval $(call eco_round,head_group,HEAD_GROUP_FLOW,base,eco))
+$(eval $(call eco_round,verifier,VERIFIER_FLOW,base,eco))
+$(eval $(call eco_round,verifier,VERIFIER_FLOW,eco,eco2))
 
 # one timing view per corner, each in a session of its own
-$(head_group_ECO_RESULTS)/head_group_fast.lib: $(head_group_ECO_RESULTS)/6_final.gds
+$(head_group_eco_RESULTS)/head_group_fast.lib: $(head_group_eco_RESULTS)/6_final.gds
 	for corner in slow typ fast; do \
-	  $(head_group_ECO_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; \
-	  sed -i "s/^library (head_group)/library (head_group_$$corner)/" $(head_group_ECO_RESULTS)/head_group_$$corner.lib; \
+	  $(head_group_eco_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; \
+	  sed -i "s/^library (head_group)/library (head_group_$$corner)/" $(head_group_eco_RESULTS)/head_group_$$corner.lib; \
 	done
 
 .PHONY: eco-head_group eco-verifier
-eco-head_group: $(head_group_ECO_RESULTS)/head_group_fast.lib
-eco-verifier: $(verifier_ECO_RESULTS)/6_final.gds
+eco-head_group: $(head_group_eco_RESULTS)/head_group_fast.lib
+eco-verifier: $(verifier_eco2_RESULTS)/6_final.gds

@@ -10,6 +10,11 @@ synth = "build/head_group/results/ihp-sg13g2/head_group/base/1_2_yosys.v"
 odb = "build/head_group/results/ihp-sg13g2/head_group/$partition/6_final.odb"
 gds = "build/head_group/results/ihp-sg13g2/head_group/$partition/6_final.gds"
 
+# outline fixed at RTL freeze (1,972.8 um by 1,205.82 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2378842
+
 [[mode]]
 name = "func"
 sdc = ["constraints/head_group_func.sdc"]

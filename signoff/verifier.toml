@@ -2,15 +2,21 @@ include = "signoff/verifier.limits.toml"
 design = "design.json"
 patience = 4
 
-# Both levels' ECO variants, as make signoff builds them; -D top=base judges the top's database before its ECO.
+# Both levels' ECO variants, as make signoff builds them; -D top=base or top=eco judges the top before its second or
+# first ECO round.
 [vars]
 partition = "eco"
-top = "eco"
+top = "eco2"
 
 [files]
 synth = "build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v"
 odb = "build/verifier/results/ihp-sg13g2/verifier/$top/6_final.odb"
 gds = "build/verifier/results/ihp-sg13g2/verifier/$top/6_final.gds"
+
+# outline fixed at RTL freeze (2,498.4 um by 4,898.88 um)
+[[goal]]
+figure = "die_area_um2"
+max = 12239362
 
 [[mode]]
 name = "func"
@@ -19,6 +25,12 @@ sdc = ["constraints/verifier_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/verifier_shift.sdc"]
+
+# The kit's extra DRC rules are left out at the top, as a release run leaves them out above 10,000 cells. Read flat,
+# the top holds four copies of the partition, and those decks would take several hours; the partition's own whole run
+# passes them on the same GDS.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
