@@ -63,4 +63,22 @@ rounds, the last with none), and the report, GDS and three views followed by the
 Sign-off after the ECO (hg_signoff_4)
 -------------------------------------
 
-See the run's figures in runs/signoff.csv and the summary below.
+``signoff run signoff/head_group.toml -j 6 --record`` on the ECO's database ended ``SIGNOFF PASS head_group: 28
+passed`` (frozen, rebuilt, levels, goals, faults and record not applicable) in 85 minutes, 73 of them in DRC with the
+kit's extra rules. Its figures are in runs/signoff.csv. The die-area goal was added to the configuration after this
+run had started, so the run did not judge it.
+
+=============================== ==================================================================
+Figure                          hg_signoff_4
+=============================== ==================================================================
+setup, slow / typ / fast        +0.039 / +0.858 / +1.205 ns
+hold, slow / typ / fast         +0.172 / +0.109 / +0.035 ns
+clock latency and skew          2.285 ns and 0.474 ns (sign-off's own figures, core_clk)
+power on the workload           39.29 mW (20.29 mW of it in the clock network)
+IR drop                         0.0875%
+DRC, LVS, equivalence           clean, clean, equal
+cells                           40,593 synthesized, 37,672 logic, 7,580 registers, 51,763 placed
+=============================== ==================================================================
+
+The routed standard-cell utilization after the ECO is 59.05% of the placeable area (``make utilization
+LEVEL=head_group``); 54% would need a die of 2,037.7 um by 1,245.5 um (2.538 mm2) instead of 1,972.8 um by 1,205.8 um.

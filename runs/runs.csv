@@ -29,3 +29,5 @@ hg_eco_3,2026-12-21,head_group,eco,0.050,0,0.050,,0,,"make eco-head_group on hg_
 verifier_route_h,2026-12-21,verifier,6_final,-0.39,-0.80,,0,0,,"make final-verifier NUM_CORES=8 on the partition's third-route views; detailed route 0 after 16 iterations and three antenna rounds, 47 min 42 s"
 verifier_pre,2026-12-21,verifier,signoff,-1.062,-13.01,-0.102,,,,"sign-off without DRC and the bench group: setup on the AHB address to register file read data bound, hold at the log SRAMs' A_ADDR, slew and capacitance"
 verifier_eco_h,2026-12-21,verifier,eco,0.143,0,0.054,,0,,"make eco-verifier on verifier_pre's parasitics: 10 buffers for slew and capacitance, 22 upsized, 21 hold buffers; 146 nets routed again"
+hg_signoff_4,2026-12-21,head_group,signoff,0.039,,0.035,,0,,"SIGNOFF PASS head_group: 28 passed, 85 min with DRC extra rules; power 39.29 mW, IR 0.0875%; recorded in runs/signoff.csv"
+verifier_eco2_h,2026-12-21,verifier,eco2,0.313,0,0.055,,0,,"second ECO round on verifier_eco_h and its sign-off parasitics: 35 cells free, 77 nets routed again"

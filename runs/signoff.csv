@@ -1,14 +1,17 @@
 name,figure,value
-head_group,cell_area_um2,978952
+head_group,bench_chien_positions,4
+head_group,bench_grade_interval_cycles,70
+head_group,bench_verdict_latency_cycles,78
+head_group,cell_area_um2,995084
 head_group,core_area_um2,2.33873e+06
 head_group,die_area_um2,2.37884e+06
 head_group,excepted_endpoints,660
-head_group,exceptions,21
-head_group,hold_slack_ns,-0.060263
+head_group,exceptions,17
+head_group,hold_slack_ns,0.034964
 head_group,max_delays_ns,8.333
 head_group,period_ns,8.333
-head_group,power_mw,39.0524
-head_group,setup_slack_ns,-0.368384
-head_group,synth_cells,40521
-head_group,timed_endpoints,38822
-head_group,wire_length_um,3.11843e+06
+head_group,power_mw,39.2867
+head_group,setup_slack_ns,0.039082
+head_group,synth_cells,40593
+head_group,timed_endpoints,38832
+head_group,wire_length_um,3.24603e+06

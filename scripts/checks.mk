@@ -16,7 +16,8 @@ xprop:
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --level $(LEVEL) --timeout $(CHECK_TIMEOUT)
 
-# Flat timing reads both levels' final netlists, written from 6_final.odb where the flow left no 6_final.v.
+# Flat timing reads both levels' final netlists: sign-off's own export, whose names match its SPEF (the flow's
+# 6_final.v leaves the antenna diodes out), else the flow's, written from 6_final.odb where it left no 6_final.v.
 # DRY_RUN=1 reads the placed databases without parasitics or a clock tree, which tests the reading and linking
 # only and is never a sign-off result.
 FLAT_STAGE ?= $(if $(filter 1,$(DRY_RUN)),3_place,6_final)
@@ -27,7 +28,9 @@ flat-timing:
 	  results=build/$$level/results/ihp-sg13g2/$$level/$$([ $$level = head_group ] && echo $(HEAD_GROUP_VARIANT) || echo $(VERIFIER_VARIANT)); \
 	  netlist=$(FLAT_WORK)/$${level}_$(FLAT_STAGE).v; \
 	  rm -f $$netlist; \
-	  if [ -f $$results/$(FLAT_STAGE).v ]; then \
+	  if [ "$(FLAT_STAGE)" = 6_final -a -f build/signoff/$$level/layout/final.v ]; then \
+	    cp build/signoff/$$level/layout/final.v $$netlist; \
+	  elif [ -f $$results/$(FLAT_STAGE).v ]; then \
 	    cp $$results/$(FLAT_STAGE).v $$netlist; \
 	  elif [ -f $$results/$(FLAT_STAGE).odb ]; then \
 	    printf 'read_db %s\nwrite_verilog %s\n' $$results/$(FLAT_STAGE).odb $$netlist >$(FLAT_WORK)/write_$$level.tcl; \
@@ -36,7 +39,7 @@ flat-timing:
 	done
 	PARTITION_NETLIST=$(FLAT_WORK)/head_group_$(FLAT_STAGE).v TOP_NETLIST=$(FLAT_WORK)/verifier_$(FLAT_STAGE).v \
 	  CORNER=$(CORNER) $(if $(filter 1,$(DRY_RUN)),ALLOW_MISSING_SPEF=1 IDEAL_CLOCKS=1) \
-	  timeout $(CHECK_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/flat_timing_$(CORNER).log; \
+	  FLAT_WORK=$(FLAT_WORK) timeout $(CHECK_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/flat_timing_$(CORNER).log; \
 	  exit $${PIPESTATUS[0]}
 
 # insertion delay and skew across both levels' trees at the slow corner

@@ -5,6 +5,9 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set dry_run [expr {[info exists ::env(ALLOW_MISSING_SPEF)] && $::env(ALLOW_MISSING_SPEF) eq "1"}]
 set ideal [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"}]
 set missing {}
+set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "$root/build/checks/flat"}]
+file mkdir $work
+set annotation_failed 0
 
 proc input_file {name path} {
   global missing
@@ -107,8 +110,33 @@ if {[catch {
 } error]} {
   finish 1 "FAIL: reading parasitics stopped: $error"
 }
+# Every driver must carry parasitics, or its delays are guesses. The list goes to a file beside the log.
 if {[array size spefs]} {
-  report_parasitic_annotation
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set handle [open $work/unannotated_$corner.txt w]
+  puts $handle $annotation
+  close $handle
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    finish 1 "FAIL: the parasitic annotation report could not be read"
+  }
+  # A driver whose net has no load, such as a tree's dummy load or an unread input, has no wire to annotate.
+  set loaded 0
+  foreach name [lrange [split [string trim $annotation] "\n"] 1 end] {
+    set name [string trim $name]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set ports [get_ports -quiet $name]
+    set net [expr {[llength $ports] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins -quiet $name]]}]
+    if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                           || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
+      incr loaded
+    }
+  }
+  puts "flat-timing: $unannotated drivers without parasitics, $loaded of them with loads (listed in $work/unannotated_$corner.txt)"
+  if {$loaded > 0 && !$dry_run} {
+    set annotation_failed 1
+  }
 }
 
 # constraints
@@ -185,6 +213,17 @@ foreach kind {setup hold recovery removal} {
     set failed 1
   }
 }
+
+if {$annotation_failed} {
+  puts "flat-timing: drivers without parasitics leave this result unproven"
+  set failed 1
+}
+
+# worst paths, for the reader
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 3 \
+  > $work/setup_$corner.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 3 \
+  > $work/hold_$corner.rpt
 
 # every reset network, by the clock of the registers it resets
 # A reset pin with no recovery check would be untimed, so the checked pins are counted against all reset pins.
