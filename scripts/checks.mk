@@ -1,7 +1,7 @@
 # Project checks beside the sign-off command, included by the top Makefile
 
 PYTHON ?= python3
-CHECKS_WORK = build/checks
+CHECKS_WORK ?= build/checks
 LEVEL ?= head_group
 CORNER ?= slow
 CHECK_TIMEOUT ?= 7200

@@ -133,7 +133,11 @@ if {[array size spefs]} {
       incr loaded
     }
   }
-  puts "flat-timing: $unannotated drivers without parasitics, $loaded of them with loads (listed in $work/unannotated_$corner.txt)"
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    finish 1 "FAIL: the parasitic annotation report could not be read"
+  }
+  puts "flat-timing: $unannotated drivers without parasitics and $partial with some, $loaded of all these with loads\
+    (listed in $work/unannotated_$corner.txt)"
   if {$loaded > 0 && !$dry_run} {
     set annotation_failed 1
   }
