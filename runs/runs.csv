@@ -31,3 +31,7 @@ verifier_pre,2026-12-21,verifier,signoff,-1.062,-13.01,-0.102,,,,"sign-off witho
 verifier_eco_h,2026-12-21,verifier,eco,0.143,0,0.054,,0,,"make eco-verifier on verifier_pre's parasitics: 10 buffers for slew and capacitance, 22 upsized, 21 hold buffers; 146 nets routed again"
 hg_signoff_4,2026-12-21,head_group,signoff,0.039,,0.035,,0,,"SIGNOFF PASS head_group: 28 passed, 85 min with DRC extra rules; power 39.29 mW, IR 0.0875%; recorded in runs/signoff.csv"
 verifier_eco2_h,2026-12-21,verifier,eco2,0.313,0,0.055,,0,,"second ECO round on verifier_eco_h and its sign-off parasitics: 35 cells free, 77 nets routed again"
+verifier_signoff_1,2026-12-21,verifier,signoff,0.132,,0.049,,,,"SIGNOFF FAIL: 26 pass; electrical (two SRAM A_DIN slews 0.680 and 0.654 ns against 0.595); drc killed at 16 GB (exit -9); lvs and levels judged before hg_signoff_4 ended"
+verifier_lvs,2026-12-21,verifier,signoff,,,,,,,"--only lvs,levels after hg_signoff_4: both pass"
+flat_3,2026-12-21,both,flat,-0.081,-1.297,0.016,,,,"make flat-timing: slow setup -0.081 ns on 28 endpoints inside the partitions, hold +0.133; fast passes (hold +0.016); recovery and removal met on 35 reset sources"
+clock_3,2026-12-21,both,clock,,,,,,,"make clock-tree: core_clk 2.809 to 3.311 ns (skew 0.502), wr_clk 0.131, rd_clk 0.113, hclk 0.012; pass"

@@ -15,3 +15,21 @@ head_group,setup_slack_ns,0.039082
 head_group,synth_cells,40593
 head_group,timed_endpoints,38832
 head_group,wire_length_um,3.24603e+06
+verifier,bench_chien_positions,4
+verifier,bench_grade_interval_cycles,70
+verifier,bench_verdict_latency_cycles,78
+verifier,cell_area_um2,283166
+verifier,core_area_um2,1.21594e+07
+verifier,die_area_um2,1.22394e+07
+verifier,excepted_endpoints,4352
+verifier,exceptions,15
+verifier,grade_interval_excess_cycles,0
+verifier,hold_slack_ns,0.049457
+verifier,max_delays_ns,8.333
+verifier,period_ns,8.333
+verifier,power_mw,25.7203
+verifier,setup_slack_ns,0.131775
+verifier,synth_cells,12996
+verifier,timed_endpoints,13249
+verifier,verdict_latency_excess_cycles,-2
+verifier,wire_length_um,1.82965e+06
