@@ -27,7 +27,9 @@ Flat timing
 ``make flat-timing`` reads both levels' netlists as sign-off exported them with its SPEF, the partition's four times
 by ``-path``. An earlier attempt read the flow's ``6_final.v``, which leaves the antenna diodes out, so that 1,408
 drivers had no parasitics; the script now takes sign-off's netlists and fails when a driver with loads has none. The
-1,408 drivers that remain unannotated have no load at all (the trees' dummy loads and the 31 unread AHB inputs).
+1,408 drivers that remain unannotated have no load at all (the trees' dummy loads and the 31 unread AHB inputs). The
+new test was seen to fail once on a bad input: with the top's fast SPEF cut after its first 199 nets (TOP_SPEF), it
+counted 18,545 unannotated or partly annotated drivers with loads and ended ``flat-timing: FAIL at fast``.
 
 The slow-corner misses are the same seven paths in each copy, from ``u_slot_manager/state[40]`` to
 ``u_decoder_queue/older[25]`` and its neighbours, at -0.081 ns. The partition alone passes them (setup +0.039 ns), so
