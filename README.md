@@ -83,8 +83,8 @@ levels), `scripts/utilization.py` (routed standard-cell utilization and the die 
 `scripts/channel_check.py`, and `scripts/check_floorplan.py` (floorplan and scan targets, in CI).
 
 A first run of `make signoff` from an empty build folder in a clean clone built the partition through its ECO and
-views and routed the top; it was started again after the top's second ECO round landed, and had not reached the
-sign-off runs when this pass closed. The figures above come from the same targets run in the development checkout.
+views and the top to its first GDS. It was started again after the top's second ECO round landed, was stopped before
+the sign-off runs, and so has not yet shown the whole target from a clean checkout. The figures above come from the same targets run in the development checkout.
 
 The top's sign-off configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release
 run does above 10,000 cells. Read flat, the top holds four copies of the partition and those decks would take hours.
