@@ -39,17 +39,34 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean checkout to GDS, then the sign-off command at each level and the project's own scripts.
-# It takes hours. Every step runs even after a failure, and the target fails if any did.
+# It takes hours. The partition's sign-off runs beside the top's flow, and the checks that read no sign-off output
+# beside the top's sign-off, which reads the partition's sign-off report and so comes after it. Every step runs even
+# after a failure, and the target fails if any did. Sub-makes of the flow run one job at a time (-j1); NUM_CORES sets
+# each tool's threads.
+.PHONY: signoff-head_group signoff-verifier signoff-top-flow
+signoff-head_group:
+	signoff run signoff/head_group.toml
+
+signoff-verifier:
+	signoff run signoff/verifier.toml
+
+signoff-top-flow:
+	$(MAKE) -j1 --no-print-directory final-verifier
+	$(MAKE) -j1 --no-print-directory eco-verifier
+
 signoff-levels:
-	signoff run signoff/head_group.toml; head_status=$$?; \
-	signoff run signoff/verifier.toml; top_status=$$?; \
-	test $$head_status -eq 0 -a $$top_status -eq 0
+	status=0; \
+	$(MAKE) -k --no-print-directory signoff-head_group || status=1; \
+	$(MAKE) -k --no-print-directory signoff-verifier || status=1; \
+	exit $$status
 
 signoff:
-	$(MAKE) signoff-flow
 	status=0; \
-	$(MAKE) signoff-levels || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -j1 --no-print-directory final-head_group || status=1; \
+	$(MAKE) -j1 --no-print-directory eco-head_group || status=1; \
+	$(MAKE) -k -j2 --no-print-directory signoff-head_group signoff-top-flow || status=1; \
+	$(MAKE) -k -j2 --no-print-directory signoff-verifier checks-layout || status=1; \
+	$(MAKE) -k --no-print-directory checks-signed || status=1; \
 	exit $$status
 
 # hand-off views of the block for chip integration, one timing view per corner in a session of its own

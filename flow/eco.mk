@@ -21,7 +21,7 @@ ECO_SIGNOFF_VAR_verifier = top
 # round's database and sign-off parasitics, because the nets that a round adds are timed without wires, and the
 # second round sees them routed (the first left -0.67 ns of setup and SRAM inputs over their slew limit).
 define eco_round
-$(1)_$(4)_FLOW = $$($(2)) FLOW_VARIANT=$(4) $$(ECO_SETTINGS_$(1))
+$(1)_$(4)_FLOW = $$($(2)) FLOW_VARIANT=$(4) $$(ECO_SETTINGS_$(1)) $$(ECO_EDIT_SETTINGS_$(1)_$(4))
 $(1)_$(4)_SOURCE = build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.odb
 $(1)_$(4)_PARASITICS = build/signoff/$(1)_$(3)/parasitics
 $(1)_$(4)_RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/$(4)
@@ -30,7 +30,7 @@ $$($(1)_$(4)_PARASITICS)/slow_1p08V_125C.spef: build/$(1)/results/ihp-sg13g2/$(1
 	signoff run signoff/$(1).toml -D $$(ECO_SIGNOFF_VAR_$(1))=$(3) --only parasitics --out build/signoff/$(1)_$(3)
 	test -f $$($(1)_$(4)_PARASITICS)/slow_1p08V_125C.spef -a -f $$($(1)_$(4)_PARASITICS)/fast_1p32V_m40C.spef
 
-$$($(1)_$(4)_RESULTS)/6_1_fill.odb: $$($(1)_$(4)_PARASITICS)/slow_1p08V_125C.spef $$(ECO_SCRIPT)
+$$($(1)_$(4)_RESULTS)/6_1_fill.odb: $$($(1)_$(4)_PARASITICS)/slow_1p08V_125C.spef $$(ECO_SCRIPT) $$(ECO_EDIT_$(1)_$(4))
 	rm -f $$@
 	$$($(1)_$(4)_FLOW) run RUN_SCRIPT=$$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE=$$(abspath $$($(1)_$(4)_SOURCE)) ECO_PARASITICS=$$(abspath $$($(1)_$(4)_PARASITICS))
@@ -41,9 +41,18 @@ $$($(1)_$(4)_RESULTS)/6_final.gds: $$($(1)_$(4)_RESULTS)/6_1_fill.odb
 	$$($(1)_$(4)_FLOW) do-6_report do-gds
 endef
 
+# The third round at the top makes one edit and no repairs: after the second, sign-off read two count-log SRAM inputs
+# over their slew limit (0.680 and 0.654 ns against 0.595 ns, verifier_signoff_1) on nets up to 300 um long, which
+# repair_design had judged without their wires. A buffer goes beside every SRAM input over 0.45 ns on sign-off's
+# wires (three quarters of the limit), 20 um off the macro's edge.
+ECO_EDIT_verifier_eco3 = flow/verifier/eco_sram_inputs.tcl
+ECO_EDIT_SETTINGS_verifier_eco3 = ECO_EDIT_TCL=$(ECO_EDIT_verifier_eco3) ECO_REPAIR=0 ECO_SRAM_PIN_SLEW=0.45 \
+  ECO_SRAM_PIN_OFFSET=20 ECO_SRAM_BUFFER=sg13g2_buf_4
+
 $(eval $(call eco_round,head_group,HEAD_GROUP_FLOW,base,eco))
 $(eval $(call eco_round,verifier,VERIFIER_FLOW,base,eco))
 $(eval $(call eco_round,verifier,VERIFIER_FLOW,eco,eco2))
+$(eval $(call eco_round,verifier,VERIFIER_FLOW,eco2,eco3))
 
 # one timing view per corner, each in a session of its own
 $(head_group_eco_RESULTS)/head_group_fast.lib: $(head_group_eco_RESULTS)/6_final.gds
@@ -54,4 +63,4 @@ $(head_group_eco_RESULTS)/head_group_fast.lib: $(head_group_eco_RESULTS)/6_final
 
 .PHONY: eco-head_group eco-verifier
 eco-head_group: $(head_group_eco_RESULTS)/head_group_fast.lib
-eco-verifier: $(verifier_eco2_RESULTS)/6_final.gds
+eco-verifier: $(verifier_eco3_RESULTS)/6_final.gds

@@ -17,7 +17,7 @@ VERIFIER_FLOW = $(ORFS) DESIGN_CONFIG=flow/verifier/config.mk WORK_HOME=build/ve
 HEAD_GROUP_RESULTS = build/head_group/results/ihp-sg13g2/head_group/base
 # Both levels are signed off from their ECO variants (flow/eco.mk), and the top places the partition's.
 HEAD_GROUP_VARIANT ?= eco
-VERIFIER_VARIANT ?= eco2
+VERIFIER_VARIANT ?= eco3
 export HEAD_GROUP_VARIANT VERIFIER_VARIANT
 HEAD_GROUP_SIGNED = build/head_group/results/ihp-sg13g2/head_group/$(HEAD_GROUP_VARIANT)
 VERIFIER_SIGNED = build/verifier/results/ihp-sg13g2/verifier/$(VERIFIER_VARIANT)

@@ -22,6 +22,8 @@ scan-shift:
 # only and is never a sign-off result.
 FLAT_STAGE ?= $(if $(filter 1,$(DRY_RUN)),3_place,6_final)
 FLAT_WORK = $(CHECKS_WORK)/flat
+# the flow platform's libraries, as the flow and sign-off read them; kit for the kit's later standard-cell revision
+LIBERTY_SOURCE ?= platform
 flat-timing:
 	mkdir -p $(FLAT_WORK)
 	@for level in head_group verifier; do \
@@ -38,7 +40,8 @@ flat-timing:
 	  fi; \
 	done
 	PARTITION_NETLIST=$(FLAT_WORK)/head_group_$(FLAT_STAGE).v TOP_NETLIST=$(FLAT_WORK)/verifier_$(FLAT_STAGE).v \
-	  CORNER=$(CORNER) $(if $(filter 1,$(DRY_RUN)),ALLOW_MISSING_SPEF=1 IDEAL_CLOCKS=1) \
+	  CORNER=$(CORNER) FLOW_HOME=$(FLOW_HOME) LIBERTY_SOURCE=$(LIBERTY_SOURCE) \
+	  $(if $(filter 1,$(DRY_RUN)),ALLOW_MISSING_SPEF=1 IDEAL_CLOCKS=1) \
 	  FLAT_WORK=$(FLAT_WORK) timeout $(CHECK_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/flat_timing_$(CORNER).log; \
 	  exit $${PIPESTATUS[0]}
 
@@ -57,14 +60,28 @@ utilization:
 	  $(if $(UTILIZATION_ODB),--odb $(UTILIZATION_ODB)) \
 	  || { status=$$?; [ $$status -eq 1 ] || echo "utilization: FAIL: openroad ended with exit status $$status"; exit 1; }
 
-# every check once, as make signoff runs them
+# every check once, as make signoff runs them: first those that read only the flow's results, which make signoff
+# runs beside the top's sign-off, then those that read sign-off's netlists and parasitics
+.PHONY: checks-layout checks-signed
+checks-layout:
+	status=0; \
+	$(MAKE) --no-print-directory xprop || status=1; \
+	$(MAKE) --no-print-directory xprop NETLIST=build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=head_group || status=1; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=verifier || status=1; \
+	$(MAKE) --no-print-directory channels || status=1; \
+	$(MAKE) --no-print-directory utilization LEVEL=head_group || status=1; \
+	exit $$status
+
+checks-signed:
+	status=0; \
+	$(MAKE) --no-print-directory flat-timing CORNER=slow || status=1; \
+	$(MAKE) --no-print-directory flat-timing CORNER=fast || status=1; \
+	$(MAKE) --no-print-directory clock-tree || status=1; \
+	exit $$status
+
 checks:
-	$(MAKE) --no-print-directory xprop
-	$(MAKE) --no-print-directory xprop NETLIST=build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v
-	$(MAKE) --no-print-directory scan-shift LEVEL=head_group
-	$(MAKE) --no-print-directory scan-shift LEVEL=verifier
-	$(MAKE) --no-print-directory flat-timing CORNER=slow
-	$(MAKE) --no-print-directory flat-timing CORNER=fast
-	$(MAKE) --no-print-directory clock-tree
-	$(MAKE) --no-print-directory channels
-	$(MAKE) --no-print-directory utilization LEVEL=head_group
+	status=0; \
+	$(MAKE) --no-print-directory checks-layout || status=1; \
+	$(MAKE) --no-print-directory checks-signed || status=1; \
+	exit $$status

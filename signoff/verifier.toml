@@ -2,11 +2,11 @@ include = "signoff/verifier.limits.toml"
 design = "design.json"
 patience = 4
 
-# Both levels' ECO variants, as make signoff builds them; -D top=base or top=eco judges the top before its second or
-# first ECO round.
+# Both levels' ECO variants, as make signoff builds them; -D top=base, eco or eco2 judges the top before its first,
+# second or third ECO round.
 [vars]
 partition = "eco"
-top = "eco2"
+top = "eco3"
 
 [files]
 synth = "build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v"

@@ -67,57 +67,68 @@ foreach net [$block getNets] {
 source $::env(ECO_ROUTE_LAYERS_TCL)
 global_route -start_incremental
 
-# capacitance
-# The resizer counts antenna diodes as fanout and sign-off does not. Nets over the kit's limit of 8 only by their
-# diodes are held for repair_design, which would otherwise split them with buffers that the setup repair cannot see
-# on the wires (one cost 0.6 ns).
-set fanout_limit 8
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} {
-    continue
-  }
-  set loads 0
-  set diodes 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
-        incr diodes
+# edits of the level's own ahead of the repairs (ECO_EDIT_TCL); ECO_REPAIR=0 leaves the repairs out, for a round
+# that makes only those edits
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+  source $::env(ECO_EDIT_TCL)
+}
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+if {$repair} {
+  # capacitance
+  # The resizer counts antenna diodes as fanout and sign-off does not. Nets over the kit's limit of 8 only by their
+  # diodes are held for repair_design, which would otherwise split them with buffers that the setup repair cannot see
+  # on the wires (one cost 0.6 ns).
+  set fanout_limit 8
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+          incr diodes
+        }
       }
     }
+    if {$loads > $fanout_limit && $loads - $diodes <= $fanout_limit} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
   }
-  if {$loads > $fanout_limit && $loads - $diodes <= $fanout_limit} {
-    $net setDoNotTouch 1
-    lappend held $net
+  puts "ECO: [llength $held] nets over the fanout limit only by their diodes"
+
+  # A port held by case analysis is constant to the resizer, so its net is never buffered. Such ports are released
+  # for repair_design alone (the top's test_mode crosses the die to every partition, 5.3 ns of slew unrepaired).
+  set case_ports [expr {[info exists ::env(ECO_CASE_PORTS)] ? $::env(ECO_CASE_PORTS) : ""}]
+  foreach port $case_ports {
+    unset_case_analysis [get_ports $port]
   }
-}
-puts "ECO: [llength $held] nets over the fanout limit only by their diodes"
+  set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
+  set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+  repair_design -cap_margin $cap_margin -slew_margin $slew_margin -verbose
+  foreach port $case_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  report_slack design
 
-# A port held by case analysis is constant to the resizer, so its net is never buffered. Such ports are released
-# for repair_design alone (the top's test_mode crosses the die to every partition, 5.3 ns of slew unrepaired).
-set case_ports [expr {[info exists ::env(ECO_CASE_PORTS)] ? $::env(ECO_CASE_PORTS) : ""}]
-foreach port $case_ports {
-  unset_case_analysis [get_ports $port]
+  # setup, then hold
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  report_slack setup
+  repair_timing -hold -hold_margin 0.05 -verbose
+  report_slack hold
+  report_check_types -max_capacitance -violators
+} else {
+  puts "ECO: repairs left out (ECO_REPAIR=0)"
+  report_slack edits
 }
-set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
-set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
-repair_design -cap_margin $cap_margin -slew_margin $slew_margin -verbose
-foreach port $case_ports {
-  set_case_analysis 0 [get_ports $port]
-}
-foreach net $held {
-  $net setDoNotTouch 0
-}
-report_slack design
-
-# setup, then hold
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-report_slack setup
-repair_timing -hold -hold_margin 0.05 -verbose
-report_slack hold
-report_check_types -max_capacitance -violators
 
 # legalise new and resized cells only
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
