@@ -35,3 +35,7 @@ verifier_signoff_1,2026-12-21,verifier,signoff,0.132,,0.049,,,,"SIGNOFF FAIL: 26
 verifier_lvs,2026-12-21,verifier,signoff,,,,,,,"--only lvs,levels after hg_signoff_4: both pass"
 flat_3,2026-12-21,both,flat,-0.081,-1.297,0.016,,,,"make flat-timing: slow setup -0.081 ns on 28 endpoints inside the partitions, hold +0.133; fast passes (hold +0.016); recovery and removal met on 35 reset sources"
 clock_3,2026-12-21,both,clock,,,,,,,"make clock-tree: core_clk 2.809 to 3.311 ns (skew 0.502), wr_clk 0.131, rd_clk 0.113, hclk 0.012; pass"
+verifier_drc,2026-12-21,verifier,signoff,,,,,0,,"--only drc on the eco2 top, alone on the machine: the kit's deck finds nothing (23 min, the front-end deck under 2 GB); the partitions and SRAMs are black boxes, checked at their own level; fails only on the pending row that it clears"
+flat_4,2026-12-21,both,flat,0.077,0,0.049,,,,"make flat-timing with the flow platform's Liberty (as the flow and sign-off read it) on hg_signoff_4 and verifier_signoff_1: slow setup +0.077, slow hold +0.172, fast hold +0.049; recovery +2.628 and +6.029, removal +0.459 and +0.141 ns; pass"
+verifier_eco3_h,2026-12-21,verifier,eco3,,,,,0,,"third ECO round, edit only: 15 SRAM inputs over 0.45 ns on sign-off's wires of verifier_signoff_1 buffered (A_DIN[13] at 0.680 and A_DIN[16] at 0.654 ns among them); 30 nets routed again, 0 violations, 0 antenna violations"
+verifier_eco3t,2026-12-21,verifier,signoff,0.132,,0.034,,,,"--only timing on verifier_eco3_h: slack, electrical, clocks, sdc, constrained, exceptions, corners and parasitics pass; no slew over a limit"

@@ -6,7 +6,7 @@ LEVEL ?= head_group
 CORNER ?= slow
 CHECK_TIMEOUT ?= 7200
 
-.PHONY: xprop scan-shift flat-timing clock-tree channels utilization checks
+.PHONY: xprop scan-shift flat-timing clock-tree channels utilization antenna antenna-self-test checks
 
 # four-state reset check on the RTL, or on NETLIST (the top's; the partition's netlist is added to it)
 xprop:
@@ -60,6 +60,17 @@ utilization:
 	  $(if $(UTILIZATION_ODB),--odb $(UTILIZATION_ODB)) \
 	  || { status=$$?; [ $$status -eq 1 ] || echo "utilization: FAIL: openroad ended with exit status $$status"; exit 1; }
 
+# antennas across the partitions' edges in the top's GDS, by a stricter reading of the kit's deck (ANTENNA_GDS to
+# name another GDS); the self-test draws a gate on a long wire with and without a diode
+PYTHON_EXE ?= python3
+ANTENNA_GDS ?= build/verifier/results/ihp-sg13g2/verifier/$(VERIFIER_VARIANT)/6_final.gds
+antenna:
+	$(PYTHON_EXE) scripts/antenna_check.py --gds $(ANTENNA_GDS) --top verifier --work $(CHECKS_WORK)/antenna \
+	  --timeout $(CHECK_TIMEOUT) --threads $(NUM_CORES)
+
+antenna-self-test:
+	$(PYTHON_EXE) scripts/antenna_check.py --self-test --work $(CHECKS_WORK)/antenna_self_test --threads 2
+
 # every check once, as make signoff runs them: first those that read only the flow's results, which make signoff
 # runs beside the top's sign-off, then those that read sign-off's netlists and parasitics
 .PHONY: checks-layout checks-signed
@@ -71,6 +82,7 @@ checks-layout:
 	$(MAKE) --no-print-directory scan-shift LEVEL=verifier || status=1; \
 	$(MAKE) --no-print-directory channels || status=1; \
 	$(MAKE) --no-print-directory utilization LEVEL=head_group || status=1; \
+	$(MAKE) --no-print-directory antenna || status=1; \
 	exit $$status
 
 checks-signed:

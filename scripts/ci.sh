@@ -31,6 +31,7 @@ function_checks=lock,design,bench,mutants,coverage
 verifier_job=$!
 
 step model-selftest python3 model/selftest.py
+step antenna-self-test make antenna-self-test
 step ci-place make ci-place NUM_CORES=8
 step check-floorplan make check-floorplan CHECK_STAGE=3_3_place_gp
 step early-head_group signoff run signoff/head_group.toml --early build/head_group/results/ihp-sg13g2/head_group/base/3_3_place_gp.odb
