@@ -39,3 +39,6 @@ verifier_drc,2026-12-21,verifier,signoff,,,,,0,,"--only drc on the eco2 top, alo
 flat_4,2026-12-21,both,flat,0.077,0,0.049,,,,"make flat-timing with the flow platform's Liberty (as the flow and sign-off read it) on hg_signoff_4 and verifier_signoff_1: slow setup +0.077, slow hold +0.172, fast hold +0.049; recovery +2.628 and +6.029, removal +0.459 and +0.141 ns; pass"
 verifier_eco3_h,2026-12-21,verifier,eco3,,,,,0,,"third ECO round, edit only: 15 SRAM inputs over 0.45 ns on sign-off's wires of verifier_signoff_1 buffered (A_DIN[13] at 0.680 and A_DIN[16] at 0.654 ns among them); 30 nets routed again, 0 violations, 0 antenna violations"
 verifier_eco3t,2026-12-21,verifier,signoff,0.132,,0.034,,,,"--only timing on verifier_eco3_h: slack, electrical, clocks, sdc, constrained, exceptions, corners and parasitics pass; no slew over a limit"
+antenna_hg_1,2026-12-21,head_group,antenna,,,,,10,,"make antenna on the signed-off partition's GDS (hg_signoff_4's): 10 markers, all one gate inside an SRAM at cumulative ratio 231.8 (Metal3 180.0), counted at Metal3 to TopMetal2; fail; 15 min on 4 threads"
+antenna_verifier_1,2026-12-21,verifier,antenna,,,,,42,,"make antenna on verifier_eco3_h's GDS: 42 markers on 5 gates (ratios 273.0, 231.8, 222.0, 208.9, 206.3): u_group3's scan_in[0] delay cell, the partition's SRAM gate, three log-SRAM gates; fail; 35 min on 4 threads"
+antenna_selftest_1,2026-12-21,none,antenna,,,,,7,,"make antenna-self-test: a drawn gate on 100 um2 of Metal1 gives 7 markers without a diode and none with a 1 um2 n+ diode on the wire; pass"
