@@ -42,3 +42,11 @@ verifier_eco3t,2026-12-21,verifier,signoff,0.132,,0.034,,,,"--only timing on ver
 antenna_hg_1,2026-12-21,head_group,antenna,,,,,10,,"make antenna on the signed-off partition's GDS (hg_signoff_4's): 10 markers, all one gate inside an SRAM at cumulative ratio 231.8 (Metal3 180.0), counted at Metal3 to TopMetal2; fail; 15 min on 4 threads"
 antenna_verifier_1,2026-12-21,verifier,antenna,,,,,42,,"make antenna on verifier_eco3_h's GDS: 42 markers on 5 gates (ratios 273.0, 231.8, 222.0, 208.9, 206.3): u_group3's scan_in[0] delay cell, the partition's SRAM gate, three log-SRAM gates; fail; 35 min on 4 threads"
 antenna_selftest_1,2026-12-21,none,antenna,,,,,7,,"make antenna-self-test: a drawn gate on 100 um2 of Metal1 gives 7 markers without a diode and none with a 1 um2 n+ diode on the wire; pass"
+make_signoff_1,2026-12-21,both,signoff,,,,,,,"make signoff NUM_CORES=8 on a clean clone of c614a3a (fb009d8 and 5fa66cf, checks and records only, pulled at 05:05): both levels from synthesis to GDS, ECOs, both whole sign-off runs and every project check; runs/make_signoff_1.rst"
+hg_signoff_5,2026-12-21,head_group,signoff,0.039,,0.035,,0,,"SIGNOFF PASS head_group in make_signoff_1: 30 passed (DRC with extra rules 4016 s); hg_signoff_4's figures to the last digit"
+verifier_eco_c,2026-12-21,verifier,eco,0.273,0,0.053,,0,,"make_signoff_1, first top ECO round: from -0.801 ns setup and -0.096 ns fast hold; 140 cells free, 298 nets routed again"
+verifier_eco2_c,2026-12-21,verifier,eco2,0.309,0,0.059,,0,,"make_signoff_1, second round: 25 cells free, 41 nets routed again"
+verifier_eco3_c,2026-12-21,verifier,eco3,0.312,0,0.028,,0,,"make_signoff_1, third round (edit only): 11 SRAM inputs over 0.45 ns buffered, 17 cells free, 22 nets; hold is the ECO's estimate before the new nets are routed"
+verifier_signoff_2,2026-12-21,verifier,signoff,0.313,,0.048,,0,,"make_signoff_1, top whole run: 30 passed, failed record only (power 182.88 mW with the partitions against 25.72 recorded; setup 0.313 against 0.132); IR 0.141%"
+verifier_record,2026-12-21,verifier,signoff,0.313,,0.048,,,,"--only power,slack --record on make_signoff_1's top: power_mw 182.885, setup 0.312705, hold 0.048354 written to runs/signoff.csv"
+antenna_verifier_2,2026-12-21,verifier,antenna,,,,,34,,"make antenna in make_signoff_1: 34 markers on 4 gates (231.8 in the partition's SRAM, 219.4 and 211.1 in the lower log SRAM, 200.3 in the east strip); fail"

@@ -24,11 +24,11 @@ verifier,die_area_um2,1.22394e+07
 verifier,excepted_endpoints,4352
 verifier,exceptions,15
 verifier,grade_interval_excess_cycles,0
-verifier,hold_slack_ns,0.049457
+verifier,hold_slack_ns,0.048354
 verifier,max_delays_ns,8.333
 verifier,period_ns,8.333
-verifier,power_mw,25.7203
-verifier,setup_slack_ns,0.131775
+verifier,power_mw,182.885
+verifier,setup_slack_ns,0.312705
 verifier,synth_cells,12996
 verifier,timed_endpoints,13249
 verifier,verdict_latency_excess_cycles,-2

@@ -10,11 +10,12 @@ register port.
 
 ![verifier, routed](runs/verifier_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The partition passed a whole sign-off run after its ECO
-(SIGNOFF PASS, run hg_signoff_4). The top's whole run (verifier_signoff_1) ended SIGNOFF FAIL: two SRAM inputs over
-their slew limit, a DRC run stopped for lack of memory, and LVS and levels checked before the partition's run had
-ended (both pass in run verifier_lvs). Every open item is listed in `signoff/pending` with its figure. RTL freeze is
-declared below.
+**Status: not signed off.** Both levels are routed to GDS, and `make signoff` ran end to end from a clean clone
+(runs/make_signoff_1.rst). In it the partition passed its whole sign-off run (SIGNOFF PASS, run hg_signoff_5) and the
+top's whole run passed every check of the design and failed only `record`, whose figures were then renewed
+(verifier_signoff_2, runs/make_signoff_1.rst). The project's own checks that miss are a stricter antenna reading of both GDS
+files (four gates over the ratio of 200) and the partition's routed utilization (59.05% against 54%). Every open
+item is listed in `signoff/pending` with its figure. RTL freeze is declared below.
 
 ## Targets and results
 
@@ -23,24 +24,25 @@ gave the figure.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | signoff bench and goals, hg_signoff_4 |
+| Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | signoff bench and goals, hg_signoff_5, verifier_signoff_2 |
 | Verdict latency | 20 + 240/P = 80 core cycles | 78 | same |
-| Bench on RTL | every run passes | 11 of 11 at both levels | hg_signoff_4, verifier_signoff_1 |
-| Stop-restart simulation | passes on RTL and both netlists | passes on RTL, synthesized and final netlists (gatesim, four starts each) | hg_signoff_4, verifier_signoff_1 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 15, top 29 and 17 | hg_signoff_4, verifier_signoff_1 |
-| Coverage | 90% of lines and branches | top 99.69% of lines and 97.24% of branches, partition 99.59% and 97.40%, in CI | verifier_signoff_1, hg_signoff_4 |
-| Setup and hold, every corner and mode | 0 ns | partition met (setup +0.039 ns slow, hold +0.035 ns fast); top met at its own level (setup +0.132 ns, hold +0.049 ns); flat across both levels, setup -0.081 ns at the slow corner on 28 endpoints inside the partitions | hg_signoff_4, verifier_signoff_1, flat_3 |
-| Recovery and removal | met on every reset at both corners | met on all 35 reset sources: recovery +2.549 ns (slow) and +5.978 ns (fast), removal +0.439 ns (slow) and +0.128 ns (fast) | flat_3 |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.809 to 3.311 ns, skew 0.502 ns, across both levels' 27,492 registers | clock_3 |
-| wr_clk, rd_clk, hclk skew | 0.5 ns | 0.131, 0.113 and 0.012 ns | clock_3 |
-| Partition utilization | 54% over the placeable area | 59.05% routed; 54% would need a die of 2,037.7 x 1,245.5 um | utilization, hg_eco_3 |
-| Channels between partitions | at most 25 um | 20 um, no cells | channel check |
-| Static IR drop | 2% partition, 1% top | partition 0.0875%; top 0.12% (VDD) and 0.13% (VSS), ideal supplies on the TopMetal2 pins | hg_signoff_4, verifier_signoff_1 |
-| DRC and LVS | clean | partition clean, with the kit's extra rules; top LVS clean (verifier_lvs); top DRC without a verdict yet, since its front-end deck was stopped by the kernel at 16 GB in verifier_signoff_1 and a DRC-only rerun (verifier_drc) had not ended when this pass closed | hg_signoff_4, verifier_lvs, verifier_signoff_1 |
-| Power | | 39.29 mW per partition on the workload; 25.72 mW at the top (its own logic and SRAMs, the partitions as their Liberty views give them) | hg_signoff_4, verifier_signoff_1 |
-| Partition size | about 17,000 instances | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_4 |
-| Partition outline | about 1,950 x 880 um | 1,972.8 x 1,205.82 um, from the netlist | hg_route_3 |
-| Top outline | about 2,480 x 3,660 um | 2,498.4 x 4,898.88 um | verifier_route_h |
+| Bench on RTL | every run passes | 11 of 11 at both levels | hg_signoff_5, verifier_signoff_2 |
+| Stop-restart simulation | passes on RTL and both netlists | passes on RTL, synthesized and final netlists (gatesim, four starts each) | hg_signoff_5, verifier_signoff_2 |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 15, top 29 and 17 | hg_signoff_5, verifier_signoff_2 |
+| Coverage | 90% of lines and branches | top 99.68% of lines and 97.24% of branches, partition 99.59% and 97.40%, in CI | verifier_signoff_2, hg_signoff_5 |
+| Setup and hold, every corner and mode | 0 ns | partition met (setup +0.039 ns slow, hold +0.035 ns fast); top met at its own level (setup +0.313 ns, hold +0.048 ns); flat across both levels (both final netlists and sign-off's SPEF, each partition copy by -path) setup +0.077 ns slow and hold +0.048 ns fast | hg_signoff_5, verifier_signoff_2, flat-timing in make_signoff_1 |
+| Recovery and removal | met on every reset at both corners | met on all 35 reset sources: recovery +2.628 ns (slow) and +6.029 ns (fast), removal +0.466 ns (slow) and +0.153 ns (fast) | flat-timing in make_signoff_1 |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.811 to 3.314 ns, skew 0.503 ns, across both levels' 27,492 registers | clock-tree in make_signoff_1 |
+| wr_clk, rd_clk, hclk skew | 0.5 ns | wr_clk 0.134 ns (1.802 to 1.936 ns), rd_clk 0.113 ns in each group, hclk 0.010 ns | clock-tree in make_signoff_1 |
+| Partition utilization | 54% over the placeable area | 59.05% routed; 54% would need a die of 2,037.7 x 1,245.5 um | utilization in make_signoff_1 |
+| Channels between partitions | at most 25 um | 20 um, no cells | channels in make_signoff_1 |
+| Static IR drop | 2% partition, 1% top | partition 0.0875%; top 0.141%, ideal supplies on the TopMetal2 pins | hg_signoff_5, verifier_signoff_2 |
+| DRC and LVS | clean | both levels clean, the partition with the kit's extra rules; the top reads the partitions and SRAMs as black boxes | hg_signoff_5, verifier_signoff_2 |
+| Antennas | the kit's ratios | sign-off's check on the routed databases passes at both levels; the project's stricter reading of the GDS finds four gates over the ratio of 200 (231.8 inside the partition's SRAM, 219.4 and 211.1 inside a log SRAM, 200.3 in the top's strip) | hg_signoff_5, verifier_signoff_2, antenna_hg_1, antenna_verifier_2 |
+| Power | | 39.29 mW per partition on the workload; 182.88 mW for the whole verifier, the four partitions included | hg_signoff_5, verifier_signoff_2 |
+| Partition size | about 17,000 instances | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_5 |
+| Partition outline | about 1,950 x 880 um | 1,972.8 x 1,205.82 um, from the netlist | hg_signoff_5 |
+| Top outline | about 2,480 x 3,660 um | 2,498.4 x 4,898.88 um | verifier_signoff_2 |
 
 ## RTL freeze
 
@@ -62,14 +64,17 @@ It runs the reference model's self-test, `signoff run --only lock,design,bench,m
 partition's flow through global placement with the flow's own checks (no unconstrained endpoint, no unmatched
 constraint, legal macros, connected supplies), the floorplan and scan check, and `signoff run --early` on both levels.
 
-`make signoff` builds both levels from a clean checkout and judges them (several hours on 6 to 8 threads). The
-partition is synthesized, placed, given its clock tree and routed, extracted by sign-off (`--only parasitics`) and
-repaired by the scripted ECO (`flow/common/eco.tcl`, flow variant `eco`), and its views are written one corner per
-session. The top is built on those views, then takes two ECO rounds (variants `eco` and `eco2`), since the nets that a
-round adds are timed without wires. `make signoff` then runs `signoff run` on both levels and the project's own checks
-(`make checks`). Other targets: `make bench`, `make model` (the Murphi models, outside CI, needs the Debian package
-rumur), `make cases`, `make eco-head_group`, `make eco-verifier`, `make checks`, `make views`, `make
-image-verifier-routed`.
+`make signoff NUM_CORES=8` builds both levels from a clean checkout and judges them (4 h 46 min on 15 cores in make_signoff_1,
+NUM_CORES being each tool's threads). The partition is synthesized, placed, given its clock tree and routed, extracted
+by sign-off (`--only parasitics`) and repaired by the scripted ECO (`flow/common/eco.tcl`, flow variant `eco`), and its
+views are written one corner per session. Its whole sign-off run then goes beside the top's flow. The top is built on
+the partition's views and takes three ECO rounds (variants `eco`, `eco2` and `eco3`): the first two repair, since the
+nets that a round adds are timed without wires, and the third only buffers SRAM inputs whose slew on sign-off's wires
+is over 0.45 ns (`flow/verifier/eco_sram_inputs.tcl`). The top's whole sign-off run follows the partition's, since it
+reads that report, beside the project's checks that read only flow results; the checks that read sign-off's netlists
+and parasitics come last (`make checks` runs them all). Other targets: `make bench`, `make model` (the Murphi models,
+outside CI, needs the Debian package rumur), `make cases`, `make eco-head_group`, `make eco-verifier`, `make checks`,
+`make views`, `make image-verifier-routed`.
 
 Tools the project needs: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys, the IHP SG13G2 PDK at `$PDK_ROOT`, Verilator,
@@ -80,11 +85,22 @@ Where `signoff` does not measure a target, a script of the project's own does, a
 `scripts/scan_shift.py` (a shift through every chain of the final netlists), `scripts/flat_timing.tcl` (both levels
 flat in sta, with recovery and removal by reset source), `scripts/clock_tree_check.py` (insertion and skew across the
 levels), `scripts/utilization.py` (routed standard-cell utilization and the die that 54% would need),
-`scripts/channel_check.py`, and `scripts/check_floorplan.py` (floorplan and scan targets, in CI).
+`scripts/channel_check.py`, `scripts/antenna_check.py` (antennas in the top's GDS by a stricter reading of the kit's
+deck, since sign-off's antenna check reads the routed database and the partition's abstract carries no antenna
+values; its self-test is in CI) and `scripts/check_floorplan.py` (floorplan and scan targets, in CI).
 
-A first run of `make signoff` from an empty build folder in a clean clone built the partition through its ECO and
-views and the top to its first GDS. It was started again after the top's second ECO round landed, was stopped before
-the sign-off runs, and so has not yet shown the whole target from a clean checkout. The figures above come from the same targets run in the development checkout.
+Flat timing reads the libraries that the flow and sign-off read, the flow platform's standard-cell Liberty among
+them. The kit itself ships a later revision of that Liberty (0.1.4 against 0.1.3), about 2.4% slower on the
+partition's worst path; neither level has been closed or signed off with it (`kit_liberty_revision` in
+`signoff/pending`, and `make flat-timing LIBERTY_SOURCE=kit` times with it).
+
+`make signoff NUM_CORES=8` ran end to end on a clean clone with an empty build folder in 4 h 46 min
+(runs/make_signoff_1.rst): both levels from synthesis to GDS, the partition's ECO and views, the top's three ECO
+rounds, both whole sign-off runs and every project check. The figures above come from that run. Its top run failed
+only `record`, since runs/signoff.csv still held the first top run's setup slack and a power figure without the
+partitions; those figures were then renewed by `signoff run --only power,slack --record` on the same build, and a
+whole run of the top against them has not been made since. The target exits with a failure while any project check
+misses (antennas and utilization now).
 
 The top's sign-off configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release
 run does above 10,000 cells. Read flat, the top holds four copies of the partition and those decks would take hours.
