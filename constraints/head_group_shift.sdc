@@ -31,15 +31,17 @@ set_max_fanout 8 [current_design]
 source /opt/signoff/sdc.tcl
 
 # readback stream (west), 40% of rd_clk outside
-# The minimum is minus the whole rd_clk insertion (top and partition), so the hold delay is built here.
+# The top times these inputs from its own rd_clk pin, and the flops here see that edge up to 1.14 ns later at the
+# slow corner. The minimum is minus that insertion and 0.26 ns of margin, so the hold delay is built here.
 set readback_inputs [get_ports {rd_rst_n rd_data[*] rd_valid[*] rd_start[*]}]
 set_input_delay {*}[at_mean_arrival rd_clk] -max [expr {0.40 * $stream_period}] $readback_inputs
-set_input_delay {*}[at_mean_arrival rd_clk] -min -2.4 $readback_inputs
+set_input_delay {*}[at_mean_arrival rd_clk] -min -1.4 $readback_inputs
 
 # written stream (west), 45% of wr_clk outside
+# As above, with wr_clk's insertion from the top's pin (up to 1.94 ns) and the same margin
 set written_inputs [get_ports {wr_rst_n wr_data[*] wr_valid wr_start[*]}]
 set_input_delay {*}[at_mean_arrival wr_clk] -max [expr {0.45 * $stream_period}] $written_inputs
-set_input_delay {*}[at_mean_arrival wr_clk] -min -4.2 $written_inputs
+set_input_delay {*}[at_mean_arrival wr_clk] -min -2.2 $written_inputs
 
 # core links, configuration and status (east), 75% of core_clk outside
 # Every core_clk port between the levels is registered on both sides, and the top keeps 75% of the period.

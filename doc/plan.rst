@@ -18,15 +18,18 @@ The design has two levels. The partition ``head_group`` serves one head group of
 placed four times, as ``u_group0`` to ``u_group3``, with group 0 at the north. The top ``verifier`` holds the four
 copies, the verdict and replay arbiters, the count log and the AHB-Lite register port.
 
-============ ========= ============================== ======================================
-Level        Copies    Macros                         Estimated size
-============ ========= ============================== ======================================
-head_group   4         4 x RM_IHPSG13_1P_512x64       about 17,000 instances
-verifier     1         2 x RM_IHPSG13_1P_256x32       about 14,000 instances of its own
-============ ========= ============================== ======================================
+============ ========= ========================== ==================== ===============================
+Level        Copies    Macros                     First estimate       Planned size (measured)
+============ ========= ========================== ==================== ===============================
+head_group   4         4 x RM_IHPSG13_1P_512x64   17,000 instances     about 37,600 logic cells
+verifier     1         2 x RM_IHPSG13_1P_256x32   14,000 instances     about 13,000 cells of its own
+============ ========= ========================== ==================== ===============================
 
-In all the block has about 82,000 instances and 18 SRAMs. It is signed off at the kit's corners slow_1p08V_125C,
-typ_1p20V_25C and fast_1p32V_m40C.
+The first estimates were low. Trial synthesis at P = 4 gave a partition of about 37,600 logic cells (40,600 with
+buffers and ties), because it holds about 7,600 flops and two Berlekamp-Massey lanes of about 5,300 cells, and P moves
+it by under 2% (runs/cell_counts.rst). The measured counts are the planned sizes, and the design is neither padded nor
+cut to the estimate. In all the block has about 163,000 logic cells and 18 SRAMs. It is signed off at the kit's corners
+slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
 
 Each group's readback and written stream come in on the west edge, on the group's ``rd_clk`` and the shared ``wr_clk``.
 In the partition both streams cross into ``core_clk`` in dual-clock FIFOs. Eight track units frame the pairs, compute
@@ -509,12 +512,16 @@ partition core_clk ports, both directions     core_clk  75%, 6.25 ns     0      
 Inside the top every core_clk port between the levels is registered on both sides. The partition keeps 25% of the
 period for its side of such a path, and the top has the other 75% less uncertainty, 6.0 ns.
 
-The sources of the west inputs launch on the clock as it is at our pin, while the capture flops sit about 2.4 ns
-(rd_clk) and 4.2 ns (wr_clk) down the trees at the slow corner. For hold we take the data as changing when the clock is
-at the pin, so the partition constraints give the west inputs a minimum input delay of minus the whole insertion, -2.4
-ns for the readback and -4.2 ns for the written stream. The partition flow builds the delay in its west column, and the
-flat timing confirms it. For setup the budget from the mean arrival is the pessimistic case, and it is generous on a 50
-ns period.
+The sources of the west inputs launch on the clock as it is at our pin, while the capture flops sit down the trees. In
+the first layout, the built rd_clk reached the partition's flops 1.02 to 1.14 ns after the top's pin and wr_clk 1.80 to
+1.94 ns after it, at the slow corner (make_signoff_1). For hold we take the data as changing when the clock is at the
+pin, so the partition constraints give the west inputs a minimum input delay of minus the built insertion and 0.26 ns of
+margin, -1.4 ns for the readback and -2.2 ns for the written stream. The partition flow builds the delay next to the west
+pins, and the flat timing checks hold across both levels at both corners. The margin covers a longer trunk on the new
+outline. The chip must keep two things true for this to hold: the data at the west pins must not change before the
+clock edge reaches our pin (a minimum input delay of 0 at the pin), and the block's insertion from the pin must stay
+under 1.4 ns (rd_clk) and 2.2 ns (wr_clk), which is ours to keep. For setup the budget from the mean arrival is the
+pessimistic case, and it is generous on a 50 ns period.
 
 Clock-domain crossings
 ----------------------
@@ -548,36 +555,73 @@ The in_reset bit is not a crossing. It is sampled in its own stream's domain, wi
 Floorplan
 ---------
 
-The partition starts at about 1,950 um by 880 um. Its four SRAMs are 784.48 um by 191.34 um each, with all signal pins
-on one long edge. They stand in two rows of two, pushed to the east edge and flush with the north and south edges, which
-takes 1,569 um of the width. The north row has its pin edge facing south and the south row is mirrored, so both pin
-edges face the central band. That band is 880 - 2 x 191.34 = 497 um tall between the rows. Each SRAM has a hard halo of
-15 um along its pin edge and 5 um elsewhere, and a soft placement blockage 25 um deep in front of the pin edge, which
-leaves about 467 um of the band for cells. The west column, about 380 um wide over the full height, holds the FIFOs, the
-clock monitors, the rd_clk and wr_clk logic and the hold delay of the west inputs. The central band holds the track
-units, the decoder and the verdict former, with the replay reader near the east edge. The SRAMs block Metal1 to Metal4,
-so the syndrome and Chien XOR trees stay in the middle of the band, away from the pin edges.
+The outline is set by two requirements. The routed partition must fill 54% of its placeable area (the core less the
+SRAMs and their hard halos) within one point, and the top, four partitions stacked with the east strip, must be about
+two wide by three tall (width over height between 0.6 and 0.75). The first layout missed both: its partition was 1,972.8
+um by 1,205.8 um and routed at 59.05%, and its top was 2,498 um by 4,899 um (0.51). Both were corrected at RTL freeze,
+and the outline is fixed in the limits as goals: at most 2.59 mm2 for the partition, and at most 12.8 mm2 with an aspect
+of 0.6 to 0.75 for the top.
+
+Partition
+~~~~~~~~~
+
+The partition's four SRAMs are 784.48 um by 191.34 um each, with all signal pins on one long edge. They stand in two
+rows of two, pushed to the east edge and flush with the north and south edges, which takes 1,569 um of the width. The
+north row has its pin edge facing south and the south row is mirrored, so both pin edges face the central band. Each
+SRAM has a hard halo of 15 um along its pin edge and 5 um elsewhere, and a soft placement blockage 25 um deep in front of
+the pin edge. West of the SRAMs the logic has the full height of the core. The FIFOs, the clock monitors, the rd_clk and
+wr_clk logic and the hold delay of the west inputs sit next to the west pins, and the track units, the decoder and the
+verdict former fill the rest of the west area and the central band, with the replay reader near the east edge. The SRAMs
+block Metal1 to Metal4, so the syndrome and Chien XOR trees are kept away from the pin edges by the soft blockages.
+
+The area comes from the routed netlist of the first layout. It had 995,084 um2 of standard cells (hold buffers, the
+clock tree, ECO cells and antenna diodes included, fill left out) on a synthesized netlist of 760,979 um2, counting each
+flop as its scan twin, so routing added 31%. Hold buffers were 6.9% of it (4,220 cells), and half of those (2,136)
+delayed the west inputs for the whole insertion budget. The west inputs' minimum delays now follow the built trees
+(below), which we expect to remove about 1,000 of them, so scripts/size_floorplan.py allows 29% for routing.
 
 =================================================== ==================
 Partition area                                      um2
 =================================================== ==================
-core, 1,950 x 880                                   1,716,000
-four SRAMs with their hard halos, 794.5 x 211.3     671,600
-placeable area                                      1,044,400
-standard cells at 54%                               about 564,000
+synthesized cells, flops as scan flops              760,979
+routed estimate, +29%                               981,663
+placeable area at 54%                               1,817,895
+four SRAMs with their hard halos, 794.5 x 205.7     653,669
+core needed                                         2,471,564
 =================================================== ==================
 
-The partition has 157 west pins (readback, written stream and the two written-stream clock and reset pins), 132 east
-pins in core_clk and 8 south test pins. On the west edge that is one pin every 5.6 um.
+The width is chosen for the top's aspect. Four partitions of width W and height H stack to 4H + 60 um, and the top is
+W + 420 um wide (the west strip, a channel and the east strip below). With W x H fixed by the area, an aspect of about
+two to three gives W of about 2,400 um. The core is then 2,391.36 um wide and 1,035.72 um (274 rows) tall, and the die
+2,400.00 um by 1,050.84 um (2.522 mm2). The rows keep 807 um west of the SRAMs and a central band of 1,035.72 - 2 x 191.34
+= 653 um between them.
 
-The top is about 2,480 um wide and 3,660 um tall. The four partitions stack on the west edge, group 0 at the north, with
-20 um plain channels between them, so they take 4 x 880 + 3 x 20 = 3,580 um of the height, and the rest is core margin.
-A 30 um strip along the west edge holds the top's input buffers and the wr_clk distribution. East of a 20 um channel, a
-strip of about 470 um holds the top logic. The AHB slave and register file sit at its north under the AHB pins and the
-arbiters at mid height beside the east link pins and core_clk. The two log SRAMs (416.64 um by 118.78 um) are turned a
-quarter, so that their pins face west into the strip, and stand one above the other against the east edge just above
-the east pins. No net then has to cross an SRAM, whose Metal4 supply pins and straps leave no track over it. The width adds up to 30 + 1,950 + 20 + 470 = 2,470 um and the core
-margin.
+The partition has 157 west pins, the readback on the upper half and the written stream on the lower half, one every 6.3
+um. Its 132 east pins (configuration and status at the north, then core_clk and core_rst_n, the verdict and replay links)
+lie in the central band, between the SRAM rows, one every 4.6 um. The 8 test pins are on the south edge under the west
+area. Every input pin has an antenna diode beside it inside the partition, so a gate behind the pin is protected
+however the top's wire reaches it.
+
+Top
+~~~
+
+The four partitions stack on the west edge, group 0 at the north, with 20 um plain channels between them, so they take
+4 x 1,050.84 + 3 x 20 = 4,263 um of the height. A 30 um strip along the west edge holds the top's input buffers and the
+wr_clk and rd_clk trunks. East of a 20 um channel, the east strip holds the top logic: the AHB slave and register file
+at the north under the AHB pins, and the arbiters at mid height beside the east link pins and core_clk. The two log
+SRAMs (416.64 um by 118.78 um) are turned a quarter, so that their pins face west into the strip, and stand one above the
+other against the east edge just above the east pins. No net then has to cross an SRAM, whose Metal4 supply pins and
+straps leave no track over it.
+
+The east strip is sized for what it carries. Its own cells need about 150 um of width at 54% over the full height (a
+routed estimate of 264,673 um2 from the synthesized top), but beside the log SRAMs it must also pass the links and
+configuration nets of the groups that lie beyond them, about 270 nets, which at about three vertical tracks per micron on
+Metal2, Metal4 and TopMetal1, kept half free, take some 180 um. The strip is therefore the turned SRAM with its halos
+(169 um) and a 200 um lane, 369 um wide. In the first layout it was 467 um, sized for an SRAM that was not turned, and the
+top's cells filled 12% of it.
+
+The width adds up to 30 + 2,400 + 20 + 369 = 2,819 um and the core margin, so the die is 2,827.68 um by 4,278.96 um
+(12.10 mm2, width over height 0.661).
 
 ========= ================================================================= ======
 Side      Top pins                                                          Count
@@ -588,17 +632,6 @@ east      core_clk, core_rst_n, verdict and replay links, at mid height      108
 north     AHB-Lite, over the east strip                                      88
 south     test_mode, scan_en, scan_in, scan_out                              30
 ========= ================================================================= ======
-
-These outlines are the starting point. The script scripts/size_floorplan.py recomputes the partition outline from the
-synthesized netlist, for 54% standard-cell utilization over the placeable area of the routed partition. It counts every
-flop as its scan twin and allows for the growth from the clock tree and timing repair. The top outline follows from the
-partition's. At RTL freeze the outline is fixed in the limits as a goal on die area.
-
-The synthesized partition has about 37,400 logic cells at P = 4, more than twice the first estimate of 17,000, because
-it holds about 7,600 flops (the FIFOs, the holding registers, the gathered words and compare buffers, and the slot
-tables). The script therefore gives a die of 1,972.8 um by 1,205.8 um, which keeps the SRAM rows and the west column as
-above with a central band of about 820 um. The top follows at 2,498 um by 4,899 um, with the same 20 um channels and 30 um
-west strip. The run records in runs/ (head_group_placement and verifier_placement) give the figures of each run.
 
 Power
 -----

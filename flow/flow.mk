@@ -25,6 +25,15 @@ VERIFIER_RESULTS = build/verifier/results/ihp-sg13g2/verifier/base
 STDCELL_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
+# SRAM views for the flow's antenna repair
+# The strict antenna reading of the GDS counts the macro's own wiring behind each input pin, about 45 of the ratio
+# of 200 on one address pin, which the LEF leaves out. Halving the gate area makes the flow's repair keep the
+# wiring outside to half the ratio.
+SRAM_ANTENNA_SCALE = 0.5
+build/macros/%.lef: $(SRAM_LEF)/%.lef scripts/antenna_lef.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/antenna_lef.py $< $@ --scale $(SRAM_ANTENNA_SCALE)
+
 # partition
 .PHONY: synth-head_group floorplan-head_group place-head_group cts-head_group abstract-head_group
 synth-head_group:
@@ -34,7 +43,8 @@ $(HEAD_GROUP_RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/head_group/config.mk
 	$(HEAD_GROUP_FLOW) synth
 
 # The outline follows the synthesized netlist.
-build/head_group/floorplan.mk: $(HEAD_GROUP_RESULTS)/1_2_yosys.v flow/head_group/config.mk scripts/size_floorplan.py
+build/head_group/floorplan.mk: $(HEAD_GROUP_RESULTS)/1_2_yosys.v flow/head_group/config.mk scripts/size_floorplan.py \
+  build/macros/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 	$(PYTHON) scripts/size_floorplan.py --netlist $< --top head_group --config flow/head_group/config.mk \
 	  --liberty $(STDCELL_LIBERTY) --sram-lef $(SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --output $@
 
@@ -47,7 +57,11 @@ place-head_group: build/head_group/floorplan.mk
 cts-head_group: build/head_group/floorplan.mk
 	$(HEAD_GROUP_FLOW) cts
 
-.PHONY: route-head_group final-head_group
+.PHONY: grt-head_group route-head_group final-head_group
+# through global route only, to judge a floorplan or a setting before detailed routing
+grt-head_group: build/head_group/floorplan.mk
+	$(HEAD_GROUP_FLOW) $(HEAD_GROUP_RESULTS)/5_1_grt.odb
+
 route-head_group: build/head_group/floorplan.mk
 	$(HEAD_GROUP_FLOW) route
 
@@ -64,7 +78,7 @@ abstract-head_group: $(if $(filter 4_cts,$(ABSTRACT_STAGE)),cts-head_group,final
 	done
 
 # top
-.PHONY: synth-verifier floorplan-verifier place-verifier cts-verifier route-verifier final-verifier
+.PHONY: synth-verifier floorplan-verifier place-verifier cts-verifier grt-verifier route-verifier final-verifier
 # The netlist only: the synthesized database needs the partition's abstract, which CI's build does not have yet.
 synth-verifier:
 	$(VERIFIER_FLOW) $(VERIFIER_RESULTS)/1_2_yosys.v
@@ -72,7 +86,8 @@ synth-verifier:
 $(VERIFIER_RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/verifier/config.mk
 	$(VERIFIER_FLOW) synth
 
-build/verifier/floorplan.mk: $(VERIFIER_RESULTS)/1_2_yosys.v $(HEAD_GROUP_SIGNED)/head_group.lef flow/verifier/config.mk scripts/size_floorplan.py
+build/verifier/floorplan.mk: $(VERIFIER_RESULTS)/1_2_yosys.v $(HEAD_GROUP_SIGNED)/head_group.lef flow/verifier/config.mk scripts/size_floorplan.py \
+  build/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 	$(PYTHON) scripts/size_floorplan.py --netlist $< --top verifier --config flow/verifier/config.mk \
 	  --liberty $(STDCELL_LIBERTY) --sram-lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 	  --partition-lef $(HEAD_GROUP_SIGNED)/head_group.lef --output $@
@@ -85,6 +100,9 @@ place-verifier: build/verifier/floorplan.mk
 
 cts-verifier: build/verifier/floorplan.mk
 	$(VERIFIER_FLOW) cts
+
+grt-verifier: build/verifier/floorplan.mk
+	$(VERIFIER_FLOW) $(VERIFIER_RESULTS)/5_1_grt.odb
 
 route-verifier: build/verifier/floorplan.mk
 	$(VERIFIER_FLOW) route

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Level outline for the target utilization at the routed stage, from the synthesized netlist.
 
-A partition gets two rows of two SRAMs on the east and its west column. The top stacks four partitions
-(from their abstract) on the west and sizes its east strip for its own logic and the log SRAMs.
+A partition gets two rows of two SRAMs on the east, and the logic west of and between them. The top stacks four
+partitions (from their abstract) on the west and sizes its east strip for its own logic, the log SRAMs and the links.
 """
 
 import argparse
@@ -61,24 +61,30 @@ def main():
 
     if args.partition_lef:
         # partitions stacked on the west behind the west strip, top logic and log SRAMs in the east strip
+        # The log SRAMs are turned (R270), so their height lies across the strip, and beside them the strip keeps
+        # a lane for the partitions' east links on their way to the arbiters.
         partition_width, partition_height = lef_macro_size(args.partition_lef, args.partition)
         channel = float(config["PARTITION_CHANNEL"])
         core_height = snap(partitions * partition_height + (partitions - 1) * channel, ROW_HEIGHT)
-        blocked = sram_count * (sram_width + 2 * side_halo) * (sram_height + pin_halo + soft_depth + 40)
-        strip = max(sram_width + 2 * side_halo + 40, (placeable + blocked) / core_height)
+        across = sram_height + 2 * side_halo + pin_halo + soft_depth
+        blocked = sram_count * across * (sram_width + 2 * side_halo)
+        least = across + float(config["EAST_LINK_LANE"])
+        strip = max(least, (placeable + blocked) / core_height)
         west_strip = float(config["WEST_STRIP"])
         core_width = snap(west_strip + partition_width + channel + strip, SITE_WIDTH)
         print(f"partitions             {partitions} x {partition_width:.2f} x {partition_height:.2f} um")
-        print(f"east strip             {strip:8.2f} um wide")
+        print(f"east strip             {strip:8.2f} um wide ({least:.2f} um for the SRAMs and the link lane, "
+              f"{(placeable + blocked) / core_height:.2f} um for the area)")
     else:
-        # two rows of two SRAMs on the east, the west column beside them
-        west_column = float(config["WEST_COLUMN"])
+        # two rows of two SRAMs against the east edge, flush with the north and south edges, so that their halos
+        # there fall outside the core; the width is set, and the height follows from the area
+        core_width = snap(float(config["CORE_WIDTH"]), SITE_WIDTH)
         row_width = 2 * sram_width + 3 * side_halo
-        core_width = snap(west_column + row_width, SITE_WIDTH)
-        blocked = sram_count * (sram_width + 2 * side_halo) * (sram_height + pin_halo + side_halo)
+        blocked = sram_count * (sram_width + 2 * side_halo) * (sram_height + pin_halo)
         band_least = 2 * (pin_halo + soft_depth) + 20 * ROW_HEIGHT
         core_height = max((placeable + blocked) / core_width, 2 * sram_height + band_least)
         core_height = snap(core_height, ROW_HEIGHT)
+        print(f"west of the SRAMs      {core_width - row_width:8.2f} um")
 
     margin_x = snap(margin, SITE_WIDTH)
     margin_y = snap(margin, ROW_HEIGHT)

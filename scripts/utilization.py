@@ -13,7 +13,7 @@ from flow_config import read_config, results_dir, union_area  # noqa: E402
 import odb  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BAND = 0.04
+BAND = 0.01
 LEFT_OUT = {"CORE_SPACER": "fill", "CORE_WELLTAP": "tap"}
 
 

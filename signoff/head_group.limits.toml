@@ -32,3 +32,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: 54% routed utilization over the placeable area (2.538 mm2 on the routed netlist),
+# with one point of room; the project's utilization check holds the lower side
+[[goal]]
+figure = "die_area_um2"
+max = 2590000

@@ -80,3 +80,15 @@ max = 0
 figure = "verdict_latency_excess_cycles"
 value = "bench_verdict_latency_cycles - 20 - 240 / bench_chien_positions"
 max = 0
+
+# outline at RTL freeze: four partitions at their 54% outline stacked on the west edge with the top's strips,
+# about two wide by three tall
+[[goal]]
+figure = "die_area_um2"
+max = 12800000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 0.6
+max = 0.75

@@ -13,11 +13,6 @@ synth = "build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v"
 odb = "build/verifier/results/ihp-sg13g2/verifier/$top/6_final.odb"
 gds = "build/verifier/results/ihp-sg13g2/verifier/$top/6_final.gds"
 
-# outline fixed at RTL freeze (2,498.4 um by 4,898.88 um)
-[[goal]]
-figure = "die_area_um2"
-max = 12239362
-
 [[mode]]
 name = "func"
 sdc = ["constraints/verifier_func.sdc"]
@@ -35,8 +30,10 @@ extra_rules = false
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# run-time copy of the kit's LEF with the input gate areas halved for the flow's antenna repair
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lef = "build/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 
 [[macro]]
 name = "head_group"

@@ -10,7 +10,9 @@ export SRAM_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
 # The platform's Liberty copies of this SRAM give the output max_capacitance as 6.4e-14 pF, which stops the resizer
 # (RSZ-0169). The PDK's own views of the same macro give 0.064 pF and are otherwise equal.
 SRAM_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+# The SRAM's LEF is a run-time copy with its input gate areas halved (make's build/macros rule), so that the
+# antenna repair allows for the macro's own wiring behind each pin, which the LEF does not count.
+export ADDITIONAL_LEFS = build/macros/$(SRAM_MASTER).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBERTY)/$(SRAM_MASTER)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_LIBERTY)/$(SRAM_MASTER)_fast_1p32V_m55C.lib
@@ -31,8 +33,10 @@ export FLOW_SDC_FILE = flow/head_group/flow.sdc
 # floorplan
 # The outline comes from scripts/size_floorplan.py, run on the synthesized netlist with these figures.
 export TARGET_UTILIZATION = 0.54
-export ROUTED_GROWTH = 0.18
-export WEST_COLUMN = 380
+export ROUTED_GROWTH = 0.29
+# Wide and flat, so that four stacked beside the top's east strip give the top its aspect. The height follows from
+# the routed area, hold buffers and ECO cells included.
+export CORE_WIDTH = 2391.36
 export CORE_MARGIN = 4
 export SRAM_PIN_HALO = 15
 export SRAM_SIDE_HALO = 5
@@ -64,7 +68,8 @@ export POST_CTS_TCL = flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/head_group/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/common/antenna_margin.tcl
 # Repair at global route with a wider hold margin than after the tree: hold read up to 0.05 ns worse once
 # extracted than on global-route parasitics (77 endpoints at the fast corner, mostly SRAM inputs and scan data).
 export GRT_HOLD_SLACK_MARGIN = 0.08

@@ -13,7 +13,8 @@ PARTITION_VIEWS = build/head_group/results/ihp-sg13g2/head_group/$(or $(HEAD_GRO
 # The 256x32 SRAM is only in the PDK, and its views are used from there. The partition's views exist once
 # make abstract-head_group has run; synthesis treats the partition as a black box and needs none.
 SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-export ADDITIONAL_LEFS = $(SRAM_KIT)/lef/$(SRAM_MASTER).lef $(wildcard $(PARTITION_VIEWS)/head_group.lef)
+# The log SRAM's LEF is a run-time copy with its input gate areas halved, as in the partition.
+export ADDITIONAL_LEFS = build/macros/$(SRAM_MASTER).lef $(wildcard $(PARTITION_VIEWS)/head_group.lef)
 export ADDITIONAL_GDS = $(SRAM_KIT)/gds/$(SRAM_MASTER).gds $(wildcard $(PARTITION_VIEWS)/6_final.gds)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_KIT)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib $(wildcard $(PARTITION_VIEWS)/head_group_slow.lib)
 export ADDITIONAL_FAST_LIBS = $(SRAM_KIT)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib $(wildcard $(PARTITION_VIEWS)/head_group_fast.lib)
@@ -47,6 +48,9 @@ export SRAM_PIN_HALO = 15
 export SRAM_SIDE_HALO = 5
 export SRAM_SOFT_DEPTH = 25
 export EAST_PIN_SPAN = 600
+# Beside the turned log SRAMs, the east strip keeps a lane for the partitions' links and configuration nets that
+# pass them on the way to the arbiters and the register file.
+export EAST_LINK_LANE = 200
 -include $(WORK_HOME)/floorplan.mk
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = flow/common/tracks.tcl
@@ -83,6 +87,7 @@ export HOLD_SLACK_MARGIN = 0.03
 # routing
 # The partitions' abstracts block every layer up to TopMetal1, so the top's nets stay in the strips and channels.
 export PRE_GLOBAL_ROUTE_TCL = flow/verifier/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/common/antenna_margin.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
