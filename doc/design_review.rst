@@ -4,7 +4,10 @@ Design review of Quarterhorse-RWV
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan.
 They worked concrete cases through it step by step, recomputed its budgets and reported only faults they could show with
 a failing case. The plan was then fixed, and the specification (Specification of Quarterhorse-RWV) carries every fix.
-Cases R1 to R12 come from that review and S1 to S6 from a second review of the amended plan.
+Cases R1 to R12 come from that review and S1 to S6 from a second review of the amended plan. Cases T1 to T5 come from a
+review of the floorplan of the new outline (partition 2,400.00 um by 1,050.84 um, top 2,827.68 um by 4,278.96 um), read
+against the requirements and the specification, with the partition placed and its clock tree built. It was made while
+the partition's first run on that outline was at its clock tree, so T5 changed that run.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +149,36 @@ Cases R1 to R12 come from that review and S1 to S6 from a second review of the a
      - Settled. Such a stop resynchronizes only the readback stream. The pair being written is marked lost, its copy
        completes, and its lost verdict and replay follow when the copy is complete.
      - stop_rd (stop while a pair is being written), Python reference model
+   * - T1
+     - Nothing checked the top's floorplan. The floorplan check, run on a placed top with turned log SRAMs, failed on
+       its own reading: it knew no pin edge for R90 or R270, so it looked for the halos on the wrong edges, and its
+       lower bound on placed utilization (0.275) does not hold at the top, whose strips are sized for their lanes.
+     - medium
+     - The check knows the turned edges and that the top's SRAMs face west, keeps the lower bound for the partition
+       only, and runs at the top in the layout checks (check-floorplan-verifier).
+     - check-floorplan-verifier passes on the new top's placement and fails on a copy with one group's west pin moved
+       2 um (floorplan_top_1)
+   * - T2
+     - The integration notes and the README still gave the first outline and west-clock insertions of 2.4 and 4.2 ns.
+     - medium
+     - Both are rewritten for the new outline with the measured figures.
+     - the integration notes against the views of the closing run
+   * - T3
+     - The clock table allows 2.4 ns (rd_clk) and 4.2 ns (wr_clk) of insertion, while west-input hold needs at most 1.4
+       and 2.2 ns from the top's pin. The wr_clk pins now span 3.2 mm, not 3.6, and both top trunks got shorter, not
+       longer.
+     - low
+     - The specification states 1.4 and 2.2 ns as the binding bounds and corrects both sentences.
+     - flat timing at both corners (hold on every west input)
+   * - T4
+     - The power table gave Metal5 straps over the log SRAMs, where the grid has TopMetal1 straps every 15 um. The
+       partition's area table quoted the utilization check's blocked area, not the sizing script's.
+     - low
+     - Text corrected.
+     - the next build's floorplan and power-grid logs
+   * - T5
+     - Placed after the clock tree and hold repair, 66 of the 188 partition input diodes landed over 20 um from their
+       pin and 48 written-stream diodes 30 to 96 um away, in rows filled by the FIFO and its hold buffers.
+     - low
+     - The diodes go in before the first legalization (the detailed placement's PRE hook), while those rows are free.
+     - diode distances on the new global-route database, and make antenna on the top

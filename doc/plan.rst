@@ -486,7 +486,7 @@ Setup is checked at the slow corner and hold at the slow and fast corners. The w
 rate.
 
 The split follows the floorplan. Each rd_clk pin lines up with its partition's pin, so the top needs only 0.4 ns. The
-one wr_clk pin feeds all four partitions over 3.6 mm of height, and core_clk reaches the four partitions' east edges and
+one wr_clk pin feeds all four partitions, whose wr_clk pins span 3.2 mm of height, and core_clk reaches the four partitions' east edges and
 the top logic from the middle of the east edge, so both need more than 2 ns at the top. The top tree is balanced to the
 partitions' clock pins using the latency that their timing views give.
 
@@ -517,8 +517,9 @@ the first layout, the built rd_clk reached the partition's flops 1.02 to 1.14 ns
 1.94 ns after it, at the slow corner (make_signoff_1). For hold we take the data as changing when the clock is at the
 pin, so the partition constraints give the west inputs a minimum input delay of minus the built insertion and 0.26 ns of
 margin, -1.4 ns for the readback and -2.2 ns for the written stream. The partition flow builds the delay next to the west
-pins, and the flat timing checks hold across both levels at both corners. The margin covers a longer trunk on the new
-outline. The chip must keep two things true for this to hold: the data at the west pins must not change before the
+pins, and the flat timing checks hold across both levels at both corners. The margin covers the change of the trees on
+the new outline. These two figures, not the insertion budgets in the clock table, bound the west clocks' insertion from
+the top's pin. The chip must keep two things true for this to hold: the data at the west pins must not change before the
 clock edge reaches our pin (a minimum input delay of 0 at the pin), and the block's insertion from the pin must stay
 under 1.4 ns (rd_clk) and 2.2 ns (wr_clk), which is ours to keep. For setup the budget from the mean arrival is the
 pessimistic case, and it is generous on a 50 ns period.
@@ -586,8 +587,8 @@ Partition area                                      um2
 synthesized cells, flops as scan flops              760,979
 routed estimate, +29%                               981,663
 placeable area at 54%                               1,817,895
-four SRAMs with their hard halos, 794.5 x 205.7     653,669
-core needed                                         2,471,564
+four SRAMs with their hard halos, 794.5 x 206.3     655,732
+core needed                                         2,473,627
 =================================================== ==================
 
 The width is chosen for the top's aspect. Four partitions of width W and height H stack to 4H + 60 um, and the top is
@@ -643,7 +644,8 @@ Level        Grid
 ============ ==========================================================================================================
 head_group   Metal1 rails, Metal5 straps across each SRAM to its Metal4 supply pins, TopMetal1 straps that are the
              partition's supply pins
-verifier     Metal1 rails and TopMetal1 straps in its own area, Metal5 straps across the two log SRAMs, TopMetal2 straps
+verifier     Metal1 rails and TopMetal1 straps in its own area, TopMetal1 straps every 15 um across the two turned log
+             SRAMs, TopMetal2 straps
              that carry the chip's grid and connect to the partitions' TopMetal1 straps
 ============ ==========================================================================================================
 

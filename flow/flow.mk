@@ -136,6 +136,14 @@ check-floorplan: build/head_group/floorplan.mk
 	  CHECK_ODB=$(HEAD_GROUP_RESULTS)/$(CHECK_STAGE).odb CHECK_LEVEL=head_group
 	grep -q "^FLOORPLAN CHECK PASSED" $(HEAD_GROUP_LOGS)/check_floorplan.log
 
+VERIFIER_LOGS = build/verifier/logs/ihp-sg13g2/verifier/base
+.PHONY: check-floorplan-verifier
+check-floorplan-verifier: build/verifier/floorplan.mk
+	$(VERIFIER_FLOW) $(VERIFIER_RESULTS)/$(CHECK_STAGE).odb
+	$(VERIFIER_FLOW) run RUN_SCRIPT=scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(or $(CHECK_ODB),$(VERIFIER_RESULTS)/$(CHECK_STAGE).odb) CHECK_LEVEL=verifier
+	grep -q "^FLOORPLAN CHECK PASSED" $(VERIFIER_LOGS)/check_floorplan.log
+
 cell-count: $(HEAD_GROUP_RESULTS)/1_2_yosys.v
 	$(PYTHON) scripts/cell_count.py $< --top head_group --limits signoff/head_group.limits.toml
 

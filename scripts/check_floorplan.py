@@ -28,10 +28,11 @@ SIDES = {
         (r"^(test_mode|scan_)", "south"),
     ],
 }
+DIODE_REACH = 30
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate4sd\d)_\d+$")
 LAYERS = {"head_group": ("Metal2", "Metal5"), "verifier": ("Metal2", "TopMetal1")}
 # edge of a macro that carries its pins, by orientation, for SRAMs with their pins on the bottom edge
-PIN_EDGE = {"R0": "south", "MY": "south", "MX": "north", "R180": "north"}
+PIN_EDGE = {"R0": "south", "MY": "south", "MX": "north", "R180": "north", "R90": "east", "R270": "west"}
 
 failures = []
 
@@ -101,8 +102,10 @@ def main():
     target = float(config["TARGET_UTILIZATION"])
     print(f"utilization {utilization:.3f} over {(core_area - blocked) / dbu**2:.0f} um2 placeable (target {target} routed)")
     check(utilization <= target, f"placed utilization {utilization:.3f} is above the routed target {target}")
-    check(utilization >= 0.6 * target / (1 + float(config["ROUTED_GROWTH"])),
-          f"placed utilization {utilization:.3f} leaves the core far too large")
+    # The top's strips are sized for their routing lanes and the partition column, not for their cells.
+    if level == "head_group":
+        check(utilization >= 0.6 * target / (1 + float(config["ROUTED_GROWTH"])),
+              f"placed utilization {utilization:.3f} leaves the core far too large")
 
     # SRAM orientation, edges, halos and soft blockages
     pin_halo = round(float(config["SRAM_PIN_HALO"]) * dbu)
@@ -112,18 +115,31 @@ def main():
         box = box_of(inst.getBBox())
         orient = inst.getOrient()
         edge = PIN_EDGE.get(orient)
-        facing = "south" if (box[1] + box[3]) / 2 > middle else "north"
-        check(edge == facing, f"{name} is placed {orient}, its pins face {edge} instead of {facing} to the band")
+        # The partition's rows face the central band, and the top's turned SRAMs face west into the east strip.
+        if level == "head_group":
+            facing = "south" if (box[1] + box[3]) / 2 > middle else "north"
+        else:
+            facing = "west"
+        check(edge == facing, f"{name} is placed {orient}, its pins face {edge} instead of {facing}")
         check(core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3], f"{name} leaves the core")
         if level == "head_group":
             check(box[1] == core[1] or box[3] == core[3], f"{name} is flush with neither the north nor the south edge")
-        if edge == "south":
-            halo = (box[0], box[1] - pin_halo, box[2], box[1])
-        else:
-            halo = (box[0], box[3], box[2], box[3] + pin_halo)
+        halo = {
+            "south": (box[0], box[1] - pin_halo, box[2], box[1]),
+            "north": (box[0], box[3], box[2], box[3] + pin_halo),
+            "west": (box[0] - pin_halo, box[1], box[0], box[3]),
+            "east": (box[2], box[1], box[2] + pin_halo, box[3]),
+        }.get(edge)
+        if halo is None:
+            continue
         check(any(h[0] <= halo[0] and h[1] <= halo[1] and h[2] >= halo[2] and h[3] >= halo[3] for h in hard),
               f"{name} has no hard halo of {config['SRAM_PIN_HALO']} um at its pin edge")
-        beyond = (halo[0], halo[1] - 1, halo[2], halo[1]) if edge == "south" else (halo[0], halo[3], halo[2], halo[3] + 1)
+        beyond = {
+            "south": (halo[0], halo[1] - 1, halo[2], halo[1]),
+            "north": (halo[0], halo[3], halo[2], halo[3] + 1),
+            "west": (halo[0] - 1, halo[1], halo[0], halo[3]),
+            "east": (halo[2], halo[1], halo[2] + 1, halo[3]),
+        }[edge]
         check(any(overlap(s, beyond) for s in soft), f"{name} has no soft blockage beyond its halo")
     rows = {}
     for inst in srams:
@@ -162,6 +178,22 @@ def main():
         layer = shape.getTechLayer().getName()
         check(layer_order.index(low) <= layer_order.index(layer) <= layer_order.index(high),
               f"pin {name} is on {layer}, outside {low} to {high}")
+
+    # an antenna diode beside every input pin of the partition, clocks aside
+    if level == "head_group" and not re.match(r"^([12]_|3_[1-4]_)", stage):
+        far = []
+        for bterm in block.getBTerms():
+            if bterm.getIoType() != "INPUT" or bterm.getName() in ("core_clk", "rd_clk", "wr_clk"):
+                continue
+            diode = block.findInst(f"port_diode_{bterm.getName()}")
+            if not check(diode is not None, f"input {bterm.getName()} has no antenna diode"):
+                continue
+            pin = box_of(list(bterm.getBPins())[0].getBoxes()[0])
+            cell = box_of(diode.getBBox())
+            gap = max(cell[0] - pin[2], pin[0] - cell[2], 0) + max(cell[1] - pin[3], pin[1] - cell[3], 0)
+            if gap > DIODE_REACH * dbu:
+                far.append(f"{bterm.getName()} ({gap / dbu:.0f} um)")
+        check(not far, f"{len(far)} input diodes lie over {DIODE_REACH} um from their pins: {', '.join(far[:5])}")
 
     # each group's west pins level with its partition's
     if level == "verifier":

@@ -81,6 +81,7 @@ checks-layout:
 	$(MAKE) --no-print-directory scan-shift LEVEL=head_group || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=verifier || status=1; \
 	$(MAKE) --no-print-directory channels || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-verifier || status=1; \
 	$(MAKE) --no-print-directory utilization LEVEL=head_group || status=1; \
 	$(MAKE) --no-print-directory antenna || status=1; \
 	exit $$status

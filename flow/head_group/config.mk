@@ -58,6 +58,7 @@ export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = flow/head_group/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = core_clk rd_clk wr_clk
+export PRE_DETAIL_PLACE_TCL = flow/head_group/port_diodes.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
 
 # clock tree and repair
@@ -68,7 +69,7 @@ export POST_CTS_TCL = flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = flow/head_group/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/antenna_margin.tcl
 # Repair at global route with a wider hold margin than after the tree: hold read up to 0.05 ns worse once
 # extracted than on global-route parasitics (77 endpoints at the fast corner, mostly SRAM inputs and scan data).

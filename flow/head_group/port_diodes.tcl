@@ -1,7 +1,9 @@
 # Antenna diodes beside the input pins
 # At the top, a net into the partition can climb to a high metal before its driver joins, and neither the top's
 # repair nor this one sees the gate across the partition's edge. A diode next to each input pin, joined on the
-# lower metals in here, protects those gates whatever the top's wire does.
+# lower metals in here, protects those gates whatever the top's wire does. They go in before the first
+# legalization, while the rows next to the pins are still free of clock and hold buffers. The hook runs again
+# after the setup repair, so a port that has its diode is skipped.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set clocks {core_clk rd_clk wr_clk}
@@ -11,8 +13,13 @@ foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$port getName] in $clocks} {
     continue
   }
+  set name port_diode_[$port getName]
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
   lassign [$port getFirstPinLocation] found x y
-  set diode [odb::dbInst_create $block $diode_master port_diode_[incr count]]
+  set diode [odb::dbInst_create $block $diode_master $name]
+  incr count
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
@@ -20,5 +27,3 @@ foreach port [$block getBTerms] {
 puts "Placed $count antenna diodes beside the input pins"
 
 global_connect
-detailed_placement
-check_placement -verbose
