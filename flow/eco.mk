@@ -9,7 +9,9 @@ endif
 # capacitance, setup and hold, routes only what it touched, and the flow's own steps write the report, netlist, SPEF
 # and GDS. A partition's views follow, one corner per session.
 ECO_SCRIPT = flow/common/eco.tcl
-ECO_SETTINGS_head_group = ECO_ROUTE_LAYERS_TCL=flow/common/global_route_layers.tcl
+# The partition's ECO repairs setup to 0.3 ns, so that sign-off's slack keeps room for the kit's later Liberty
+# (config.mk, SETUP_SLACK_MARGIN); a round with 0.1 ended at +0.050 ns.
+ECO_SETTINGS_head_group = ECO_ROUTE_LAYERS_TCL=flow/common/global_route_layers.tcl ECO_SETUP_MARGIN=0.3
 # At the top, the repairs keep wider margins, since the nets that the ECO adds are timed without wires: a first round
 # with the partition's margins left -0.073 ns of setup and SRAM pins over their slew and capacitance limits.
 ECO_SETTINGS_verifier = ECO_ROUTE_LAYERS_TCL=flow/verifier/route_layers.tcl ECO_CASE_PORTS=test_mode \

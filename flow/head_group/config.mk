@@ -67,6 +67,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+# Setup is repaired 0.2 ns beyond sign-off's bar. The kit's later standard-cell Liberty (revision 0.1.4) is about
+# 2.4% slower than the flow platform's (0.1.3) on the partition's longest paths, 0.18 ns on a 7.6 ns data path, and
+# flat timing with it missed slow setup by 0.081 ns where sign-off read +0.039 ns (flat_3).
+export SETUP_SLACK_MARGIN = 0.2
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route_layers.tcl
