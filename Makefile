@@ -4,7 +4,7 @@ PYTHON ?= python3
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: all lint cases model model-check bench ci signoff signoff-levels views
+.PHONY: all lint cases model model-check bench ci signoff signoff-levels
 
 all: bench
 
@@ -69,14 +69,4 @@ signoff:
 	$(MAKE) -k --no-print-directory checks-signed || status=1; \
 	exit $$status
 
-# hand-off views of the block for chip integration, one timing view per corner in a session of its own
-VIEWS = build/views
-views: signoff-flow
-	mkdir -p $(VIEWS)
-	for corner in slow typ fast; do \
-	  $(VERIFIER_FLOW) FLOW_VARIANT=$(VERIFIER_VARIANT) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; \
-	  cp $(VERIFIER_SIGNED)/verifier_$$corner.lib $(VIEWS)/verifier_$$corner.lib || exit 1; \
-	done
-	cp $(VERIFIER_SIGNED)/verifier.lef $(VERIFIER_SIGNED)/6_final.gds $(VERIFIER_SIGNED)/6_final.v $(VIEWS)/
-	cp $(VERIFIER_SIGNED)/6_final.spef $(VIEWS)/verifier.spef
-	cp constraints/verifier_func.sdc constraints/verifier_shift.sdc $(VIEWS)/
+include scripts/views.mk
