@@ -163,18 +163,64 @@ on each rail, measured from the TopMetal2 straps. The drop of the chip's grid up
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels from the routed and extracted databases. None of them is
-committed. The chip integrates the views of ``verifier``, and the views of ``head_group`` serve flat timing and the
-top's own build.
+``make -j4 views`` collects the hand-off views in build/views, from the signed-off databases of both levels and from
+the netlists and parasitics that the two sign-off runs exported and extracted. It runs no step of the flow, and none
+of the views is committed. The chip integrates the views of ``verifier``. Those of ``head_group`` are there because
+the top's netlist holds the partition four times as a cell, so the top's netlist is timed with the partition's
+Liberty views, and flat timing needs the partition's netlist and SPEF as well.
 
-=========== ==================================================================================================
-View        Contents
-=========== ==================================================================================================
-GDS         the full layout of ``verifier``, with the four partitions and all SRAMs merged in
-LEF         the abstract: outline, signal pins up to TopMetal1, supply pins on TopMetal2, obstructions
-Liberty     one timing model per corner (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C), each written in a
-            session with that corner alone
-netlist     the final Verilog netlist of each level, with the scan chains
-SPEF        the extracted parasitics of each level, for each corner
-SDC         the constraints of each level by mode, ``func`` and ``shift``
-=========== ==================================================================================================
+============================================= =====================================================================
+File                                          Contents
+============================================= =====================================================================
+verifier.gds                                  the signed-off layout, with the four partitions, the two log SRAMs and
+                                              the partitions' 16 SRAMs merged in
+verifier.lef                                  the abstract: outline of 2,498.4 um by 4,898.88 um, 848 signal pins
+                                              up to TopMetal1, VDD and VSS on TopMetal2, obstructions on every layer
+verifier_slow.lib, _typ.lib, _fast.lib        timing model of the top at slow_1p08V_125C, typ_1p20V_25C and
+                                              fast_1p32V_m40C
+verifier.v, head_group.v                      final netlists, with the scan chains and antenna diodes, whose names
+                                              match the SPEF
+verifier_CORNER.spef, head_group_CORNER.spef  the parasitics that sign-off extracted at each of the three corners
+head_group_slow.lib, _typ.lib, _fast.lib      the partition's timing views, as the top was signed off with them
+verifier_MODE_CORNER.sdc                      constraints for ``func`` and ``shift`` at each corner
+reports/gds_check.txt, sdc_readback.txt       the two checks below
+MANIFEST                                      size and SHA-256 of every other file
+============================================= =====================================================================
+
+The port budgets count from the mean clock arrival at the registers, which the project's constraints compute with a
+helper of the sign-off tool when they are read. The hand-off SDC carries the result instead. Each input and output delay
+names the register clock pin nearest the mean arrival (``-reference_pin``), so the SDC needs only the netlist and the
+SPEF. That register differs between corners (in views_1, hclk's is ``u_ahb_slave.address[7]$_DFFE_PN0P_`` at slow and
+``u_ahb_slave.hrdata[28]$_DFFE_PN0P_`` at typical and fast), so each mode has one file per corner. The SDC sets
+propagated clocks. It must be timed with on-chip variation and with recovery, removal and clock-gating checks on, as
+sign-off times it. It times each partition by its Liberty view, so flat timing must add the partition's own crossings
+(the Gray pointers into core_clk and the reset into the stream clocks, as scripts/flat_timing.tcl does).
+
+Each Liberty view is written in a session with its corner alone, from the flow's functional constraints with
+``scan_en`` left free (as for the partition's views) and without driving cells, so that the chip's own drivers are not
+counted twice. Its clock tree path arcs give the insertion down to every register, those inside the partitions
+included. In views_1 they were as follows.
+
+========== ================ ================ ================
+Clock      slow (ns)        typical (ns)     fast (ns)
+========== ================ ================ ================
+core_clk   2.836 to 3.620   1.782 to 2.365   1.204 to 1.665
+rd_clk{g}  1.156 to 1.268   0.744 to 0.828   0.516 to 0.572
+wr_clk     1.911 to 2.143   1.234 to 1.383   0.853 to 0.959
+hclk       0.440 to 0.497   0.296 to 0.337   0.212 to 0.244
+========== ================ ================ ================
+
+These are rising edges, early to late, with the partitions' insertion from their own views, so they run wider than
+the flat clock-tree check (core_clk 2.811 to 3.314 ns at slow in make_signoff_1).
+
+``make views`` fails unless every view passes three checks. Every copy must equal its origin, and the databases,
+partition views and constraints that the views come from must be the files that the sign-off runs read, by the SHA-256
+in their reports. Every cell reference in the GDS must resolve to a cell with content, apart from eight of the kit's
+SRAM cells that are empty in the kit's own GDS, and each partition and SRAM must hold the geometry of its own GDS. Each
+SDC, read back in sta with the netlist, SPEF and views alone, must give the worst setup and hold slacks of the sign-off
+constraints within 1 ps. ``make views-gds-self-test`` and ``make views-sdc-self-test`` show the last two failing on bad
+copies.
+
+Note that the GDS holds the shapes of the standard cells that the partition uses, and of the leaf cells that both
+SRAMs share, twice at the same place. The flow's merge adds the cells of one name from each GDS that it reads into one
+cell, which changes no geometry.

@@ -50,3 +50,4 @@ verifier_eco3_c,2026-12-21,verifier,eco3,0.312,0,0.028,,0,,"make_signoff_1, thir
 verifier_signoff_2,2026-12-21,verifier,signoff,0.313,,0.048,,0,,"make_signoff_1, top whole run: 30 passed, failed record only (power 182.88 mW with the partitions against 25.72 recorded; setup 0.313 against 0.132); IR 0.141%"
 verifier_record,2026-12-21,verifier,signoff,0.313,,0.048,,,,"--only power,slack --record on make_signoff_1's top: power_mw 182.885, setup 0.312705, hold 0.048354 written to runs/signoff.csv"
 antenna_verifier_2,2026-12-21,verifier,antenna,,,,,34,,"make antenna in make_signoff_1: 34 markers on 4 gates (231.8 in the partition's SRAM, 219.4 and 211.1 in the lower log SRAM, 200.3 in the east strip); fail"
+views_1,2026-12-21,verifier,views,0.313,,0.048,,,,"make -j4 views on make_signoff_1's build in 101 s: 24 files, 421,387,873 bytes; each hand-off SDC read back in sta gives the sign-off constraints' worst setup and hold in both modes at all three corners (largest difference 0.000 ps); GDS check pass"

@@ -102,6 +102,11 @@ partitions; those figures were then renewed by `signoff run --only power,slack -
 whole run of the top against them has not been made since. The target exits with a failure while any project check
 misses (antennas and utilization now).
 
+`make -j4 views` collects the hand-off views of the signed-off top in build/views, from both levels' final results
+and sign-off outputs, without running the flow (101 s in views_1). It checks the merged GDS and reads each hand-off SDC
+back in sta against the sign-off constraints' worst slacks. The integration notes (Hand-off views) list the files, and
+the run record views_1 gives the results.
+
 The top's sign-off configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release
 run does above 10,000 cells. Read flat, the top holds four copies of the partition and those decks would take hours.
 The partition's own whole run passes them on the same GDS, so only the top's own strips go without them.
@@ -117,7 +122,7 @@ The partition's own whole run passes them on the same GDS, so only the top's own
 | formal/ | Murphi models of the slot, verdict and replay protocol |
 | constraints/ | SDC by level and mode (`func`, `shift`) |
 | flow/ | ORFS configurations and Tcl hooks by level |
-| scripts/ | floorplan sizing, own sign-off checks, cell counts, CI |
+| scripts/ | floorplan sizing, own sign-off checks, cell counts, hand-off views, CI |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | doc/ | specification (plan.rst), interface, design review, integration notes |
 | runs/ | run table (runs.csv), run records and layout pictures |
