@@ -211,7 +211,7 @@ image-head_group-routed:
 	  $(IMAGE_WIDTH) $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	  $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
+# The top from its GDS, so that the partitions and SRAMs are drawn with their own wiring
 image-verifier-routed:
-	$(PYTHON_EXE) flow/common/layout_image.py --routed $(VERIFIER_SIGNED)/6_final.def runs/verifier_routed.png \
-	  $(IMAGE_WIDTH) $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-	  $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(HEAD_GROUP_SIGNED)/head_group.lef
+	$(PYTHON_EXE) flow/common/layout_image.py --gds $(VERIFIER_SIGNED)/6_final.gds runs/verifier_routed.png $(IMAGE_WIDTH)
+	$(PYTHON_EXE) flow/common/layout_image.py --gds $(VERIFIER_SIGNED)/6_final.gds runs/verifier_routed_small.png 360

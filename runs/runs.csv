@@ -51,3 +51,8 @@ verifier_signoff_2,2026-12-21,verifier,signoff,0.313,,0.048,,0,,"make_signoff_1,
 verifier_record,2026-12-21,verifier,signoff,0.313,,0.048,,,,"--only power,slack --record on make_signoff_1's top: power_mw 182.885, setup 0.312705, hold 0.048354 written to runs/signoff.csv"
 antenna_verifier_2,2026-12-21,verifier,antenna,,,,,34,,"make antenna in make_signoff_1: 34 markers on 4 gates (231.8 in the partition's SRAM, 219.4 and 211.1 in the lower log SRAM, 200.3 in the east strip); fail"
 views_1,2026-12-21,verifier,views,0.313,,0.048,,,,"make -j4 views on make_signoff_1's build in 101 s: 24 files, 421,387,873 bytes; each hand-off SDC read back in sta gives the sign-off constraints' worst setup and hold in both modes at all three corners (largest difference 0.000 ps); GDS check pass"
+hold_buffers_1,2026-12-21,head_group,hold,,,,,,,"scripts/hold_buffers.py on make_signoff_1's routed partition: 4220 hold buffers (6.93% of 995084 um2): west inputs 2136, scan data 1082, reg-to-reg 677, SRAM inputs 300, other inputs 25"
+utilization_band_1,2026-12-21,head_group,utilization,,,,,,,"make utilization with the band 53-55% on make_signoff_1's partition: 59.05%; fail, as it must"
+hg_s4,2026-12-21,head_group,5_1_grt,,0,,0,,1414876,"new outline 2400.00 x 1050.84 um, make grt-head_group NUM_CORES=8: placement setup +0.403 ns, hold before the tree -2.056 ns; 2349 hold buffers after the tree, 56 at global route; antenna repair leaves 0; runs/floorplan_2.rst"
+verifier_s4,2026-12-21,verifier,5_1_grt,0.030,0,0.051,0,,,"new outline 2827.68 x 4278.96 um on the partition's 4_cts views: core_clk +0.196 ns, 47 partition diodes; runs/floorplan_2.rst"
+floorplan_top_1,2026-12-21,verifier,3_place,,,,,,,"make check-floorplan-verifier: pass on verifier_s4's placed database, fail on a copy with rd_data1[5] moved 2 um"

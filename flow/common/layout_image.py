@@ -1,6 +1,7 @@
-"""Picture of a placed or routed level from its DEF, drawn by KLayout.
+"""Picture of a placed or routed level from its DEF or its GDS, drawn by KLayout.
 
 Usage: python3 flow/common/layout_image.py [--routed] DEF PNG WIDTH LEF...
+       python3 flow/common/layout_image.py --gds GDS PNG WIDTH
 """
 
 import os
@@ -10,10 +11,13 @@ import klayout.db as db
 import klayout.lay as lay
 
 arguments = sys.argv[1:]
-routed = arguments[0] == "--routed"
-if routed:
+from_gds = arguments[0] == "--gds"
+routed = arguments[0] == "--routed" or from_gds
+if arguments[0] in ("--routed", "--gds"):
     arguments = arguments[1:]
 definition, picture, width, lefs = arguments[0], arguments[1], int(arguments[2]), arguments[3:]
+if not os.path.isfile(definition):
+    sys.exit(f"layout_image: no such file {definition}")
 
 options = db.LoadLayoutOptions()
 # KLayout looks for relative LEF paths from the DEF's folder.
@@ -44,10 +48,15 @@ if routed:
         "Metal5": ("#8064a2", 0),
         "TopMetal1": ("#f79646", 0),
     }
+# The GDS carries layer numbers, and draws the partitions and SRAMs with their own contents, which the DEF's
+# abstracts leave empty.
+GDS_LAYERS = {"10/0": "Metal2", "30/0": "Metal3", "50/0": "Metal4", "67/0": "Metal5", "126/0": "TopMetal1"}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current().dup()
-    name = properties.source.split()[0]
+    name = properties.source.split()[0].split("@")[0]
+    if from_gds:
+        name = GDS_LAYERS.get(name, name)
     properties.visible = name in style or name in ("Metal2.PIN", "Metal3.PIN")
     color, pattern = style.get(name, ("#202020", 0))
     properties.fill_color = properties.frame_color = int(color[1:], 16)
