@@ -36,10 +36,11 @@ build/macros/%.lef: $(SRAM_LEF)/%.lef scripts/antenna_lef.py
 
 # partition
 .PHONY: synth-head_group floorplan-head_group place-head_group cts-head_group abstract-head_group
-synth-head_group:
+# The flow's synthesis step also writes a database, which reads the SRAM's run-time LEF.
+synth-head_group: build/macros/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 	$(HEAD_GROUP_FLOW) synth
 
-$(HEAD_GROUP_RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/head_group/config.mk
+$(HEAD_GROUP_RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/head_group/config.mk build/macros/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 	$(HEAD_GROUP_FLOW) synth
 
 # The outline follows the synthesized netlist.
@@ -83,7 +84,7 @@ abstract-head_group: $(if $(filter 4_cts,$(ABSTRACT_STAGE)),cts-head_group,final
 synth-verifier:
 	$(VERIFIER_FLOW) $(VERIFIER_RESULTS)/1_2_yosys.v
 
-$(VERIFIER_RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/verifier/config.mk
+$(VERIFIER_RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/verifier/config.mk build/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 	$(VERIFIER_FLOW) synth
 
 build/verifier/floorplan.mk: $(VERIFIER_RESULTS)/1_2_yosys.v $(HEAD_GROUP_SIGNED)/head_group.lef flow/verifier/config.mk scripts/size_floorplan.py \
