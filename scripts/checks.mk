@@ -42,7 +42,8 @@ flat-timing:
 	PARTITION_NETLIST=$(FLAT_WORK)/head_group_$(FLAT_STAGE).v TOP_NETLIST=$(FLAT_WORK)/verifier_$(FLAT_STAGE).v \
 	  CORNER=$(CORNER) FLOW_HOME=$(FLOW_HOME) LIBERTY_SOURCE=$(LIBERTY_SOURCE) \
 	  $(if $(filter 1,$(DRY_RUN)),ALLOW_MISSING_SPEF=1 IDEAL_CLOCKS=1) \
-	  FLAT_WORK=$(FLAT_WORK) timeout $(CHECK_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/flat_timing_$(CORNER).log; \
+	  FLAT_WORK=$(FLAT_WORK) timeout $(CHECK_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl 2>&1 \
+	  | tee $(FLAT_WORK)/flat_timing_$(CORNER)$(if $(filter kit,$(LIBERTY_SOURCE)),_kit).log; \
 	  exit $${PIPESTATUS[0]}
 
 # insertion delay and skew across both levels' trees at the slow corner
@@ -90,6 +91,8 @@ checks-signed:
 	status=0; \
 	$(MAKE) --no-print-directory flat-timing CORNER=slow || status=1; \
 	$(MAKE) --no-print-directory flat-timing CORNER=fast || status=1; \
+	$(MAKE) --no-print-directory flat-timing CORNER=slow LIBERTY_SOURCE=kit || status=1; \
+	$(MAKE) --no-print-directory flat-timing CORNER=fast LIBERTY_SOURCE=kit || status=1; \
 	$(MAKE) --no-print-directory clock-tree || status=1; \
 	exit $$status
 
