@@ -185,7 +185,7 @@ def main():
         for bterm in block.getBTerms():
             if bterm.getIoType() != "INPUT" or bterm.getName() in ("core_clk", "rd_clk", "wr_clk"):
                 continue
-            diode = block.findInst(f"port_diode_{bterm.getName()}")
+            diode = block.findInst("port_diode_" + bterm.getName().replace("[", "_").replace("]", ""))
             if not check(diode is not None, f"input {bterm.getName()} has no antenna diode"):
                 continue
             pin = box_of(list(bterm.getBPins())[0].getBoxes()[0])

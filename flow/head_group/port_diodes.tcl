@@ -13,7 +13,8 @@ foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$port getName] in $clocks} {
     continue
   }
-  set name port_diode_[$port getName]
+  # A bus bit's brackets would stay in the instance name, which sign-off's extraction then leaves unmatched.
+  set name port_diode_[string map {[ _ ] {}} [$port getName]]
   if {[$block findInst $name] ne "NULL"} {
     continue
   }
