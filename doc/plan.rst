@@ -462,6 +462,10 @@ The core reset reaches the rd_clk and wr_clk sides of the FIFOs through reset sy
 pointers start equal. In test mode every reset synchronizer and stage passes the pin straight through, so that shifting
 never resets a chain.
 
+The slack of every reset source at both corners in the last full run follows.
+
+.. include:: reset_timing.rst
+
 Clocks and modes
 ----------------
 

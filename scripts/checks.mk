@@ -6,7 +6,7 @@ LEVEL ?= head_group
 CORNER ?= slow
 CHECK_TIMEOUT ?= 7200
 
-.PHONY: xprop scan-shift flat-timing clock-tree channels utilization antenna antenna-self-test checks
+.PHONY: xprop scan-shift flat-timing reset-table clock-tree channels utilization antenna antenna-self-test checks
 
 # four-state reset check on the RTL, or on NETLIST (the top's; the partition's netlist is added to it)
 xprop:
@@ -44,6 +44,12 @@ flat-timing:
 	  $(if $(filter 1,$(DRY_RUN)),ALLOW_MISSING_SPEF=1 IDEAL_CLOCKS=1) \
 	  FLAT_WORK=$(FLAT_WORK) timeout $(CHECK_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/flat_timing_$(CORNER).log; \
 	  exit $${PIPESTATUS[0]}
+
+# doc/reset_timing.rst from both corners' flat-timing logs in FLAT_LOGS, naming the run RUN that wrote them
+FLAT_LOGS ?= $(FLAT_WORK)
+reset-table:
+	@[ -n "$(RUN)" ] || { echo "reset-table: FAIL: name the run that wrote the logs, RUN=..."; exit 1; }
+	$(PYTHON) scripts/reset_table.py --logs $(FLAT_LOGS) --run $(RUN) --output doc/reset_timing.rst
 
 # insertion delay and skew across both levels' trees at the slow corner
 clock-tree:
