@@ -724,8 +724,10 @@ resets       each reset alone in mid-traffic, and a transfer or access in the fi
 ahb          register reads and writes, counter clearing, the count log against the verdicts seen, unsupported sizes,
              unmapped offsets, and a core reset during a waiting access
 stop_rd      each rd_clk stopped mid-pair in either phase, alone, short stops of one to five missing edges at 20 and
-             8 MHz, and a stop while a pair of the group is being written. Service resumes within 64 cycles
-stop_wr      wr_clk stopped mid-pair in either phase. Cut copies get no replay and complete copies get one
+             8 MHz, long stops, a stop while a pair of the group is being written and one with rd_rst_n held across
+             the restart. Service resumes within 64 cycles
+stop_wr      wr_clk stopped mid-pair in either phase, for one to five missing edges at 20 and 8 MHz and for long
+             stops, one of them coming back at the other rate. Cut copies get no replay and complete copies get one
 stop_all     every rd_clk and wr_clk stopped together, and one rd_clk stopped for more than three pair times while
              writing goes on, so ageing frees the slots
 east_hold    verdict_ready and replay_ready held low for less than 2,000 cycles, then released, and the replays of one
@@ -733,6 +735,9 @@ east_hold    verdict_ready and replay_ready held low for less than 2,000 cycles,
 stall        a track's readback breaks off mid-pair with its clock running. The pair is lost with replay, and later pairs
              of the track are still stored
 ============ ===========================================================================================================
+
+The three stop runs print a ``CASE`` line for each stop and ``FIGURE resume_cycles_max``, and the stop-restart results
+document tabulates them.
 
 Sign-off and own scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ LEVEL ?= head_group
 CORNER ?= slow
 CHECK_TIMEOUT ?= 7200
 
-.PHONY: xprop scan-shift flat-timing reset-table clock-tree channels utilization antenna antenna-self-test checks
+.PHONY: xprop scan-shift flat-timing reset-table stop-restart-table clock-tree channels utilization antenna antenna-self-test checks
 
 # four-state reset check on the RTL, or on NETLIST (the top's; the partition's netlist is added to it)
 xprop:
@@ -50,6 +50,14 @@ FLAT_LOGS ?= $(FLAT_WORK)
 reset-table:
 	@[ -n "$(RUN)" ] || { echo "reset-table: FAIL: name the run that wrote the logs, RUN=..."; exit 1; }
 	$(PYTHON) scripts/reset_table.py --logs $(FLAT_LOGS) --run $(RUN) --output doc/reset_timing.rst
+
+# doc/stop_restart_cases.rst from the stop runs' bench logs in BENCH_LOGS, naming the run RUN that wrote them; a
+# gate-level run's logs go in with NETLIST_LOGS and NETLIST_RUN
+BENCH_LOGS ?= build/signoff/verifier/bench
+stop-restart-table:
+	@[ -n "$(RUN)" ] || { echo "stop-restart-table: FAIL: name the run that wrote the logs, RUN=..."; exit 1; }
+	$(PYTHON) scripts/stop_restart_table.py --logs $(BENCH_LOGS) --run $(RUN) --output doc/stop_restart_cases.rst \
+	  $(if $(NETLIST_LOGS),--netlist-logs $(NETLIST_LOGS) --netlist-run $(NETLIST_RUN))
 
 # insertion delay and skew across both levels' trees at the slow corner
 clock-tree:

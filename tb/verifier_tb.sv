@@ -49,6 +49,13 @@ module verifier_tb;
   localparam int REPEAT_BYTES = 30;
   localparam int MAX_ERRORS_SHOWN = 40;
   localparam int DUPLICATE_GROUP = 2;
+  localparam int MAX_CASES = 40;
+  localparam int MAX_TRAINS = 64;
+  localparam int MAX_PROBES = 16;
+  localparam real PROBE_SETTLE_NS = 300.0;
+  localparam int RESET_HOLD_EDGES = 2;
+  localparam int SLOW_PAIR_SLOTS = 1220;
+  localparam real SLOW_PERIOD = 125.0;
 
   // pair expectations
   localparam int EXPECT_GRADED = 0;
@@ -250,6 +257,7 @@ module verifier_tb;
   bit          p_lost_aged [MAX_PAIRS];
   int          p_read_end_byte [MAX_PAIRS];
   bit          p_aged_reading [MAX_PAIRS];
+  bit          p_hit [MAX_PAIRS];
   int          tag_pid [GROUPS][TRACKS][256];
   int          track_seq [GROUPS][TRACKS];
   int          last_pid [GROUPS][TRACKS];
@@ -280,6 +288,7 @@ module verifier_tb;
   bit          stream_gaps;
   bit          junk_starts;
   bit          skip_lost;
+  bit          hold_window;
   int          pairs_late;
   bit          group_enabled [GROUPS];
 
@@ -396,6 +405,60 @@ module verifier_tb;
   int          latency_max;
   int          latency_samples;
 
+  // stop cases and the probes that time the resumed service
+  bit          resume_probes;
+  int          case_count;
+  string       c_clocks [MAX_CASES];
+  string       c_phase [MAX_CASES];
+  string       c_kind [MAX_CASES];
+  string       c_speed [MAX_CASES];
+  real         c_hold [MAX_CASES];
+  bit          c_stopped [MAX_CASES][GROUPS];
+  real         c_last_edge [MAX_CASES];
+  real         c_period [MAX_CASES];
+  real         c_restart_time [MAX_CASES];
+  bit          c_member [MAX_CASES][MAX_PAIRS];
+  bit          c_running [MAX_CASES][MAX_PAIRS];
+  bit          c_reading [MAX_CASES][MAX_PAIRS];
+  int          train_count;
+  int          tr_case [MAX_TRAINS];
+  int          tr_group [MAX_TRAINS];
+  int          tr_size [MAX_TRAINS];
+  int          tr_presented [MAX_TRAINS];
+  int          tr_taken [MAX_TRAINS];
+  bit          tr_release [MAX_TRAINS];
+  real         tr_origin [MAX_TRAINS];
+  real         tr_time [MAX_TRAINS][MAX_PROBES];
+  int          tr_pid [MAX_TRAINS][MAX_PROBES];
+  int          tr_counted [MAX_TRAINS];
+  int          s_train [MAX_SEGMENTS];
+  int          s_train_index [MAX_SEGMENTS];
+  int          p_train [MAX_PAIRS];
+  int          p_train_index [MAX_PAIRS];
+  bit          p_optional [MAX_PAIRS];
+  bit          p_ok [MAX_PAIRS];
+  int          rd_case [GROUPS];
+  bit          rd_case_probe [GROUPS];
+  bit          rd_reset_across [GROUPS];
+  bit          rd_release_train [GROUPS];
+  int          rd_train [GROUPS];
+  int          rd_train_track [GROUPS];
+  int          rd_last_train [GROUPS];
+  bit          rd_defer [GROUPS];
+  bit          rd_count_valid [GROUPS];
+  logic [31:0] rd_count_before [GROUPS];
+  int          rd_model_before [GROUPS];
+  int          rd_first_sid [GROUPS];
+  int          rd_first_arms [GROUPS];
+  int          wr_case;
+  bit          wr_case_probe;
+  int          wr_train;
+  int          wr_train_left [GROUPS];
+  int          wr_train_slot [GROUPS];
+  int          wr_train_base [GROUPS];
+  int          wr_first_pid;
+  int          wr_first_arms;
+
   // reporting
 
   function automatic void report_error(string text);
@@ -485,6 +548,18 @@ module verifier_tb;
       rd_edges[g] = 0;
       rd_probe_request[g] = 1'b0;
       rd_headers_taken[g] = 0;
+      rd_case[g] = -1;
+      rd_case_probe[g] = 1'b0;
+      rd_reset_across[g] = 1'b0;
+      rd_release_train[g] = 1'b0;
+      rd_train[g] = -1;
+      rd_train_track[g] = -1;
+      rd_last_train[g] = -1;
+      rd_defer[g] = 1'b0;
+      rd_count_valid[g] = 1'b0;
+      rd_first_sid[g] = -1;
+      rd_first_arms[g] = 0;
+      wr_train_left[g] = 0;
       verdict_order_head[g] = 0;
       verdict_order_tail[g] = 0;
       replay_order_head[g] = 0;
@@ -506,6 +581,14 @@ module verifier_tb;
       threshold_old[n] = 3;
       threshold_until[n] = 0.0;
     end
+    resume_probes = 1'b0;
+    case_count = 0;
+    train_count = 0;
+    wr_case = -1;
+    wr_case_probe = 1'b0;
+    wr_train = -1;
+    wr_first_pid = -1;
+    wr_first_arms = 0;
     burst_gap = 2;
     burst_none_at = -1;
     burst_last_none = 1'b0;
@@ -513,6 +596,7 @@ module verifier_tb;
     stream_gaps = 1'b0;
     junk_starts = 1'b0;
     skip_lost = 1'b0;
+    hold_window = 1'b0;
     pairs_late = -1;
     wr_last_rise = 0.0;
     wr_release_now = 1'b0;
@@ -724,6 +808,11 @@ module verifier_tb;
     p_dup_older[pid] = -1;
     p_read_end_byte[pid] = -1;
     p_aged_reading[pid] = 1'b0;
+    p_hit[pid] = 1'b0;
+    p_train[pid] = -1;
+    p_train_index[pid] = -1;
+    p_optional[pid] = 1'b0;
+    p_ok[pid] = 1'b0;
     if (dup_tag(g, seq)) begin
       p_tag[pid] = p_tag[p_prev[pid]];
       p_dup_older[pid] = p_prev[pid];
@@ -766,6 +855,11 @@ module verifier_tb;
     p_lost_limit[pid] = 0;
     p_settle_edge[pid] = -1.0;
     p_dup_older[pid] = -1;
+    p_hit[pid] = 1'b0;
+    p_train[pid] = -1;
+    p_train_index[pid] = -1;
+    p_optional[pid] = 1'b0;
+    p_ok[pid] = 1'b0;
     return pid;
   endfunction
 
@@ -860,6 +954,7 @@ module verifier_tb;
       if (p_group[pid] != g || !p_written[pid]) begin
         continue;
       end
+      p_hit[pid] = 1'b1;
       if (p_read_done[pid]) begin
         settle_read_pair(pid, rd_last_rise[g]);
       end else begin
@@ -883,6 +978,7 @@ module verifier_tb;
       if (!p_written[pid]) begin
         continue;
       end
+      p_hit[pid] = 1'b1;
       if (p_complete[pid]) begin
         if (p_read_done[pid]) begin
           settle_read_pair(pid, wr_last_rise);
@@ -963,6 +1059,322 @@ module verifier_tb;
     core_released = 1'b0;
   endfunction
 
+  // stop cases
+
+  // Pairs that the model would grade when clocks stop are in flight in the stopped groups and running in the others.
+  function automatic int open_case(string clocks, string phase, string kind, real hold_ns, bit written, int group,
+                                   real last_edge, real period);
+    int n;
+    n = case_count;
+    if (n >= MAX_CASES) begin
+      report_error("stop case table full");
+      return -1;
+    end
+    case_count++;
+    c_clocks[n] = clocks;
+    c_phase[n] = phase;
+    c_kind[n] = kind;
+    c_speed[n] = $sformatf("%0d", int'(1000.0 / period));
+    c_hold[n] = hold_ns;
+    c_last_edge[n] = last_edge;
+    c_period[n] = period;
+    c_restart_time[n] = -1.0;
+    for (int g = 0; g < GROUPS; g++) begin
+      c_stopped[n][g] = written || g == group;
+    end
+    for (int pid = 0; pid < pair_count; pid++) begin
+      c_member[n][pid] = 1'b0;
+      c_running[n][pid] = 1'b0;
+      c_reading[n][pid] = 1'b0;
+      if (in_flight(pid)) begin
+        c_member[n][pid] = c_stopped[n][p_group[pid]];
+        c_running[n][pid] = !c_stopped[n][p_group[pid]];
+        c_reading[n][pid] = c_member[n][pid] && p_read[pid] && !p_read_done[pid];
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic bit in_flight(int pid);
+    return p_written[pid] && p_verdicts[pid] == 0 && (p_expect[pid] == EXPECT_GRADED || p_expect[pid] == EXPECT_EITHER);
+  endfunction
+
+  function automatic int pairs_started(int g);
+    int count;
+    count = 0;
+    for (int t = 0; t < TRACKS; t++) begin
+      count += track_seq[g][t];
+    end
+    return count;
+  endfunction
+
+  function automatic bit group_in_flight(int g);
+    for (int pid = 0; pid < pair_count; pid++) begin
+      if (p_group[pid] == g && in_flight(pid)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void add_case_members(int n, int g);
+    for (int pid = 0; pid < pair_count; pid++) begin
+      if (p_group[pid] == g && in_flight(pid)) begin
+        c_member[n][pid] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void note_restart(int n, real when);
+    if (n >= 0 && c_restart_time[n] < 0.0) begin
+      c_restart_time[n] = when;
+    end
+  endfunction
+
+  function automatic int new_train(int n, int g, int size, real origin, bit at_release);
+    int k;
+    k = train_count;
+    if (k >= MAX_TRAINS) begin
+      report_error("probe train table full");
+      return -1;
+    end
+    train_count++;
+    tr_case[k] = n;
+    tr_group[k] = g;
+    tr_size[k] = size > MAX_PROBES ? MAX_PROBES : size;
+    tr_presented[k] = 0;
+    tr_taken[k] = 0;
+    tr_release[k] = at_release;
+    tr_origin[k] = origin;
+    tr_counted[k] = -1;
+    for (int j = 0; j < MAX_PROBES; j++) begin
+      tr_time[k][j] = -1.0;
+      tr_pid[k][j] = -1;
+    end
+    return k;
+  endfunction
+
+  // edges from the next one up to the first at least RESUME_CYCLES after the origin
+  function automatic int probe_edges(real origin, real period);
+    return int'($ceil((origin + RESUME_CYCLES * core_period - $realtime) / period - 0.001));
+  endfunction
+
+  function automatic void clear_track(int g, int t, real from, real after);
+    for (int k = 0; k < queue_fill[g][t]; k++) begin
+      if (s_due[queue_sid[g][t][k]] >= from && s_due[queue_sid[g][t][k]] < after) begin
+        s_due[queue_sid[g][t][k]] = after + 0.001 * k;
+      end
+    end
+  endfunction
+
+  // The track with the latest readback due among those with no header or last byte presented and no segment going
+  // on, unless the stop is long, which ends every segment.
+  function automatic int idle_track(int g, bit any_segment);
+    int  track;
+    real latest;
+    track = -1;
+    latest = -1.0;
+    for (int t = 0; t < TRACKS; t++) begin
+      if ((r_sid[g][t] < 0 || any_segment) && rp_kind[g][t] != KIND_HEADER && rp_kind[g][t] != KIND_LAST) begin
+        if (queue_fill[g][t] == 0) begin
+          track = t;
+          latest = 1.0e30;
+        end else if (s_due[queue_sid[g][t][0]] > latest) begin
+          track = t;
+          latest = s_due[queue_sid[g][t][0]];
+        end
+      end
+    end
+    return track;
+  endfunction
+
+  // The first probe header goes on an idle track while the clock is held, so that the first edge after the stop
+  // takes it. Readback due on that track before the last probe moves behind the probes. Readback that fell due
+  // during the stop is left to the restart, which keeps one such pair a track.
+  function automatic void arm_readback_probe(int g);
+    int  track;
+    int  pid;
+    int  sid;
+    real clear_until;
+    clear_until = $realtime + (probe_edges($realtime, rd_period[g]) + 4) * rd_period[g];
+    track = idle_track(g, rd_stop_long[g]);
+    if (track < 0) begin
+      report_error($sformatf("bench schedule: no idle track in group %0d for the probe on the first edge", g));
+      return;
+    end
+    clear_track(g, track, $realtime, clear_until);
+    r_sid[g][track] = -1;
+    pid = probe_pair(g, track);
+    sid = add_segment(pid, 0.0, p_tag[pid], 1'b1, 0, 1'b0, 1'b1);
+    queue_fill[g][track]--;
+    for (int k = 0; k < queue_fill[g][track]; k++) begin
+      queue_sid[g][track][k] = queue_sid[g][track][k + 1];
+    end
+    rp_kind[g][track] = KIND_HEADER;
+    rp_sid[g][track] = sid;
+    rn_data[g][8 * track +: 8] = 8'(p_tag[pid]);
+    rn_valid[g][track] = 1'b1;
+    rn_start[g][track] = 1'b1;
+    rd_first_sid[g] = sid;
+    rd_train_track[g] = track;
+    rd_first_arms[g]++;
+  endfunction
+
+  // Headers with tags that no pair carries go out on one idle track, one on each edge up to the first edge at least
+  // RESUME_CYCLES after the origin. After a stop the first of them is already on the restart edge. A probe is
+  // handled normally when it is dropped and counted.
+  function automatic void start_readback_train(int g, int n, real origin, bit at_release);
+    int  size;
+    int  track;
+    int  sid;
+    int  k;
+    real clear_until;
+    size = probe_edges(origin, rd_period[g]);
+    sid = rd_first_sid[g];
+    rd_first_sid[g] = -1;
+    if (sid >= 0) begin
+      size++;
+    end
+    clear_until = $realtime + (size + 2) * rd_period[g];
+    track = rd_train_track[g];
+    if (sid < 0) begin
+      track = idle_track(g, 1'b0);
+    end
+    if (track < 0) begin
+      report_error($sformatf("bench schedule: no idle track in group %0d for the probes after the restart", g));
+      return;
+    end
+    clear_track(g, track, 0.0, clear_until);
+    k = new_train(n, g, size, origin, at_release);
+    if (k < 0) begin
+      return;
+    end
+    rd_train[g] = k;
+    rd_train_track[g] = track;
+    rd_last_train[g] = k;
+    if (sid >= 0) begin
+      s_train[sid] = k;
+      s_train_index[sid] = 0;
+      tr_presented[k] = 1;
+    end
+  endfunction
+
+  function automatic void note_readback_probe(int g, int t);
+    int n;
+    int sid;
+    n = rd_train[g];
+    sid = rp_sid[g][t];
+    if (sid < 0 || rp_kind[g][t] != KIND_HEADER || p_mode[s_pid[sid]] != MODE_PROBE) begin
+      report_error($sformatf("bench schedule: track %0d of group %0d is busy during the probes after the restart", t,
+                             g));
+      rd_train[g] = -1;
+      return;
+    end
+    s_train[sid] = n;
+    s_train_index[sid] = tr_presented[n];
+    tr_presented[n]++;
+    if (tr_presented[n] == tr_size[n]) begin
+      rd_train[g] = -1;
+    end
+  endfunction
+
+  // The first wr_start of the probes goes on lane 0 of group 0 while wr_clk is held, for the restart edge.
+  function automatic void arm_written_probe();
+    int pid;
+    pid = new_pair(0, 0, MODE_SKIP);
+    p_expect[pid] = EXPECT_LOST_NO_REPLAY;
+    w_pid[0][0] = pid;
+    w_index[0][0] = 0;
+    wp_valid[0] = 1'b1;
+    wp_kind[0][0] = KIND_HEADER;
+    wp_pid[0][0] = pid;
+    wn_valid[0] = 1'b1;
+    wn_data[0][7:0] = 8'(p_tag[pid]);
+    wn_start[0][0] = 1'b1;
+    wr_first_pid = pid;
+    wr_first_arms++;
+  endfunction
+
+  // Edge k after the origin, the restart edge being edge 0, takes a wr_start on track 0 of group k % GROUPS, up to
+  // the first edge at least RESUME_CYCLES after the origin. Each wr_start cuts the one before it on its track and
+  // the last of each group starts a pair that is read back, so every wr_start handled normally gets one verdict. The
+  // other tracks keep their stagger behind the last wr_start of their group.
+  function automatic void start_written_train(int n, real origin);
+    int size;
+    int count;
+    int last;
+    int pid;
+    size = 1 + probe_edges(origin, wr_period);
+    if (size <= GROUPS || wr_first_pid < 0) begin
+      report_error("bench schedule: the written probes after the restart do not reach every group twice");
+      return;
+    end
+    wr_train = new_train(n, -1, size, origin, 1'b0);
+    if (wr_train < 0) begin
+      return;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      count = (tr_size[wr_train] - 1 - g) / GROUPS + 1;
+      last = g + (count - 1) * GROUPS;
+      wr_train_base[g] = w_slot[g] - 1;
+      wr_train_left[g] = g == 0 ? count - 1 : count;
+      wr_train_slot[g] = wr_train_base[g] + (g == 0 ? GROUPS : g);
+      w_next_slot[g][0] = -1;
+      for (int t = 1; t < TRACKS; t++) begin
+        w_next_slot[g][t] = wr_train_base[g] + last + stagger[g][t] - stagger[g][0];
+      end
+    end
+    pid = wr_first_pid;
+    wr_first_pid = -1;
+    tr_pid[wr_train][0] = pid;
+    p_train[pid] = wr_train;
+    p_train_index[pid] = 0;
+    p_optional[pid] = 1'b1;
+    tr_presented[wr_train] = 1;
+  endfunction
+
+  function automatic int train_pair(int g, int current);
+    int pid;
+    int k;
+    bit last;
+    if (current >= 0) begin
+      p_cut[current] = 1'b1;
+      mark_lost(current, 1'b0);
+    end
+    last = wr_train_left[g] == 1;
+    pid = new_pair(g, 0, last ? -1 : MODE_SKIP);
+    if (last) begin
+      if (pairs_left[g][0] > 0) begin
+        pairs_left[g][0]--;
+      end
+      w_next_slot[g][0] = w_slot[g] + pair_period[g];
+    end else begin
+      p_expect[pid] = EXPECT_LOST_NO_REPLAY;
+    end
+    k = w_slot[g] - wr_train_base[g];
+    tr_pid[wr_train][k] = pid;
+    p_train[pid] = wr_train;
+    p_train_index[pid] = k;
+    p_optional[pid] = k * wr_period < RESUME_CYCLES * core_period;
+    tr_presented[wr_train]++;
+    wr_train_left[g]--;
+    wr_train_slot[g] = w_slot[g] + GROUPS;
+    w_pid[g][0] = pid;
+    w_index[g][0] = 0;
+    if (tr_presented[wr_train] == tr_size[wr_train]) begin
+      wr_train = -1;
+    end
+    return pid;
+  endfunction
+
+  // A probe pair ahead of RESUME_CYCLES may have been ignored, so it is not waited for once its verdict is overdue.
+  function automatic bit optional_expired(int pid);
+    int g;
+    g = p_group[pid];
+    return p_optional[pid] && $realtime > p_write_time[pid] + readback_delay[g] + (PAIR_BYTES + 100) * rd_period[g] +
+                                          AGED_VERDICT_CYCLES * core_period;
+  endfunction
+
   // readback planning
 
   function automatic int add_segment(int pid, real due, int tag, bit start, int count, bit primary, bit drop);
@@ -988,6 +1400,8 @@ module verifier_tb;
     s_header_taken[sid] = 1'b0;
     s_broken[sid] = 1'b0;
     s_pace[sid] = 1;
+    s_train[sid] = -1;
+    s_train_index[sid] = -1;
     if (queue_fill[g][t] >= QUEUE_DEPTH) begin
       report_error("readback queue full");
       return -1;
@@ -1224,6 +1638,12 @@ module verifier_tb;
         start[t] = 1'b1;
         wp_kind[g][t] = KIND_HEADER;
         wp_pid[g][t] = pid;
+      end else if (wr_train >= 0 && t == 0 && wr_train_left[g] > 0 && w_slot[g] >= wr_train_slot[g]) begin
+        pid = train_pair(g, pid);
+        data[8 * t +: 8] = 8'(p_tag[pid]);
+        start[t] = 1'b1;
+        wp_kind[g][t] = KIND_HEADER;
+        wp_pid[g][t] = pid;
       end else if (pid >= 0) begin
         data[8 * t +: 8] = written_byte(pid, w_index[g][t]);
         w_index[g][t]++;
@@ -1241,7 +1661,7 @@ module verifier_tb;
         wp_kind[g][t] = KIND_PROBE;
         wp_pid[g][t] = pid;
       end else if (!ignored && !idle && wr_on[g] && pairs_left[g][t] > 0 && w_next_slot[g][t] >= 0 &&
-                   w_slot[g] >= w_next_slot[g][t]) begin
+                   w_slot[g] >= w_next_slot[g][t] && !(hold_window && $realtime + wr_period < rd_hit_until[g])) begin
         pid = new_pair(g, t, -1);
         pairs_left[g][t]--;
         w_pid[g][t] = pid;
@@ -1270,8 +1690,14 @@ module verifier_tb;
     releasing = 1'b0;
     if (wr_stop_pending) begin
       wr_stop_pending = 1'b0;
-      wr_restart_pending = 1'b1;
-      wr_resume_time = now + RESUME_CYCLES * core_period;
+      note_restart(wr_case, now);
+      if (wr_case >= 0 && wr_case_probe) begin
+        start_written_train(wr_case, now);
+      end else begin
+        wr_restart_pending = 1'b1;
+        wr_resume_time = now + RESUME_CYCLES * core_period;
+      end
+      wr_case = -1;
     end
     if (wr_block && core_released) begin
       wr_block_edges++;
@@ -1292,6 +1718,10 @@ module verifier_tb;
           KIND_HEADER: begin
             written_header(wp_pid[g][t], taken && group_enabled[g], taken && !group_enabled[g]);
             wr_header_taken |= taken;
+            if (taken && p_train[wp_pid[g][t]] >= 0) begin
+              tr_time[p_train[wp_pid[g][t]]][p_train_index[wp_pid[g][t]]] = now;
+              tr_taken[p_train[wp_pid[g][t]]]++;
+            end
           end
           KIND_BYTE: begin
             if (taken && w_pid[g][t] == wp_pid[g][t] && w_index[g][t] == AGEING_BYTES) begin
@@ -1342,6 +1772,15 @@ module verifier_tb;
       wr_data[g] <= wn_data[g];
       wr_valid[g] <= wn_valid[g];
       wr_start[g] <= wn_start[g];
+    end
+  end
+
+  // a probe armed while the clock is held
+  always @(wr_first_arms) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      wr_data[g] = wn_data[g];
+      wr_valid[g] = wn_valid[g];
+      wr_start[g] = wn_start[g];
     end
   end
 
@@ -1398,7 +1837,8 @@ module verifier_tb;
       r_pos[g][t] = 0;
       r_wait[g][t] = 0;
     end
-    if (sid < 0 && queue_fill[g][t] > 0 && s_due[queue_sid[g][t][0]] <= $realtime + rd_period[g]) begin
+    if (sid < 0 && queue_fill[g][t] > 0 && s_due[queue_sid[g][t][0]] <= $realtime + rd_period[g] &&
+        !(rd_defer[g] && !(s_primary[queue_sid[g][t][0]] && gradeable(s_pid[queue_sid[g][t][0]])))) begin
       sid = queue_sid[g][t][0];
       queue_fill[g][t]--;
       for (int k = 0; k < queue_fill[g][t]; k++) begin
@@ -1447,6 +1887,7 @@ module verifier_tb;
     bit  probe_taken;
     bit  releasing;
     int  release_track;
+    int  train_track;
     now = $realtime;
     rd_edges[g]++;
     if (rd_stop_pending[g]) begin
@@ -1467,6 +1908,22 @@ module verifier_tb;
         end
         resume_track(g, t, resume);
       end
+      note_restart(rd_case[g], now);
+      if (rd_case[g] >= 0 && rd_reset_across[g]) begin
+        hit_readback(g, now);
+        add_case_members(rd_case[g], g);
+        rd_hit_until[g] = 1.0e30;
+      end else begin
+        if (rd_case[g] >= 0 && rd_case_probe[g]) begin
+          start_readback_train(g, rd_case[g], now, 1'b0);
+        end
+        rd_case[g] = -1;
+      end
+    end
+    if (rd_release_train[g]) begin
+      rd_release_train[g] = 1'b0;
+      start_readback_train(g, rd_case[g], now + rd_period[g], 1'b1);
+      rd_case[g] = -1;
     end
     if (rd_block[g] && core_released) begin
       rd_block_edges[g]++;
@@ -1484,6 +1941,10 @@ module verifier_tb;
           if (taken) begin
             rd_headers_taken[g]++;
             s_header_taken[sid] = 1'b1;
+            if (s_train[sid] >= 0) begin
+              tr_time[s_train[sid]][s_train_index[sid]] = now;
+              tr_taken[s_train[sid]]++;
+            end
             if (s_drop[sid]) begin
               counter_model[g][COUNT_DROPPED]++;
             end
@@ -1492,6 +1953,8 @@ module verifier_tb;
             end
           end else if (s_primary[sid]) begin
             readback_refused(s_pid[sid]);
+          end else if (s_train[sid] >= 0) begin
+            report_error($sformatf("bench schedule: a probe of group %0d after the restart falls on an edge in reset", g));
           end
         end
         KIND_BYTE: begin
@@ -1525,8 +1988,13 @@ module verifier_tb;
         end
       end
     end
+    train_track = rd_train[g] >= 0 ? rd_train_track[g] : -1;
     for (int t = 0; t < TRACKS; t++) begin
-      present_readback(g, t, (probe_ignored && t == 1) || (probe_taken && t == 0) || t == release_track);
+      present_readback(g, t, (probe_ignored && t == 1) || (probe_taken && t == 0) || t == release_track ||
+                             t == train_track);
+    end
+    if (train_track >= 0) begin
+      note_readback_probe(g, train_track);
     end
     if (release_track >= 0 && rd_probe_request[g]) begin
       rd_probe_request[g] = 1'b0;
@@ -1548,6 +2016,13 @@ module verifier_tb;
       data <= rn_data[gi];
       valid <= rn_valid[gi];
       start <= rn_start[gi];
+    end
+
+    // a probe armed while the clock is held
+    always @(rd_first_arms[gi]) begin
+      data = rn_data[gi];
+      valid = rn_valid[gi];
+      start = rn_start[gi];
     end
 
     assign rd_data[gi] = data;
@@ -1800,6 +2275,7 @@ module verifier_tb;
         ok = 1'b0;
       end
     endcase
+    p_ok[pid] = ok;
     if (!ok) begin
       case (p_expect[pid])
         EXPECT_NONE: expected = '0;
@@ -2202,12 +2678,13 @@ module verifier_tb;
 
   // traffic control
 
-  function automatic void configure_group(int g, int period_slots, real delay_ns, int offset, bit aligned);
+  function automatic void configure_group(int g, int period_slots, real delay_ns, int offset, bit aligned,
+                                          int spacing = STAGGER);
     pair_period[g] = period_slots;
     readback_delay[g] = delay_ns;
     group_aligned[g] = aligned;
     for (int t = 0; t < TRACKS; t++) begin
-      stagger[g][t] = offset + (aligned ? aligned_order[g][t] : STAGGER * t);
+      stagger[g][t] = offset + (aligned ? aligned_order[g][t] : spacing * t);
     end
   endfunction
 
@@ -2232,7 +2709,7 @@ module verifier_tb;
     int count;
     count = 0;
     for (int pid = 0; pid < pair_count; pid++) begin
-      if (p_written[pid] && p_expect[pid] != EXPECT_NONE && p_verdicts[pid] == 0) begin
+      if (p_written[pid] && p_expect[pid] != EXPECT_NONE && p_verdicts[pid] == 0 && !optional_expired(pid)) begin
         count++;
       end
       if (p_replay_expected[pid] && !p_replay_done[pid] && !p_replay_cancelled[pid]) begin
@@ -2340,14 +2817,94 @@ module verifier_tb;
     expect_reg(REG_STATUS, {27'h0, expected}, 32'h0000_001F, "STATUS");
   endtask
 
-  // With after_last the clock stops right after the edge that takes the last byte of a pair.
-  task automatic stop_readback_clock(int g, bit high, real hold_ns, bit status, bit after_last = 1'b0);
-    real held;
-    int  seen;
-    int  edges;
+  function automatic string phase_name(bit high);
+    string name;
+    name = "low";
+    if (high) begin
+      name = "high";
+    end
+    return name;
+  endfunction
+
+  // The group's DROPPED_HEADERS count ahead of the probes. From here until the count after them is read, only the
+  // readback of gradeable pairs may start in the group, so the probes are the only headers that can be dropped.
+  task automatic read_dropped_before(int g, bit settle = 1'b1);
+    rd_defer[g] = 1'b1;
+    if (settle) begin
+      #(PROBE_SETTLE_NS);
+    end
+    rd_model_before[g] = counter_model[g][COUNT_DROPPED];
+    reg_read(counter_address(g, COUNT_DROPPED), rd_count_before[g]);
+    rd_count_valid[g] = 1'b1;
+  endtask
+
+  task automatic count_probes(int g);
+    int          n;
+    int          edges;
+    int          others;
+    int          counted;
+    logic [31:0] after;
+    n = rd_last_train[g];
+    edges = 0;
+    while (n >= 0 && tr_taken[n] < tr_size[n] && edges < 4 * MAX_PROBES) begin
+      @(posedge rd_clk[g]);
+      edges++;
+    end
+    if (n < 0 || !rd_count_valid[g] || tr_taken[n] < tr_size[n]) begin
+      report_error($sformatf("bench schedule: the probes of group %0d after the restart did not all go out", g));
+      rd_defer[g] = 1'b0;
+      rd_count_valid[g] = 1'b0;
+      return;
+    end
+    #(PROBE_SETTLE_NS);
+    reg_read(counter_address(g, COUNT_DROPPED), after);
+    others = counter_model[g][COUNT_DROPPED] - rd_model_before[g] - tr_taken[n];
+    counted = int'(after - rd_count_before[g]) - others;
+    rd_defer[g] = 1'b0;
+    rd_count_valid[g] = 1'b0;
+    rd_last_train[g] = -1;
+    if (counted < 0 || counted > tr_size[n]) begin
+      report_error($sformatf("DROPPED_HEADERS%0d rises by %0d around %0d probe headers and %0d other predicted drops", g,
+                             int'(after - rd_count_before[g]), tr_size[n], others));
+      return;
+    end
+    tr_counted[n] = counted;
+    counter_model[g][COUNT_DROPPED] -= tr_size[n] - counted;
+    if (counted == 0) begin
+      report_error($sformatf("no probe header of group %0d is counted up to %0d cycles after the restart", g,
+                             delay_cycles(tr_time[n][tr_size[n] - 1] - tr_origin[n])));
+    end else if (tr_release[n] && counted < tr_size[n]) begin
+      report_error($sformatf("%0d of the %0d headers from the first edge after rd_rst_n%0d rises are not counted",
+                             tr_size[n] - counted, tr_size[n], g));
+    end
+  endtask
+
+  // With after_last the clock stops right after the edge that takes the last byte of a pair. With across_reset
+  // rd_rst_n falls while the clock is stopped and rises after the restart, with RESET_HOLD_EDGES + 2 edges in reset.
+  // A stop case also waits for a pair of the group in flight.
+  task automatic stop_readback_clock(int g, bit high, real hold_ns, bit status, bit after_last = 1'b0,
+                                     bit across_reset = 1'b0, string kind_name = "");
+    real   held;
+    int    seen;
+    int    edges;
+    int    n;
+    bit    probe;
+    bit    need_pair;
+    bit    long_stop;
+    real   mark;
+    string kind;
+    probe = resume_probes;
+    need_pair = probe;
+    long_stop = hold_ns >= 2000.0;
+    if (probe && !long_stop && !rd_count_valid[g]) begin
+      read_dropped_before(g);
+    end
+    // At 8 MHz a long stop starts just after a pair has started, so that its readback falls due during the stop.
     if (hold_ns > 20000.0 && rd_period[g] > 60.0) begin
-      seen = track_seq[g][0];
-      wait (track_seq[g][0] != seen);
+      seen = pairs_started(g);
+      while (pairs_started(g) == seen) begin
+        @(posedge wr_clk);
+      end
       #(1000.0);
     end
     edges = 0;
@@ -2367,13 +2924,31 @@ module verifier_tb;
         report_error($sformatf("bench schedule: no pair of group %0d ends for the stop after its last byte", g));
         after_last = 1'b0;
       end
-      if (!readback_marker(g) && (!after_last || last_taken)) begin
+      if (need_pair && edges > 4000) begin
+        report_error($sformatf("bench schedule: no pair of group %0d is in flight for the stop", g));
+        need_pair = 1'b0;
+      end
+      if (!readback_marker(g) && (!after_last || last_taken) && (!need_pair || group_in_flight(g))) begin
         break;
       end
     end
     rd_hold[g] = 1'b1;
     if (after_last) begin
       $display("NOTE rd_clk%0d stops at %0.1f ns right after the last byte of a pair", g, $realtime);
+    end
+    kind = hold_ns > 8.0 * rd_period[g] ? "long" : "short";
+    if (after_last) begin
+      kind = "after_last";
+    end
+    if (across_reset) begin
+      kind = "reset_across";
+    end
+    if (kind_name != "") begin
+      kind = kind_name;
+    end
+    n = -1;
+    if (probe) begin
+      n = open_case($sformatf("rd_clk%0d", g), phase_name(high), kind, hold_ns, 1'b0, g, rd_last_rise[g], rd_period[g]);
     end
     hit_readback(g, rd_last_rise[g] + rd_period[g]);
     rd_stop_long[g] = hold_ns > 8.0 * rd_period[g];
@@ -2385,11 +2960,43 @@ module verifier_tb;
       held = 1500.0;
       check_status(5'(1 << g));
     end
+    if (probe && long_stop && !rd_count_valid[g]) begin
+      mark = $realtime;
+      read_dropped_before(g);
+      held += $realtime - mark;
+    end
+    if (across_reset) begin
+      #(hold_ns / 4.0);
+      held += hold_ns / 4.0;
+      rd_rst_n[g] = 1'b0;
+      rd_reset_across[g] = 1'b1;
+    end
     #(hold_ns - held);
+    if (probe && !across_reset) begin
+      arm_readback_probe(g);
+    end
     rd_rescheduled[g] = 0;
+    rd_case[g] = n;
+    rd_case_probe[g] = probe;
     rd_stop_pending[g] = 1'b1;
     rd_hold[g] = 1'b0;
     wait (!rd_stop_pending[g]);
+    if (across_reset) begin
+      repeat (RESET_HOLD_EDGES) @(posedge rd_clk[g]);
+      #(1.0);
+      rd_release_train[g] = probe;
+      @(posedge rd_clk[g]);
+      #(1.0);
+      rd_rst_n[g] = 1'b1;
+      rd_reset_across[g] = 1'b0;
+      rd_hit_until[g] = $realtime + HIT_WINDOW_CYCLES * core_period;
+      if (!probe) begin
+        rd_case[g] = -1;
+      end
+    end
+    if (probe) begin
+      count_probes(g);
+    end
     if (hold_ns > 20000.0 && rd_rescheduled[g] == 0) begin
       report_error($sformatf("bench schedule: no pair of group %0d is read 64 cycles after rd_clk%0d restarts", g, g));
     end
@@ -2399,8 +3006,10 @@ module verifier_tb;
     end
   endtask
 
-  task automatic stop_written_clock(bit high, real hold_ns, bit status);
-    real held;
+  // With next_period the clock comes back at that period. Readback then waits as much longer as a written copy takes.
+  task automatic stop_written_clock(bit high, real hold_ns, bit status, real next_period = 0.0);
+    real   held;
+    string speed;
     forever begin
       if (high) begin
         @(posedge wr_clk);
@@ -2413,6 +3022,15 @@ module verifier_tb;
       end
     end
     wr_hold = 1'b1;
+    wr_case = -1;
+    if (resume_probes) begin
+      wr_case = open_case("wr_clk", phase_name(high), hold_ns > 8.0 * wr_period ? "long" : "short", hold_ns, 1'b1, -1,
+                          wr_last_rise, wr_period);
+    end
+    if (wr_case >= 0 && next_period > 0.0) begin
+      c_speed[wr_case] = $sformatf("%0d>%0d", int'(1000.0 / wr_period), int'(1000.0 / next_period));
+    end
+    wr_case_probe = resume_probes;
     hit_written();
     for (int g = 0; g < GROUPS; g++) begin
       counter_model[g][COUNT_STOPS]++;
@@ -2429,6 +3047,15 @@ module verifier_tb;
       report_error($sformatf("bench schedule: wr_clk stop of %0.0f ns ends after %0.0f ns", hold_ns, held));
     end else begin
       #(hold_ns - held);
+    end
+    if (next_period > 0.0) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        readback_delay[g] += PAIR_BYTES * (next_period - wr_period);
+      end
+      wr_period = next_period;
+    end
+    if (resume_probes) begin
+      arm_written_probe();
     end
     wr_stop_pending = 1'b1;
     wr_hold = 1'b0;
@@ -2472,7 +3099,9 @@ module verifier_tb;
   endtask
 
   task automatic stop_every_clock(real hold_ns);
-    bit marker;
+    bit  marker;
+    int  n;
+    real held;
     do begin
       #(7.0);
       marker = written_marker();
@@ -2484,6 +3113,11 @@ module verifier_tb;
     for (int g = 0; g < GROUPS; g++) begin
       rd_hold[g] = 1'b1;
     end
+    n = -1;
+    if (resume_probes) begin
+      n = open_case("all", "mixed", hold_ns > 8.0 * wr_period ? "long" : "short", hold_ns, 1'b1, -1, wr_last_rise,
+                    wr_period);
+    end
     for (int g = 0; g < GROUPS; g++) begin
       hit_readback(g, $realtime + rd_period[g]);
       rd_stop_long[g] = 1'b1;
@@ -2494,10 +3128,31 @@ module verifier_tb;
     hit_written();
     #(1500.0);
     check_status(5'h1F);
-    #(hold_ns - 1500.0);
+    held = $realtime;
+    if (resume_probes) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        read_dropped_before(g, 1'b0);
+      end
+    end
+    held = $realtime - held;
+    if (held > hold_ns - 1500.0) begin
+      report_error($sformatf("bench schedule: the stop of every clock of %0.0f ns ends late", hold_ns));
+    end else begin
+      #(hold_ns - 1500.0 - held);
+    end
+    if (resume_probes) begin
+      arm_written_probe();
+      for (int g = 0; g < GROUPS; g++) begin
+        arm_readback_probe(g);
+      end
+    end
+    wr_case = n;
+    wr_case_probe = resume_probes;
     wr_stop_pending = 1'b1;
     for (int g = 0; g < GROUPS; g++) begin
       rd_rescheduled[g] = 0;
+      rd_case[g] = n;
+      rd_case_probe[g] = resume_probes;
       rd_stop_pending[g] = 1'b1;
     end
     wr_hold = 1'b0;
@@ -2506,6 +3161,11 @@ module verifier_tb;
     end
     wait (!wr_stop_pending && !rd_stop_pending[0] && !rd_stop_pending[1] && !rd_stop_pending[2] &&
           !rd_stop_pending[3]);
+    if (resume_probes) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        count_probes(g);
+      end
+    end
     #(1500.0);
     check_status(5'h00);
   endtask
@@ -3013,9 +3673,17 @@ module verifier_tb;
 
   task automatic run_stop_readback();
     skip_lost = 1'b1;
+    resume_probes = 1'b1;
+
+    // A pair written as a stop is seen may be lost or graded, so its readback is left out, and it would wait for the
+    // ageing of later pairs. The tracks of a stopped group therefore start no pair until the stop has been seen.
+    hold_window = 1'b1;
+
+    // At 8 MHz a track reads one pair in about each pair time, so the tracks start a pair time apart in eighths to
+    // keep a pair of the group in flight for every stop.
     for (int g = 0; g < GROUPS; g++) begin
       if (rd_period[g] > 60.0) begin
-        configure_group(g, 1220, 26000.0, 15 * (g - 2), 1'b0);
+        configure_group(g, SLOW_PAIR_SLOTS, 26000.0, 15 * (g - 2), 1'b0, SLOW_PAIR_SLOTS / TRACKS);
       end else begin
         configure_group(g, PAIR_BYTES + 9, 520.0 * rd_period[g], 15 * g, 1'b0);
       end
@@ -3030,55 +3698,57 @@ module verifier_tb;
     end
     configure_group(1, PAIR_BYTES + 9, 520.0 * rd_period[1], 15, 1'b1);
     start_group(1, 100);
-    fork
-      stop_after_aligned(1, INTERVAL_LIMIT - 2);
-    join_none
-    #(25000.0);
+    stop_after_aligned(1, INTERVAL_LIMIT - 2);
+    #(2000.0);
 
     // long stops: service must resume 64 cycles after the restart, at 20 MHz and at 8 MHz
     stop_readback_clock(0, 1'b1, 30000.0, 1'b1);
     #(2000.0);
     stop_readback_clock(2, 1'b0, 40000.0, 1'b1);
     #(2000.0);
-    wr_on[2] = 1'b0;
-    wr_on[3] = 1'b0;
 
     // one missing edge right after the last byte of a pair, here in groups 0 and 1, below in groups 3 and 2
     stop_readback_clock(1, 1'b0, rd_period[1], 1'b0, 1'b1);
     #(2000.0);
     stop_readback_clock(1, 1'b0, 12000.0, 1'b1);
     #(2000.0);
+
+    // rd_rst_n1 falls while rd_clk1 is stopped and rises after the restart, so the first entries are flagged
+    stop_readback_clock(1, 1'b1, 3000.0, 1'b0, 1'b0, 1'b1);
+    #(2000.0);
     stop_readback_clock(0, 1'b1, rd_period[0], 1'b0, 1'b1);
     #(2000.0);
-    wr_on[0] = 1'b0;
-    wr_on[1] = 1'b0;
-
-    // one to five missing edges, at 8 MHz and at 20 MHz, in both phases
     stop_readback_clock(3, 1'b0, rd_period[3], 1'b0, 1'b1);
     #(2000.0);
     stop_readback_clock(2, 1'b1, rd_period[2], 1'b0, 1'b1);
     #(2000.0);
-    fork
-      for (int n = 1; n <= 5; n++) begin
-        stop_readback_clock(n % 2 == 1 ? 2 : 3, n == 2 || n == 3, n * rd_period[2], 1'b0);
-        #(3000.0);
-      end
-      for (int n = 1; n <= 5; n++) begin
-        stop_readback_clock(n % 2 == 1 ? 0 : 1, n == 2 || n == 3, n * rd_period[0], 1'b0);
-        #(3000.0);
-      end
-    join
+
+    // one to five missing edges, at 8 MHz and at 20 MHz, in both phases
+    for (int n = 1; n <= 5; n++) begin
+      stop_readback_clock(n % 2 == 1 ? 2 : 3, n == 2 || n == 3, n * rd_period[2], 1'b0);
+      #(3000.0);
+    end
+    wr_on[2] = 1'b0;
+    wr_on[3] = 1'b0;
+    for (int n = 1; n <= 5; n++) begin
+      stop_readback_clock(n % 2 == 1 ? 0 : 1, n == 2 || n == 3, n * rd_period[0], 1'b0);
+      #(3000.0);
+    end
     stop_traffic();
     wait_settled(120000.0);
   endtask
 
   task automatic stop_after_aligned(int g, int cycles);
+    if (resume_probes) begin
+      read_dropped_before(g);
+    end
     wait (rd_last_done[g] > 0.0);
     #(cycles * core_period - ($realtime - rd_last_done[g]));
-    stop_readback_clock(g, 1'b1, rd_period[g], 1'b0);
+    stop_readback_clock(g, 1'b1, rd_period[g], 1'b0, 1'b0, 1'b0, "decoding");
   endtask
 
   task automatic run_stop_written();
+    resume_probes = 1'b1;
     start_log_reader();
     for (int g = 0; g < GROUPS; g++) begin
       configure_group(g, PAIR_BYTES + 9, 520.0 * rd_period[g], 15 * g, 1'b0);
@@ -3088,19 +3758,28 @@ module verifier_tb;
     #(28000.0);
     stop_written_clock(1'b1, 8000.0, 1'b1);
     #(6000.0);
-    stop_written_clock(1'b0, 8000.0, 1'b1);
-    #(6000.0);
-    stop_written_clock(1'b0, 2.0 * wr_period, 1'b0);
-    #(6000.0);
     stop_written_clock(1'b1, wr_period, 1'b0);
     #(6000.0);
-    stop_written_clock(1'b1, 5.0 * wr_period, 1'b0);
+    for (int n = 1; n <= 5; n++) begin
+      stop_written_clock(n == 2 || n == 3, n * wr_period, 1'b0);
+      #(6000.0);
+    end
+
+    // wr_clk comes back at 8 MHz after a long stop, misses one to five edges there, and returns to 20 MHz
+    stop_written_clock(1'b0, 8000.0, 1'b1, SLOW_PERIOD);
+    #(6000.0);
+    for (int n = 1; n <= 5; n++) begin
+      stop_written_clock(n == 2 || n == 3, n * wr_period, 1'b0);
+      #(6000.0);
+    end
+    stop_written_clock(1'b1, 2000.0, 1'b0, 50.0);
     #(3000.0);
     stop_traffic();
     wait_settled(80000.0);
   endtask
 
   task automatic run_stop_all();
+    resume_probes = 1'b1;
     start_log_reader();
     for (int g = 0; g < GROUPS; g++) begin
       configure_group(g, PAIR_BYTES + 9, 520.0 * rd_period[g], 15 * g, 1'b0);
@@ -3275,6 +3954,164 @@ module verifier_tb;
 
   // end of run
 
+  // A period of 50 ns is 6.0002 core cycles, so a few hundredths are taken as rounding.
+  function automatic int delay_cycles(real delay);
+    return int'($ceil(delay / core_period - 0.01));
+  endfunction
+
+  // Service has resumed from the first probe on which it and every later probe were handled normally. The figure
+  // is that probe's delay from the origin, or one cycle past the last probe when none was. The dropped-header count
+  // tells only how many readback probes were handled, and they are taken to be the last ones, because once the stop
+  // has flushed the stream only a further stop, which CLOCK_STOPS would show, can drop a header.
+  function automatic int train_resume(int n, output int handled);
+    int first;
+    first = tr_size[n];
+    handled = 0;
+    if (tr_group[n] >= 0) begin
+      if (tr_counted[n] < 0) begin
+        return -1;
+      end
+      handled = tr_counted[n];
+      first = tr_size[n] - tr_counted[n];
+    end else begin
+      for (int k = tr_size[n] - 1; k >= 0; k--) begin
+        if (tr_pid[n][k] < 0 || tr_time[n][k] < 0.0 || p_verdicts[tr_pid[n][k]] != 1 || !p_ok[tr_pid[n][k]]) begin
+          break;
+        end
+        first = k;
+        handled++;
+      end
+    end
+    if (tr_time[n][tr_size[n] - 1] < 0.0) begin
+      return -1;
+    end
+    if (first >= tr_size[n]) begin
+      return delay_cycles(tr_time[n][tr_size[n] - 1] - tr_origin[n]) + 1;
+    end
+    return delay_cycles(tr_time[n][first] - tr_origin[n]);
+  endfunction
+
+  function automatic string train_name(int n);
+    string name;
+    name = "wr";
+    if (tr_group[n] >= 0) begin
+      name = $sformatf("rd%0d", tr_group[n]);
+    end
+    return name;
+  endfunction
+
+  function automatic void report_cases();
+    int resume_max;
+    resume_max = -1;
+    for (int n = 0; n < case_count; n++) begin
+      int    in_flight;
+      int    reading;
+      int    flagged;
+      int    cut;
+      int    early;
+      int    silent;
+      int    wrong;
+      int    running;
+      int    graded;
+      int    lost;
+      int    aged;
+      int    running_wrong;
+      int    missing;
+      int    resume;
+      int    handled;
+      int    one;
+      bit    pass;
+      string probes;
+      in_flight = 0;
+      reading = 0;
+      flagged = 0;
+      cut = 0;
+      early = 0;
+      silent = 0;
+      wrong = 0;
+      running = 0;
+      graded = 0;
+      lost = 0;
+      aged = 0;
+      running_wrong = 0;
+      for (int pid = 0; pid < pair_count; pid++) begin
+        if (c_member[n][pid]) begin
+          in_flight++;
+          reading += c_reading[n][pid] ? 1 : 0;
+          if (p_verdicts[pid] == 0) begin
+            silent++;
+          end else if (p_verdict[pid][V_LOST]) begin
+            flagged += p_verdict[pid][V_REWRITE] ? 1 : 0;
+            cut += p_verdict[pid][V_REPLAY] ? 0 : 1;
+          end else begin
+            early++;
+          end
+          if (p_verdicts[pid] > 0 && !p_ok[pid]) begin
+            wrong++;
+          end
+        end
+        if (c_running[n][pid]) begin
+          running++;
+          if (p_verdicts[pid] == 0 || !p_ok[pid]) begin
+            running_wrong++;
+          end else if (p_verdict[pid][V_LOST] && p_hit[pid]) begin
+            lost++;
+          end else if (p_verdict[pid][V_LOST]) begin
+            aged++;
+          end else begin
+            graded++;
+          end
+        end
+      end
+      in_flight -= early;
+      missing = c_restart_time[n] < 0.0 ? -1 : int'((c_restart_time[n] - c_last_edge[n]) / c_period[n]) - 1;
+      resume = -1;
+      probes = "";
+      for (int k = 0; k < train_count; k++) begin
+        if (tr_case[k] == n) begin
+          one = train_resume(k, handled);
+          probes = {probes, probes == "" ? "" : ",", $sformatf("%s:%0d/%0d", train_name(k), handled, tr_size[k])};
+          if (one < 0) begin
+            report_error($sformatf("stop case %0d: the probes after the restart were not all counted or seen", n));
+            resume = RESUME_CYCLES + 1;
+          end else if (one > resume) begin
+            resume = one;
+          end
+        end
+      end
+      pass = silent == 0 && wrong == 0 && running_wrong == 0 && flagged == in_flight && in_flight > 0 &&
+             resume >= 0 && resume <= RESUME_CYCLES;
+      $display("CASE %s %0d clocks=%s mhz=%s phase=%s kind=%s hold_ns=%0d missing_edges=%0d in_flight=%0d reading=%0d flagged=%0d cut=%0d graded_before_seen=%0d running=%0d running_graded=%0d running_lost=%0d running_aged=%0d running_wrong=%0d resume_cycles=%0d bound=%0d probes=%s result=%s",
+               test_name, n, c_clocks[n], c_speed[n], c_phase[n], c_kind[n], int'(c_hold[n]), missing,
+               in_flight, reading, flagged, cut, early, running, graded, lost, aged, running_wrong, resume, RESUME_CYCLES,
+               probes == "" ? "none" : probes, pass ? "pass" : "FAIL");
+      if (in_flight == 0) begin
+        report_error($sformatf("bench schedule: stop case %0d has no pair in flight", n));
+      end
+      if (silent > 0) begin
+        report_error($sformatf("stop case %0d: %0d pairs in flight got no verdict", n, silent));
+      end
+      if (flagged != in_flight) begin
+        report_error($sformatf("stop case %0d: %0d of %0d pairs in flight are flagged for rewrite", n, flagged,
+                               in_flight));
+      end
+      if (wrong > 0 || running_wrong > 0) begin
+        report_error($sformatf("stop case %0d: %0d verdicts in the stopped groups and %0d in the running groups are not the model's",
+                               n, wrong, running_wrong));
+      end
+      if (resume < 0) begin
+        report_error($sformatf("stop case %0d: no probes timed the restart", n));
+      end else if (resume > RESUME_CYCLES) begin
+        report_error($sformatf("stop case %0d: service resumes %0d cycles after the restart, more than %0d", n, resume,
+                               RESUME_CYCLES));
+      end
+      resume_max = resume > resume_max ? resume : resume_max;
+    end
+    if (resume_max >= 0) begin
+      $display("FIGURE resume_cycles_max %0d", resume_max);
+    end
+  endfunction
+
   task automatic final_checks();
     int graded;
     int lost;
@@ -3283,7 +4120,8 @@ module verifier_tb;
       stop_log_reader();
     end
     for (int pid = 0; pid < pair_count; pid++) begin
-      if (p_written[pid] && p_expect[pid] != EXPECT_NONE && p_verdicts[pid] != 1) begin
+      if (p_written[pid] && p_expect[pid] != EXPECT_NONE && p_verdicts[pid] != 1 &&
+          !(p_optional[pid] && p_verdicts[pid] == 0)) begin
         report_error($sformatf("%s got %0d verdicts (written %0.1f, complete %0d, read %0d, read end %0.1f)",
                                pair_text(pid), p_verdicts[pid], p_write_time[pid], p_complete[pid], p_read[pid],
                                p_read_end_time[pid]));
@@ -3302,6 +4140,7 @@ module verifier_tb;
     if (replay_active) begin
       report_error("a replay stopped before its last word");
     end
+    report_cases();
     check_counters();
     check_log(8);
     graded = 0;

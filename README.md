@@ -119,5 +119,5 @@ The partition's own whole run passes them on the same GDS, so only the top's own
 | flow/ | ORFS configurations and Tcl hooks by level |
 | scripts/ | floorplan sizing, own sign-off checks, cell counts, CI |
 | signoff/ | sign-off configurations, locked limits, pending list |
-| doc/ | specification (plan.rst), interface, design review, integration notes |
+| doc/ | specification (plan.rst), interface, design review, integration notes, stop-restart results |
 | runs/ | run table (runs.csv), run records and layout pictures |
