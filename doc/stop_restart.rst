@@ -103,3 +103,58 @@ stop_rd   0                       76
 stop_wr   0                       76
 stop_all  0                       66
 ========= ======================= =======================
+
+Resets
+------
+
+Each reset of the design is applied alone, in mid-traffic, by the ``resets`` run, and some again by ``ahb`` and
+``stop_rd``. Every run also starts with all of them asserted together, which tests none of them alone. The run names
+below are those of design.json, and the recovery and removal timing of the same resets is in the reset timing table
+of the specification.
+
+=============== =================== ========================================================================================
+Reset           Runs                What is checked
+=============== =================== ========================================================================================
+``core_rst_n``  resets, ahb         Asserted in mid-traffic. Pairs in flight get no verdict, the east links offer nothing
+                                    while the core is in reset, and every counter restarts from 0. A readback header in each
+                                    group and a ``wr_start`` in each group while it is low are not counted and take no
+                                    slot. After the release the second edge of each west clock is still ignored and the
+                                    third is taken, checked with probe headers and a written pair that starts there. Register
+                                    accesses get ERROR with their address phase in reset, and when the reset asserts while
+                                    one waits (``ahb``). An access right after the release may get ERROR without effect, and
+                                    one from ten hclk cycles after it is carried out. In ``resets`` it is also asserted
+                                    while wr_clk and rd_clk1 are stopped with entries in the FIFOs.
+``rd_rst_n{g}`` resets              Asserted in each group in turn in mid-traffic. The group's pairs in flight are lost as
+                                    for a stop, a readback header while it is low is not counted, and a header on the first
+                                    edge after the release is counted (DROPPED_HEADERS{g} exact).
+``rd_rst_n1``   stop_rd             Asserted while rd_clk1 is stopped and released after the restart. Every probe header
+                                    from the first edge after the release is counted, and the pairs in flight are flagged.
+``wr_rst_n``    resets              Asserted in mid-traffic. Every group's pairs in flight are lost, those cut without
+                                    replay. A ``wr_start`` in each group while it is low takes no slot, and new pairs from
+                                    the first edge after the release are graded.
+``hresetn``     resets              Asserted while a register read waits. The slave shows ``hreadyout`` high and OKAY on
+                                    every hclk edge while it is low, a write driven then does not land, and an access on
+                                    the first hclk edge after the release is carried out. THRESHOLD0, a core register, keeps
+                                    its value.
+=============== =================== ========================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The bench checks this at every port, in every run
+where the reset occurs: the east links in every core_clk cycle of a core reset, every register access whose address
+phase falls in a core reset, the AHB slave in every hclk cycle of ``hresetn``, and the west streams through the model,
+which counts no header and starts no pair for an edge taken in reset, so that a header or slot the design took anyway
+shows as a counter or verdict mismatch.
+
+Each of these checks was seen to fail on a scratch copy of the project with a planted fault, which was not committed
+(run reset_fault_1, ``resets`` and ``ahb`` on the RTL with the fault).
+
+================================================================= ========================================================
+Planted fault                                                     What the bench reported
+================================================================= ========================================================
+the AHB slave answers OKAY to an access in core reset             ``access to 000 with its address phase in core reset
+                                                                  gets OKAY`` (resets), the same for 004 (ahb)
+the partition takes readback and written entries flagged in_reset ``DROPPED_HEADERS after the readback resets`` reads 3
+                                                                  where 1 is due, in every group, and five verdicts for
+                                                                  no written pair
+``hreadyout`` low in the AHB slave's reset                        ``AHB slave not idle (hreadyout high, OKAY) while
+                                                                  hresetn is low``, 40 times
+================================================================= ========================================================

@@ -52,3 +52,5 @@ verifier_record,2026-12-21,verifier,signoff,0.313,,0.048,,,,"--only power,slack 
 antenna_verifier_2,2026-12-21,verifier,antenna,,,,,34,,"make antenna in make_signoff_1: 34 markers on 4 gates (231.8 in the partition's SRAM, 219.4 and 211.1 in the lower log SRAM, 200.3 in the east strip); fail"
 verifier_bench_1,2026-12-21,verifier,bench,,,,,,,"signoff run signoff/verifier.toml --only design,bench on the RTL: 11 of 11 runs pass; the 35 stop cases of stop_rd, stop_wr and stop_all pass, bench_resume_cycles_max 0 against 64; rtl_simulation_s 31.8; doc/stop_restart_cases.rst"
 stop_fault_1,2026-12-21,verifier,bench,,,,,,,"stop runs on a scratch copy (not committed) whose partitions ignore both streams until the clock monitor has seen twelve edges after a restart: all three BENCH FAIL, resume_cycles_max 76 (stop_rd), 76 (stop_wr), 66 (stop_all) against 64"
+reset_fault_1,2026-12-21,verifier,bench,,,,,,,"resets and ahb runs on scratch copies (not committed) with planted faults: OKAY to an access in core reset, entries flagged in_reset taken, hreadyout low in hresetn; each fails (BENCH FAIL) on the check written for it"
+verifier_bench_2,2026-12-21,verifier,bench,,,,,,,"signoff run signoff/verifier.toml --only design,bench with the reset checks: 11 of 11 runs pass; bench_resume_cycles_max 0; rtl_simulation_s 30.9"

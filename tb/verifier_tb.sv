@@ -456,6 +456,7 @@ module verifier_tb;
   int          wr_train_left [GROUPS];
   int          wr_train_slot [GROUPS];
   int          wr_train_base [GROUPS];
+  bit          wr_probe_request;
   int          wr_first_pid;
   int          wr_first_arms;
 
@@ -587,6 +588,7 @@ module verifier_tb;
     wr_case = -1;
     wr_case_probe = 1'b0;
     wr_train = -1;
+    wr_probe_request = 1'b0;
     wr_first_pid = -1;
     wr_first_arms = 0;
     burst_gap = 2;
@@ -1759,7 +1761,8 @@ module verifier_tb;
       restart_timeline();
     end
     ignored = ((wr_rst_n !== 1'b1) && !releasing) || (wr_block && !(core_released && wr_block_edges == 2));
-    probe = wr_block && core_released && wr_block_edges == 1;
+    probe = (wr_block && core_released && wr_block_edges == 1) || wr_probe_request;
+    wr_probe_request = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
       present_written(g, ignored, wr_restart_pending, probe);
     end
@@ -2428,6 +2431,17 @@ module verifier_tb;
     east_edge();
   end
 
+  // The AHB slave takes no transfer in its own reset, so it must show hreadyout high and OKAY on every edge
+  // after the first one with hresetn low.
+  bit hresetn_low_seen;
+
+  always @(posedge hclk) begin
+    if (monitors_on && hresetn_low_seen && hresetn === 1'b0 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      report_error("AHB slave not idle (hreadyout high, OKAY) while hresetn is low");
+    end
+    hresetn_low_seen = hresetn === 1'b0;
+  end
+
   // core reset release: every core flop leaves reset on the fourth core_clk edge
   task automatic watch_core_release();
     forever begin
@@ -2446,6 +2460,7 @@ module verifier_tb;
                               input logic [2:0] size, input bit immediate, output logic [31:0] rdata,
                               output bit error, output int cycles);
     bit first_error;
+    bit core_down;
     while (ahb_lock) begin
       @(posedge hclk);
     end
@@ -2463,6 +2478,7 @@ module verifier_tb;
     do begin
       @(posedge hclk);
     end while (hreadyout !== 1'b1);
+    core_down = core_rst_n !== 1'b1;
     #(1.0);
     hsel = 1'b0;
     htrans = 2'b00;
@@ -2494,6 +2510,11 @@ module verifier_tb;
     end
     if (!error && first_error) begin
       report_error($sformatf("hresp high with hreadyout low, then OKAY, at %03h", address));
+    end
+
+    // no register access is carried out while the core is in reset
+    if (core_down && !error) begin
+      report_error($sformatf("access to %03h with its address phase in core reset gets OKAY", address));
     end
     ahb_lock = 1'b0;
   endtask
@@ -3180,7 +3201,11 @@ module verifier_tb;
     hit_readback(g, $realtime);
     rd_hit_until[g] = 1.0e30;
     dropped_exact[g] = skip_lost;
-    #(hold_ns);
+
+    // a header while the reset is low must not be counted
+    #(hold_ns / 2.0);
+    request_readback_probe(g);
+    #(hold_ns / 2.0);
     rd_release_request[g] = 1'b1;
     start = $realtime;
     while (!rd_release_now[g] && $realtime - start < 20000.0) begin
@@ -3199,6 +3224,20 @@ module verifier_tb;
     end
   endtask
 
+  task automatic request_readback_probe(int g);
+    int edges;
+    rd_probe_request[g] = 1'b1;
+    edges = 0;
+    while (rd_probe_request[g] && edges < 20) begin
+      @(posedge rd_clk[g]);
+      edges++;
+    end
+    if (rd_probe_request[g]) begin
+      report_error($sformatf("bench schedule: no idle track for a probe header in group %0d", g));
+      rd_probe_request[g] = 1'b0;
+    end
+  endtask
+
   task automatic written_reset(real hold_ns);
     #(0.41 * wr_period);
     wr_rst_n = 1'b0;
@@ -3206,7 +3245,12 @@ module verifier_tb;
     for (int g = 0; g < GROUPS; g++) begin
       dropped_exact[g] = dropped_exact[g] && skip_lost;
     end
-    #(hold_ns);
+
+    // a wr_start on lane 1 of every group while the reset is low must take no slot, so it gets no verdict
+    #(hold_ns / 2.0);
+    wr_probe_request = 1'b1;
+    wait (!wr_probe_request);
+    #(hold_ns / 2.0);
     wr_release_request = 1'b1;
     while (!wr_release_now) begin
       @(posedge wr_clk);
@@ -3444,16 +3488,24 @@ module verifier_tb;
                  "DROPPED_HEADERS after the readback resets");
     end
 
-    // core reset in mid-traffic, with an access while it is asserted and one on the first hclk edge after it
+    // core reset in mid-traffic, with headers on both streams and an access while it is asserted, and an access on
+    // the first hclk edge after it
     @(posedge core_clk);
     #(2.9);
     core_reset_assert();
+    wr_probe_request = 1'b1;
+    for (int g = 0; g < GROUPS; g++) begin
+      rd_probe_request[g] = 1'b1;
+    end
     repeat (10) @(posedge core_clk);
     ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, 1'b0, data, error, cycles);
     if (!error) begin
       report_error("access during core reset gets OKAY");
     end
     repeat (20) @(posedge core_clk);
+    if (wr_probe_request || rd_probe_request[0] || rd_probe_request[1] || rd_probe_request[2] || rd_probe_request[3]) begin
+      report_error("bench schedule: the probe headers of the core reset are not out before its release");
+    end
     #(4.4);
     core_rst_n = 1'b1;
     release_time = $realtime;
@@ -3493,6 +3545,25 @@ module verifier_tb;
     if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
       report_error("AHB slave does not show OKAY and hreadyout high in reset");
     end
+
+    // a write of THRESHOLD1 driven while hresetn is low must not land
+    ahb_lock = 1'b1;
+    #(1.0);
+    hsel = 1'b1;
+    haddr = REG_THRESHOLD + 12'h4;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    @(posedge hclk);
+    #(1.0);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = 32'h7;
+    @(posedge hclk);
+    #(1.0);
+    hwdata = 32'h0;
+    ahb_lock = 1'b0;
     @(posedge hclk);
     #(1.0);
     hresetn = 1'b1;
@@ -3501,6 +3572,7 @@ module verifier_tb;
       report_error($sformatf("access on the first hclk edge after hresetn: error %0d, ID %08h", error, data));
     end
     expect_reg(REG_THRESHOLD, threshold[0], 32'h7, "THRESHOLD0 across hresetn");
+    expect_reg(REG_THRESHOLD + 12'h4, threshold[1], 32'h7, "THRESHOLD1 after a write while hresetn is low");
     reg_write(REG_THRESHOLD + 12'h4, 32'h6);
     expect_reg(REG_THRESHOLD + 12'h4, 32'h6, 32'h7, "THRESHOLD1 after hresetn");
     #(3000.0);
