@@ -161,6 +161,8 @@ Two tracks of one SRAM want it in one cycle      A written word goes first, then
                                                  read. Within a class the lower track goes first. A write or
                                                  compare read waits at most three cycles, which no stream can
                                                  notice.
+Pairs of several tracks of a group end on one     They enter the decoder queue together and are graded lower track
+rd_clk edge                                      first, so their graded verdicts leave in track order.
 Log write and AHB read of one log SRAM           The log write goes first, and the read follows in the next cycle.
                                                  The read returns the entry after that write.
 Log write and AHB read of different SRAMs        Both go in the same cycle.

@@ -713,13 +713,13 @@ Run          What it checks
 workload     all four groups with staggered tracks and readback about one pair time behind. It measures the longest
              contention-free latency and, with each group's eight tracks ending together in turn, the grade interval of
              every group, and prints
-             ``FIGURE verdict_latency_cycles``, ``FIGURE grade_interval_cycles`` and ``FIGURE chien_positions``. It also
-             gives the activity for power
+             ``FIGURE verdict_latency_cycles``, ``FIGURE grade_interval_cycles`` and ``FIGURE chien_positions``. Pairs
+             that end on one edge must be graded lower track first. It also gives the activity for power
 errors       errors within and beyond correction and miscorrections, thresholds 0 to 7 set over AHB, rewrite flags
 headers      missed, misread and repeated headers, a header matching a pair still being written, a mid-pair rd_start,
              the dropped-header counter
-distance     readback 2.5 pair times behind in all four groups with every pair failing. No pair is refused a slot and
-             every pair is replayed
+distance     readback 2.5 pair times behind in all four groups with every pair failing, seven pairs a track in three
+             groups so that every slot is taken again. No pair is refused a slot and every pair is replayed
 resets       each reset alone in mid-traffic, and a transfer or access in the first cycle after each reset ends
 ahb          register reads and writes, counter clearing, the count log against the verdicts seen, unsupported sizes,
              unmapped offsets, and a core reset during a waiting access

@@ -54,3 +54,9 @@ verifier_bench_1,2026-12-21,verifier,bench,,,,,,,"signoff run signoff/verifier.t
 stop_fault_1,2026-12-21,verifier,bench,,,,,,,"stop runs on a scratch copy (not committed) whose partitions ignore both streams until the clock monitor has seen twelve edges after a restart: all three BENCH FAIL, resume_cycles_max 76 (stop_rd), 76 (stop_wr), 66 (stop_all) against 64"
 reset_fault_1,2026-12-21,verifier,bench,,,,,,,"resets and ahb runs on scratch copies (not committed) with planted faults: OKAY to an access in core reset, entries flagged in_reset taken, hreadyout low in hresetn; each fails (BENCH FAIL) on the check written for it"
 verifier_bench_2,2026-12-21,verifier,bench,,,,,,,"signoff run signoff/verifier.toml --only design,bench with the reset checks: 11 of 11 runs pass; bench_resume_cycles_max 0; rtl_simulation_s 30.9"
+verifier_bench_3,2026-12-21,verifier,bench,,,,,,,"signoff run signoff/verifier.toml --only design,bench with the decoder-queue order check and seven-pair distance: 11 of 11 runs pass, 35 stop cases pass, bench_resume_cycles_max 0; 2,112 us simulated, rtl_simulation_s 37.9 on a loaded machine; doc/stop_restart_cases.rst"
+mutants_hg_1,2026-12-21,head_group,mutants,,,,,,,"signoff run signoff/head_group.toml --only mutants on the bench as the stop-restart work began: 29 of 30, 15 of 20; survivors 12; 91, 94, 97, 99, 103"
+mutants_top_1,2026-12-21,verifier,mutants,,,,,,,"signoff run signoff/verifier.toml --only mutants on 3d1ee7f: 29 of 30, 17 of 20; survivors 24; 90, 97, 98"
+mutants_hg_2,2026-12-21,head_group,mutants,,,,,,,"--only mutants on b82c03b: 29 of 30, 16 of 20; survivors 12; 91, 97, 99, 103 (94 caught by stop_rd)"
+mutants_hg_3,2026-12-21,head_group,mutants,,,,,,,"--only mutants with the decoder-queue order check and seven-pair distance: 29 of 30, 18 of 20; survivors 12; 97, 103, none of them visible at the ports (doc/mutants.rst)"
+mutants_top_3,2026-12-21,verifier,mutants,,,,,,,"--only mutants with the decoder-queue order check and seven-pair distance: 29 of 30, 18 of 20; survivors 24; 90, 97 (98 caught by distance); 97 still needs a test (doc/mutants.rst)"

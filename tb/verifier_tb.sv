@@ -404,6 +404,7 @@ module verifier_tb;
   int          interval_samples [GROUPS];
   int          latency_max;
   int          latency_samples;
+  int          last_graded [GROUPS];
 
   // stop cases and the probes that time the resumed service
   bit          resume_probes;
@@ -576,6 +577,7 @@ module verifier_tb;
       interval_clean[g] = 1'b0;
       interval_max[g] = 0;
       interval_samples[g] = 0;
+      last_graded[g] = -1;
     end
     for (int n = 0; n < 32; n++) begin
       threshold[n] = 3;
@@ -2197,6 +2199,20 @@ module verifier_tb;
     last_offer_time[g] = offer;
   endfunction
 
+  // Pairs of a group whose last bytes come on the same rd_clk edge are graded lower track first.
+  function automatic void check_queue_order(int g, int pid, logic [23:0] v);
+    int last;
+    if (v[V_LOST] || !p_read_done[pid]) begin
+      return;
+    end
+    last = last_graded[g];
+    if (last >= 0 && p_read_end_time[last] == p_read_end_time[pid] && p_track[last] > p_track[pid]) begin
+      report_error($sformatf("%s is graded after %s, whose last byte came on the same edge", pair_text(pid),
+                             pair_text(last)));
+    end
+    last_graded[g] = pid;
+  endfunction
+
   function automatic void take_verdict(logic [23:0] v, real offer);
     int          g;
     int          t;
@@ -2279,6 +2295,7 @@ module verifier_tb;
       end
     endcase
     p_ok[pid] = ok;
+    check_queue_order(g, pid, v);
     if (!ok) begin
       case (p_expect[pid])
         EXPECT_NONE: expected = '0;
@@ -3438,6 +3455,8 @@ module verifier_tb;
 
   // Four pairs of each track are in flight at this distance. In one group the pairs are spaced so that a fourth
   // pair is written in full before the third is read, and the two share a tag, so the header must start the older.
+  // In the others seven pairs a track take the four slots in turn, so pairs 4 to 6 need the slots that the replays
+  // of pairs 0 to 2 have just freed.
   task automatic run_distance();
     phase = 1;
     for (int g = 0; g < GROUPS; g++) begin
@@ -3446,7 +3465,7 @@ module verifier_tb;
         start_group(g, 4);
       end else begin
         configure_group(g, PAIR_BYTES + 1, 1200.0 * rd_period[g], 15 * g, 1'b0);
-        start_group(g, 5);
+        start_group(g, 7);
       end
     end
 
@@ -3776,7 +3795,7 @@ module verifier_tb;
     // long stops: service must resume 64 cycles after the restart, at 20 MHz and at 8 MHz
     stop_readback_clock(0, 1'b1, 30000.0, 1'b1);
     #(2000.0);
-    stop_readback_clock(2, 1'b0, 40000.0, 1'b1);
+    stop_readback_clock(2, 1'b0, 32000.0, 1'b1);
     #(2000.0);
 
     // one missing edge right after the last byte of a pair, here in groups 0 and 1, below in groups 3 and 2
@@ -3831,18 +3850,18 @@ module verifier_tb;
     stop_written_clock(1'b1, 8000.0, 1'b1);
     #(6000.0);
     stop_written_clock(1'b1, wr_period, 1'b0);
-    #(6000.0);
+    #(3000.0);
     for (int n = 1; n <= 5; n++) begin
       stop_written_clock(n == 2 || n == 3, n * wr_period, 1'b0);
-      #(6000.0);
+      #(3000.0);
     end
 
     // wr_clk comes back at 8 MHz after a long stop, misses one to five edges there, and returns to 20 MHz
     stop_written_clock(1'b0, 8000.0, 1'b1, SLOW_PERIOD);
-    #(6000.0);
+    #(3000.0);
     for (int n = 1; n <= 5; n++) begin
       stop_written_clock(n == 2 || n == 3, n * wr_period, 1'b0);
-      #(6000.0);
+      #(3000.0);
     end
     stop_written_clock(1'b1, 2000.0, 1'b0, 50.0);
     #(3000.0);

@@ -27,8 +27,8 @@ gave the figure.
 | Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | signoff bench and goals, hg_signoff_5, verifier_signoff_2 |
 | Verdict latency | 20 + 240/P = 80 core cycles | 78 | same |
 | Bench on RTL | every run passes | 11 of 11 at both levels | hg_signoff_5, verifier_signoff_2 |
-| Stop-restart simulation | passes on RTL and both netlists | passes on RTL, synthesized and final netlists (gatesim, four starts each) | hg_signoff_5, verifier_signoff_2 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 15, top 29 and 17 | hg_signoff_5, verifier_signoff_2 |
+| Stop-restart simulation | passes on RTL and both netlists | 35 stop cases pass on RTL, service resumes on the restart edge (0 of 64 cycles), doc/stop_restart.rst; the netlists passed the bench before these cases (gatesim, four starts each) and have not been run with them | verifier_bench_3; hg_signoff_5, verifier_signoff_2 |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 29 and 18; survivors in doc/mutants.rst | mutants_hg_3, mutants_top_3 (`--only mutants`) |
 | Coverage | 90% of lines and branches | top 99.68% of lines and 97.24% of branches, partition 99.59% and 97.40%, in CI | verifier_signoff_2, hg_signoff_5 |
 | Setup and hold, every corner and mode | 0 ns | partition met (setup +0.039 ns slow, hold +0.035 ns fast); top met at its own level (setup +0.313 ns, hold +0.048 ns); flat across both levels (both final netlists and sign-off's SPEF, each partition copy by -path) setup +0.077 ns slow and hold +0.048 ns fast | hg_signoff_5, verifier_signoff_2, flat-timing in make_signoff_1 |
 | Recovery and removal | met on every reset at both corners | met on all 35 reset sources: recovery +2.628 ns (slow) and +6.029 ns (fast), removal +0.466 ns (slow) and +0.153 ns (fast) | flat-timing in make_signoff_1 |
