@@ -465,6 +465,10 @@ The core reset reaches the rd_clk and wr_clk sides of the FIFOs through reset sy
 pointers start equal. In test mode every reset synchronizer and stage passes the pin straight through, so that shifting
 never resets a chain.
 
+The slack of every reset source at both corners in the last full run follows.
+
+.. include:: reset_timing.rst
+
 Clocks and modes
 ----------------
 
@@ -744,19 +748,21 @@ Run          What it checks
 workload     all four groups with staggered tracks and readback about one pair time behind. It measures the longest
              contention-free latency and, with each group's eight tracks ending together in turn, the grade interval of
              every group, and prints
-             ``FIGURE verdict_latency_cycles``, ``FIGURE grade_interval_cycles`` and ``FIGURE chien_positions``. It also
-             gives the activity for power
+             ``FIGURE verdict_latency_cycles``, ``FIGURE grade_interval_cycles`` and ``FIGURE chien_positions``. Pairs
+             that end on one edge must be graded lower track first. It also gives the activity for power
 errors       errors within and beyond correction and miscorrections, thresholds 0 to 7 set over AHB, rewrite flags
 headers      missed, misread and repeated headers, a header matching a pair still being written, a mid-pair rd_start,
              the dropped-header counter
-distance     readback 2.5 pair times behind in all four groups with every pair failing. No pair is refused a slot and
-             every pair is replayed
+distance     readback 2.5 pair times behind in all four groups with every pair failing, seven pairs a track in three
+             groups so that every slot is taken again. No pair is refused a slot and every pair is replayed
 resets       each reset alone in mid-traffic, and a transfer or access in the first cycle after each reset ends
 ahb          register reads and writes, counter clearing, the count log against the verdicts seen, unsupported sizes,
              unmapped offsets, and a core reset during a waiting access
 stop_rd      each rd_clk stopped mid-pair in either phase, alone, short stops of one to five missing edges at 20 and
-             8 MHz, and a stop while a pair of the group is being written. Service resumes within 64 cycles
-stop_wr      wr_clk stopped mid-pair in either phase. Cut copies get no replay and complete copies get one
+             8 MHz, long stops, a stop while a pair of the group is being written and one with rd_rst_n held across
+             the restart. Service resumes within 64 cycles
+stop_wr      wr_clk stopped mid-pair in either phase, for one to five missing edges at 20 and 8 MHz and for long
+             stops, one of them coming back at the other rate. Cut copies get no replay and complete copies get one
 stop_all     every rd_clk and wr_clk stopped together, and one rd_clk stopped for more than three pair times while
              writing goes on, so ageing frees the slots
 east_hold    verdict_ready and replay_ready held low for less than 2,000 cycles, then released, and the replays of one
@@ -764,6 +770,9 @@ east_hold    verdict_ready and replay_ready held low for less than 2,000 cycles,
 stall        a track's readback breaks off mid-pair with its clock running. The pair is lost with replay, and later pairs
              of the track are still stored
 ============ ===========================================================================================================
+
+The three stop runs print a ``CASE`` line for each stop and ``FIGURE resume_cycles_max``, and the stop-restart results
+document tabulates them.
 
 Sign-off and own scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -56,3 +56,13 @@ utilization_band_1,2026-12-21,head_group,utilization,,,,,,,"make utilization wit
 hg_s4,2026-12-21,head_group,5_1_grt,,0,,0,,1414876,"new outline 2400.00 x 1050.84 um, make grt-head_group NUM_CORES=8: placement setup +0.403 ns, hold before the tree -2.056 ns; 2349 hold buffers after the tree, 56 at global route; antenna repair leaves 0; runs/floorplan_2.rst"
 verifier_s4,2026-12-21,verifier,5_1_grt,0.030,0,0.051,0,,,"new outline 2827.68 x 4278.96 um on the partition's 4_cts views: core_clk +0.196 ns, 47 partition diodes; runs/floorplan_2.rst"
 floorplan_top_1,2026-12-21,verifier,3_place,,,,,,,"make check-floorplan-verifier: pass on verifier_s4's placed database, fail on a copy with rd_data1[5] moved 2 um"
+verifier_bench_1,2026-12-21,verifier,bench,,,,,,,"signoff run signoff/verifier.toml --only design,bench on the RTL: 11 of 11 runs pass; the 35 stop cases of stop_rd, stop_wr and stop_all pass, bench_resume_cycles_max 0 against 64; rtl_simulation_s 31.8; doc/stop_restart_cases.rst"
+stop_fault_1,2026-12-21,verifier,bench,,,,,,,"stop runs on a scratch copy (not committed) whose partitions ignore both streams until the clock monitor has seen twelve edges after a restart: all three BENCH FAIL, resume_cycles_max 76 (stop_rd), 76 (stop_wr), 66 (stop_all) against 64"
+reset_fault_1,2026-12-21,verifier,bench,,,,,,,"resets and ahb runs on scratch copies (not committed) with planted faults: OKAY to an access in core reset, entries flagged in_reset taken, hreadyout low in hresetn; each fails (BENCH FAIL) on the check written for it"
+verifier_bench_2,2026-12-21,verifier,bench,,,,,,,"signoff run signoff/verifier.toml --only design,bench with the reset checks: 11 of 11 runs pass; bench_resume_cycles_max 0; rtl_simulation_s 30.9"
+verifier_bench_3,2026-12-21,verifier,bench,,,,,,,"signoff run signoff/verifier.toml --only design,bench with the decoder-queue order check and seven-pair distance: 11 of 11 runs pass, 35 stop cases pass, bench_resume_cycles_max 0; 2,112 us simulated, rtl_simulation_s 37.9 on a loaded machine; doc/stop_restart_cases.rst"
+mutants_hg_1,2026-12-21,head_group,mutants,,,,,,,"signoff run signoff/head_group.toml --only mutants on the bench as the stop-restart work began: 29 of 30, 15 of 20; survivors 12; 91, 94, 97, 99, 103"
+mutants_top_1,2026-12-21,verifier,mutants,,,,,,,"signoff run signoff/verifier.toml --only mutants on 3d1ee7f: 29 of 30, 17 of 20; survivors 24; 90, 97, 98"
+mutants_hg_2,2026-12-21,head_group,mutants,,,,,,,"--only mutants on b82c03b: 29 of 30, 16 of 20; survivors 12; 91, 97, 99, 103 (94 caught by stop_rd)"
+mutants_hg_3,2026-12-21,head_group,mutants,,,,,,,"--only mutants with the decoder-queue order check and seven-pair distance: 29 of 30, 18 of 20; survivors 12; 97, 103, none of them visible at the ports (doc/mutants.rst)"
+mutants_top_3,2026-12-21,verifier,mutants,,,,,,,"--only mutants with the decoder-queue order check and seven-pair distance: 29 of 30, 18 of 20; survivors 24; 90, 97 (98 caught by distance); 97 still needs a test (doc/mutants.rst)"
