@@ -66,3 +66,6 @@ mutants_top_1,2026-12-21,verifier,mutants,,,,,,,"signoff run signoff/verifier.to
 mutants_hg_2,2026-12-21,head_group,mutants,,,,,,,"--only mutants on b82c03b: 29 of 30, 16 of 20; survivors 12; 91, 97, 99, 103 (94 caught by stop_rd)"
 mutants_hg_3,2026-12-21,head_group,mutants,,,,,,,"--only mutants with the decoder-queue order check and seven-pair distance: 29 of 30, 18 of 20; survivors 12; 97, 103, none of them visible at the ports (doc/mutants.rst)"
 mutants_top_3,2026-12-21,verifier,mutants,,,,,,,"--only mutants with the decoder-queue order check and seven-pair distance: 29 of 30, 18 of 20; survivors 24; 90, 97 (98 caught by distance); 97 still needs a test (doc/mutants.rst)"
+hold_buffers_2,2026-12-21,head_group,hold,,,,,,979711,"make hold-buffers on make_signoff_2's routed partition before its ECO: 2806 hold buffers (4.68%): west inputs 1162, reg-to-reg 773, scan data 539, SRAM inputs 296, other 36"
+hold_buffers_3,2026-12-21,head_group,hold,,,,,,985074,"make hold-buffers on make_signoff_2's partition after its ECO: 3133 (5.19%): west inputs 1174, reg-to-reg 825, scan data 798, SRAM inputs 296, other 40"
+utilization_2,2026-12-21,head_group,utilization,,,,,,985074,"make utilization on make_signoff_2's partition after its ECO: 54.03% of 1,823,107 um2 placeable (band 53-55%); pass; 53.74% before the ECO"

@@ -115,3 +115,9 @@ checks:
 	$(MAKE) --no-print-directory checks-layout || status=1; \
 	$(MAKE) --no-print-directory checks-signed || status=1; \
 	exit $$status
+
+# hold buffers of a routed level by cause (HOLD_ODB to name another database)
+.PHONY: hold-buffers
+hold-buffers:
+	timeout $(CHECK_TIMEOUT) openroad -python -threads 1 -exit scripts/hold_buffers.py \
+	  $(or $(HOLD_ODB),$(HEAD_GROUP_SIGNED)/6_final.odb)
