@@ -51,6 +51,13 @@ ECO_EDIT_verifier_eco3 = flow/verifier/eco_sram_inputs.tcl
 ECO_EDIT_SETTINGS_verifier_eco3 = ECO_EDIT_TCL=$(ECO_EDIT_verifier_eco3) ECO_REPAIR=0 ECO_SRAM_PIN_SLEW=0.45 \
   ECO_SRAM_PIN_OFFSET=20 ECO_SRAM_BUFFER=sg13g2_buf_4
 
+# The partition's round first buffers the clock pins that lie over 500 um from the cell that drives their net. On
+# make_signoff_2's partition the three pins that read 153 to 197 ps of slew at the slow corner (up to 152.8 ps at
+# typical, against sign-off's 150) lay 848 to 920 um away, and the next at 634 um read 126 ps.
+ECO_EDIT_head_group_eco = flow/common/eco_clock_pins.tcl
+ECO_EDIT_SETTINGS_head_group_eco = ECO_EDIT_TCL=$(ECO_EDIT_head_group_eco) ECO_CLOCK_PIN_REACH=500 \
+  ECO_CLOCK_BUFFER=sg13g2_buf_8
+
 $(eval $(call eco_round,head_group,HEAD_GROUP_FLOW,base,eco))
 $(eval $(call eco_round,verifier,VERIFIER_FLOW,base,eco))
 $(eval $(call eco_round,verifier,VERIFIER_FLOW,eco,eco2))
