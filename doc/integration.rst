@@ -1,7 +1,8 @@
 Integration notes for Quarterhorse-RWV
 ======================================
 
-The chip integrates the top level ``verifier`` as one hard block of 2,498.4 um by 4,898.88 um. Its west edge faces the
+The chip integrates the top level ``verifier`` as one hard block of 2,827.68 um by 4,278.96 um (12.10 mm2, width over
+height 0.661). Its west edge faces the
 four read channels and the write formatter, its east edge the rewrite scheduler, its north edge the AHB fabric and its
 south edge the test controller. The pins and registers are given in the interface specification (Interface of
 Quarterhorse-RWV), and the rules and budgets behind them in the specification (Specification of Quarterhorse-RWV). These
@@ -148,9 +149,12 @@ verdict and replay outputs                      core_clk   50% (4.167 ns) for th
 =============================================== ========== ============================================================
 
 No input may change before its clock edge. On the west inputs the block allows for data that changes as the clock edge
-reaches the pin, about 2.4 ns (rd_clk) and 4.2 ns (wr_clk) before the clock reaches the capture flops, and has the hold
-delay for it inside. The block's clock insertion is at most 5.1 ns on core_clk, 2.7 ns on each rd_clk, 4.6 ns on wr_clk
-and 2.0 ns on hclk. The Liberty view gives the actual values.
+reaches the pin, and has the hold delay for it inside, sized for 1.4 ns (rd_clk) and 2.2 ns (wr_clk) between the pin
+and the capture flops. For west-input hold to stand, the chip must keep the data at a west pin from changing before
+the clock edge has reached that pin (a minimum input delay of 0 at the pin), and the block keeps its own insertion from
+the pin under those two figures. On the east links and AHB the budgets above hold from the mean
+clock arrival at the port registers. The block's clock insertion is at most 5.1 ns on core_clk, 2.7 ns on each rd_clk,
+4.6 ns on wr_clk and 2.0 ns on hclk, and the Liberty views give the actual values.
 
 Power
 -----
@@ -174,7 +178,7 @@ File                                          Contents
 ============================================= =====================================================================
 verifier.gds                                  the signed-off layout, with the four partitions, the two log SRAMs and
                                               the partitions' 16 SRAMs merged in
-verifier.lef                                  the abstract: outline of 2,498.4 um by 4,898.88 um, 848 signal pins
+verifier.lef                                  the abstract: the outline above, 848 signal pins
                                               up to TopMetal1, VDD and VSS on TopMetal2, obstructions on every layer
 verifier_slow.lib, _typ.lib, _fast.lib        timing model of the top at slow_1p08V_125C, typ_1p20V_25C and
                                               fast_1p32V_m40C
@@ -199,7 +203,8 @@ sign-off times it. It times each partition by its Liberty view, so flat timing m
 Each Liberty view is written in a session with its corner alone, from the flow's functional constraints with
 ``scan_en`` left free (as for the partition's views) and without driving cells, so that the chip's own drivers are not
 counted twice. Its clock tree path arcs give the insertion down to every register, those inside the partitions
-included. In views_1 they were as follows.
+included. In views_1, built on the first layout (2,498.4 um by 4,898.88 um), they were as follows. The views of the
+new outline have not been built yet.
 
 ========== ================ ================ ================
 Clock      slow (ns)        typical (ns)     fast (ns)

@@ -72,8 +72,10 @@ Results
 -------
 
 The table below is from the RTL. Sign-off's gatesim check runs the same bench on the synthesized and final netlists,
-but no such run of this bench is named yet, so the netlist column reads "not run". It is filled by the same script from
-the logs of a named gate-level run.
+from three random starts and from all ones. In run gatesim_hg_2 (``signoff run signoff/head_group.toml --only
+gatesim`` on the partition of make_signoff_2, inside the top's RTL) all 280 case lines of the four starts on both of the
+partition's netlists passed, each resume figure 0 cycles. The top's netlists have not run this bench yet, so the
+netlist column of the table, which reads the top's gate-level logs, still reads "not run".
 
 .. include:: stop_restart_cases.rst
 

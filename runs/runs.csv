@@ -69,3 +69,5 @@ mutants_top_3,2026-12-21,verifier,mutants,,,,,,,"--only mutants with the decoder
 hold_buffers_2,2026-12-21,head_group,hold,,,,,,979711,"make hold-buffers on make_signoff_2's routed partition before its ECO: 2806 hold buffers (4.68%): west inputs 1162, reg-to-reg 773, scan data 539, SRAM inputs 296, other 36"
 hold_buffers_3,2026-12-21,head_group,hold,,,,,,985074,"make hold-buffers on make_signoff_2's partition after its ECO: 3133 (5.19%): west inputs 1174, reg-to-reg 825, scan data 798, SRAM inputs 296, other 40"
 utilization_2,2026-12-21,head_group,utilization,,,,,,985074,"make utilization on make_signoff_2's partition after its ECO: 54.03% of 1,823,107 um2 placeable (band 53-55%); pass; 53.74% before the ECO"
+kit_lib_hg_1,2026-12-21,head_group,signoff,0.06,0,,,,,"make_signoff_2's partition after its ECO, alone in sta with sign-off's slow SPEF and func constraints: worst core_clk setup +0.06 ns with the kit's standard-cell Liberty 0.1.4 and +0.18 ns with the platform's 0.1.3 (u_replay_reader/u_output.out_data[6]); no negative slack in either"
+gatesim_hg_2,2026-12-21,head_group,gatesim,,,,,,,"signoff run signoff/head_group.toml --only gatesim with the stop-restart bench on make_signoff_2's partition (synthesized and final netlists inside the top's RTL): 22 of 22 runs pass, 280 CASE lines pass, FIGURE resume_cycles_max 0 in all 24 stop runs"

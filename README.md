@@ -10,39 +10,47 @@ register port.
 
 ![verifier, routed](runs/verifier_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS, and `make signoff` ran end to end from a clean clone
-(runs/make_signoff_1.rst). In it the partition passed its whole sign-off run (SIGNOFF PASS, run hg_signoff_5) and the
-top's whole run passed every check of the design and failed only `record`, whose figures were then renewed
-(verifier_signoff_2, runs/make_signoff_1.rst). The project's own checks that miss are a stricter antenna reading of both GDS
-files (four gates over the ratio of 200) and the partition's routed utilization (59.05% against 54%). Every open
-item is listed in `signoff/pending` with its figure. RTL freeze is declared below.
+**Status: not signed off.** The block is on its new outline, fixed at RTL freeze: a partition of 2,400.00 um by
+1,050.84 um, four of which stack with the east strip into a top of 2,827.68 um by 4,278.96 um (width over height
+0.661). The new partition has been built from a clean clone through routing, its ECO and its whole sign-off run
+(make_signoff_2, runs/make_signoff_2.rst). It routes at 54.03% of its placeable area and carries 3,133 hold buffers
+where the first layout had 4,220. Its sign-off run failed on one clock pin's slew (152.8 ps against 150 ps at the
+typical corner), which an edit of the partition's ECO now fixes, and on `record`, whose figures were those of the
+first layout. The new top was being routed when these figures were taken, so every top and cross-level figure below
+that names make_signoff_1 still comes from the first layout (2,498.4 um by 4,898.88 um), and the picture above shows
+that layout. The open items are in `signoff/pending` with their figures. RTL freeze is declared below.
 
 ## Targets and results
 
 P (Chien positions per cycle) is 4. "Run" names a record in runs/ (runs.csv lists every run) or the sign-off run that
-gave the figure.
+gave the figure. The partition's figures come from the new outline (make_signoff_2) unless a row says otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | signoff bench and goals, hg_signoff_5, verifier_signoff_2 |
 | Verdict latency | 20 + 240/P = 80 core cycles | 78 | same |
-| Bench on RTL | every run passes | 11 of 11 at both levels | hg_signoff_5, verifier_signoff_2 |
-| Stop-restart simulation | passes on RTL and both netlists | 35 stop cases pass on RTL, service resumes on the restart edge (0 of 64 cycles), doc/stop_restart.rst; the netlists passed the bench before these cases (gatesim, four starts each) and have not been run with them | verifier_bench_3; hg_signoff_5, verifier_signoff_2 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 29 and 18; survivors in doc/mutants.rst | mutants_hg_3, mutants_top_3 (`--only mutants`) |
+| Bench on RTL | every run passes | every run passes at both levels | make_signoff_2, verifier_bench_3 |
+| Stop-restart simulation | passes on RTL and both netlists; service within 64 cycles of the restart | 35 stop cases pass on RTL and, four starts each, on the partition's synthesized and final netlists (280 case lines); service resumes on the restart edge (0 of 64 cycles); the top's netlists have not run these cases (doc/stop_restart.rst) | verifier_bench_3, gatesim_hg_2 |
+| Resets | each reset alone, in traffic, with an access on the first cycle after it; no transfer taken in reset | checked in the resets, ahb and stop runs (doc/stop_restart.rst) | verifier_bench_2 |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 29 and 18; four survivors that no input tells apart and one (top 97) without a test, doc/mutants.rst | mutants_hg_3, mutants_top_3 |
 | Coverage | 90% of lines and branches | top 99.68% of lines and 97.24% of branches, partition 99.59% and 97.40%, in CI | verifier_signoff_2, hg_signoff_5 |
-| Setup and hold, every corner and mode | 0 ns | partition met (setup +0.039 ns slow, hold +0.035 ns fast); top met at its own level (setup +0.313 ns, hold +0.048 ns); flat across both levels (both final netlists and sign-off's SPEF, each partition copy by -path) setup +0.077 ns slow and hold +0.048 ns fast | hg_signoff_5, verifier_signoff_2, flat-timing in make_signoff_1 |
-| Recovery and removal | met on every reset at both corners | met on all 35 reset sources: recovery +2.628 ns (slow) and +6.029 ns (fast), removal +0.466 ns (slow) and +0.153 ns (fast) | flat-timing in make_signoff_1 |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.811 to 3.314 ns, skew 0.503 ns, across both levels' 27,492 registers | clock-tree in make_signoff_1 |
-| wr_clk, rd_clk, hclk skew | 0.5 ns | wr_clk 0.134 ns (1.802 to 1.936 ns), rd_clk 0.113 ns in each group, hclk 0.010 ns | clock-tree in make_signoff_1 |
-| Partition utilization | 54% over the placeable area | 59.05% routed; 54% would need a die of 2,037.7 x 1,245.5 um | utilization in make_signoff_1 |
+| Setup and hold, partition | 0 ns at every corner and mode | sign-off met both (`slack` passes); the ECO's estimate +0.183 ns slow setup and +0.042 ns fast hold; with the kit's later Liberty (0.1.4) +0.06 ns slow setup | make_signoff_2, kit_lib_hg_1 |
+| Setup and hold, top and flat | 0 ns | first layout: top setup +0.313 ns, hold +0.048 ns; flat across both levels setup +0.077 ns slow, hold +0.048 ns fast | verifier_signoff_2, flat-timing in make_signoff_1 |
+| Recovery and removal | met on every reset at both corners | first layout: met on all 35 reset sources, recovery +2.628 ns (slow) and +6.029 ns (fast), removal +0.466 ns (slow) and +0.153 ns (fast); table by source in doc/reset_timing.rst | flat-timing in make_signoff_1 |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns | first layout: 2.811 to 3.314 ns, skew 0.503 ns, across both levels' 27,492 registers | clock-tree in make_signoff_1 |
+| wr_clk, rd_clk, hclk skew | 0.5 ns | first layout: wr_clk 0.134 ns (1.802 to 1.936 ns), rd_clk 0.113 ns in each group, hclk 0.010 ns | clock-tree in make_signoff_1 |
+| Partition clock-pin slew | 150 ps at typical | 152.81 ps on one pin (u_write_fifo/read_data[4]); the ECO now buffers the 8 clock pins over 500 um from their drivers | make_signoff_2 |
+| Partition utilization | 54% over the placeable area (53% to 55%) | 54.03% routed (985,074 um2 of cells in 1,823,107 um2) | utilization_2 |
+| Partition outline | at most 2.59 mm2 | 2,400.00 x 1,050.84 um, 2.522 mm2 | make_signoff_2 |
+| Top outline | at most 12.8 mm2, width over height 0.6 to 0.75 | 2,827.68 x 4,278.96 um, 12.10 mm2, 0.661 (floorplan of make_signoff_2, not yet signed off) | make_signoff_2 |
+| Hold buffers | | partition 3,133 (5.19% of cell area) against 4,220 (6.93%) in the first layout; by cause in runs/hold_buffers.rst | hold_buffers_3, hold_buffers_1 |
 | Channels between partitions | at most 25 um | 20 um, no cells | channels in make_signoff_1 |
-| Static IR drop | 2% partition, 1% top | partition 0.0875%; top 0.141%, ideal supplies on the TopMetal2 pins | hg_signoff_5, verifier_signoff_2 |
-| DRC and LVS | clean | both levels clean, the partition with the kit's extra rules; the top reads the partitions and SRAMs as black boxes | hg_signoff_5, verifier_signoff_2 |
-| Antennas | the kit's ratios | sign-off's check on the routed databases passes at both levels; the project's stricter reading of the GDS finds four gates over the ratio of 200 (231.8 inside the partition's SRAM, 219.4 and 211.1 inside a log SRAM, 200.3 in the top's strip) | hg_signoff_5, verifier_signoff_2, antenna_hg_1, antenna_verifier_2 |
-| Power | | 39.29 mW per partition on the workload; 182.88 mW for the whole verifier, the four partitions included | hg_signoff_5, verifier_signoff_2 |
-| Partition size | about 17,000 instances | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_5 |
-| Partition outline | about 1,950 x 880 um | 1,972.8 x 1,205.82 um, from the netlist | hg_signoff_5 |
-| Top outline | about 2,480 x 3,660 um | 2,498.4 x 4,898.88 um | verifier_signoff_2 |
+| Static IR drop | 2% partition, 1% top | partition passes; top 0.141% in the first layout, ideal supplies on the TopMetal2 pins | make_signoff_2, verifier_signoff_2 |
+| DRC and LVS | clean | partition LVS clean; first layout: both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | make_signoff_2, hg_signoff_5, verifier_signoff_2 |
+| Antennas | the kit's ratios | first layout: sign-off's check passes at both levels, the project's stricter reading of the top's GDS finds four gates over 200 (231.8, 219.4, 211.1, 200.3); the new layout, with halved SRAM gate areas and a diode at every partition input, has not been read yet | antenna_verifier_2 |
+| Power | | first layout: 39.29 mW per partition on the workload, 182.88 mW for the whole verifier | hg_signoff_5, verifier_signoff_2 |
+| Partition size | about 17,000 instances, planned 37,600 logic cells | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_5 |
+| Top size | about 14,000 instances, planned 13,000 | 12,996 synthesized cells | verifier_signoff_2 |
 
 ## RTL freeze
 
@@ -66,8 +74,9 @@ constraint, legal macros, connected supplies), the floorplan and scan check, and
 
 `make signoff NUM_CORES=8` builds both levels from a clean checkout and judges them (4 h 46 min on 15 cores in make_signoff_1,
 NUM_CORES being each tool's threads). The partition is synthesized, placed, given its clock tree and routed, extracted
-by sign-off (`--only parasitics`) and repaired by the scripted ECO (`flow/common/eco.tcl`, flow variant `eco`), and its
-views are written one corner per session. Its whole sign-off run then goes beside the top's flow. The top is built on
+by sign-off (`--only parasitics`) and repaired by the scripted ECO (`flow/common/eco.tcl`, flow variant `eco`, which
+first buffers clock pins far from their drivers, `flow/common/eco_clock_pins.tcl`), and its views are written one
+corner per session. Its whole sign-off run then goes beside the top's flow. The top is built on
 the partition's views and takes three ECO rounds (variants `eco`, `eco2` and `eco3`): the first two repair, since the
 nets that a round adds are timed without wires, and the third only buffers SRAM inputs whose slew on sign-off's wires
 is over 0.45 ns (`flow/verifier/eco_sram_inputs.tcl`). The top's whole sign-off run follows the partition's, since it
@@ -90,17 +99,18 @@ deck, since sign-off's antenna check reads the routed database and the partition
 values; its self-test is in CI) and `scripts/check_floorplan.py` (floorplan and scan targets, in CI).
 
 Flat timing reads the libraries that the flow and sign-off read, the flow platform's standard-cell Liberty among
-them. The kit itself ships a later revision of that Liberty (0.1.4 against 0.1.3), about 2.4% slower on the
-partition's worst path; neither level has been closed or signed off with it (`kit_liberty_revision` in
-`signoff/pending`, and `make flat-timing LIBERTY_SOURCE=kit` times with it).
+them, and `make signoff` also runs it with the kit's own later revision of that Liberty (0.1.4 against 0.1.3, about
+2.4% slower on the partition's longest paths; `LIBERTY_SOURCE=kit`). The partition repairs setup 0.2 ns beyond the bar
+in the flow and 0.3 ns in its ECO for it. Timed alone with the kit's revision, the new partition meets slow setup with
++0.06 ns (kit_lib_hg_1); flat timing of the new outline has not run yet (`kit_liberty_revision` in `signoff/pending`).
 
-`make signoff NUM_CORES=8` ran end to end on a clean clone with an empty build folder in 4 h 46 min
-(runs/make_signoff_1.rst): both levels from synthesis to GDS, the partition's ECO and views, the top's three ECO
-rounds, both whole sign-off runs and every project check. The figures above come from that run. Its top run failed
-only `record`, since runs/signoff.csv still held the first top run's setup slack and a power figure without the
-partitions; those figures were then renewed by `signoff run --only power,slack --record` on the same build, and a
-whole run of the top against them has not been made since. The target exits with a failure while any project check
-misses (antennas and utilization now).
+`make signoff NUM_CORES=8` ran end to end on a clean clone with an empty build folder in 4 h 46 min on the first
+layout (runs/make_signoff_1.rst). On the new outline (make_signoff_2) the partition took 85 minutes from detailed
+placement to GDS, 46 for its ECO and views, and its sign-off run went beside the top's flow; two faults found on the
+way (a missing LEF for synthesis and diode names that sign-off's extraction could not match) were fixed and the run
+restarted from the partition's detailed placement. The target exits with a failure while any project check misses.
+The record check compares the figures with runs/signoff.csv, which still holds the first layout's, so a whole run on
+the new outline fails `record` until those figures are renewed with `signoff run --record` on its results.
 
 `make -j4 views` collects the hand-off views of the signed-off top in build/views, from both levels' final results
 and sign-off outputs, without running the flow (101 s in views_1). It checks the merged GDS and reads each hand-off SDC
