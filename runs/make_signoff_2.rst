@@ -28,9 +28,13 @@ to GDS                                       global route, no overflow, setup +0
                                              detailed route 0 violations (60 min)
 partition ECO and views        13:17 - 14:03 sign-off's parasitics, ECO (below), report, GDS, one view per
                                              corner
-partition sign-off             14:03 -       beside the top's flow (below)
+partition sign-off             14:03 -       beside the top's flow; every check but DRC had ended by 16:00,
+                                             all passing but clocks (below)
 top, synthesis to global route 14:03 - 14:21 1,196 diodes at the partitions' edges, no overflow, setup
                                              +0.06 ns, 7 hold buffers
+top, detailed route to GDS     14:21 - 15:41 0 violations after 75 minutes; one antenna net left after the
+                                             flow's repairs; flow's report -0.68 ns setup (TNS -1.09)
+top ECO rounds                 15:42 -       in progress when this record was written
 ============================== ============= ===========================================================
 
 Partition
@@ -77,3 +81,49 @@ leaves some clock-buffer pins unannotated (1,001 STA-1648 warnings, on instance 
 module's name), so their slew cannot be read there. That weakness of the ECO's timing remains. In make_signoff_1 its starting slack equalled
 sign-off's own reading of the same database (-0.293 ns), so the missing pins have moved no worst path there, but it
 was not compared in this run.
+
+The edit was tried at once on the same routed partition, as a variant of its own (``ecoclk``, run hg_eco_clk_1, 4
+threads), so that the run above went on. It buffered the eight pins (505 to 920 um from their drivers), then repaired
+as before::
+
+    ECO: 8 clock pins over 500 um from their drivers
+    ECO hold slow: setup 0.2600 ns (TNS 0.000), hold 0.1917 ns (TNS 0.000)
+    ECO hold fast: setup 1.2396 ns (TNS 0.000), hold 0.0501 ns (TNS 0.000)
+    ECO: 50683 cells locked, 345 free
+    ECO: 687 nets lose their wires
+
+It routed clean and gave 54.04% utilization and the same 3,133 hold buffers. Sign-off's timing, power and layout checks
+on it (run hg_record_1, ``signoff run signoff/head_group.toml -D partition=ecoclk --only design,bench,size,placement,
+routing,power,slack,clocks,electrical,sdc,constrained,exceptions,goals,record --record``) all passed, ``clocks`` with
+22 of 22 items, and wrote the partition's figures into runs/signoff.csv::
+
+    PASS  clocks       22 of 22 items passed, 680 s
+    PASS  slack        36 of 36 items passed, 327 s
+    figures: ... die_area_um2=2.522e+06 core_area_um2=2.4768e+06 cell_area_um2=9.8526e+05 wire_length_um=3.0807e+06
+    power_mw=42.972 period_ns=8.333 setup_slack_ns=0.18029 hold_slack_ns=0.040008 ...
+
+=========================== ==================== ====================
+Figure                      ``eco`` (one pin     ``ecoclk`` (edit,
+                            over the slew limit) hg_record_1)
+=========================== ==================== ====================
+clock-pin slew, typical     152.81 ps on 1 pin   every pin under 150 ps
+setup, slow (ECO estimate)  +0.183 ns            +0.260 ns
+setup, slow (sign-off)      met                  +0.180 ns
+hold, fast (sign-off)       met                  +0.040 ns
+power on the workload       not read here        42.97 mW
+=========================== ==================== ====================
+
+The ``eco`` variant of the next ``make signoff`` runs this same edit on the same routed database, so it should
+reproduce ``ecoclk`` and these figures. The partition's DRC and LVS, its gate-level runs and the checks not listed
+above were not run on ``ecoclk``. LVS passed on ``eco`` in this run, and its DRC with the kit's extra rules was still
+running when this record was written.
+
+Top
+---
+
+The top was built on the partition's views of the ``eco`` variant above. Its floorplan is the new one (2,827.68 um by
+4,278.96 um), global route had no overflow on any layer (Metal2 29%, Metal4 21%, TopMetal1 10% of capacity), and
+detailed routing ended with no violations. Its ECO rounds, its sign-off run and the checks that read its results
+(flat timing at both corners and both Liberty revisions, clock trees, channels, antennas, scan shift, floorplan) had
+not run when this record was written. The picture runs/verifier_routed.png is this top before its ECO rounds, drawn
+from its GDS with the partitions and SRAMs merged in.

@@ -71,3 +71,8 @@ hold_buffers_3,2026-12-21,head_group,hold,,,,,,985074,"make hold-buffers on make
 utilization_2,2026-12-21,head_group,utilization,,,,,,985074,"make utilization on make_signoff_2's partition after its ECO: 54.03% of 1,823,107 um2 placeable (band 53-55%); pass; 53.74% before the ECO"
 kit_lib_hg_1,2026-12-21,head_group,signoff,0.06,0,,,,,"make_signoff_2's partition after its ECO, alone in sta with sign-off's slow SPEF and func constraints: worst core_clk setup +0.06 ns with the kit's standard-cell Liberty 0.1.4 and +0.18 ns with the platform's 0.1.3 (u_replay_reader/u_output.out_data[6]); no negative slack in either"
 gatesim_hg_2,2026-12-21,head_group,gatesim,,,,,,,"signoff run signoff/head_group.toml --only gatesim with the stop-restart bench on make_signoff_2's partition (synthesized and final netlists inside the top's RTL): 22 of 22 runs pass, 280 CASE lines pass, FIGURE resume_cycles_max 0 in all 24 stop runs"
+make_signoff_2,2026-12-21,both,signoff,,,,,,,"make signoff NUM_CORES=8 on a clean clone of da1e690 (restarted from the partition's detailed placement after two fixes): partition routed, ECO, views and sign-off (clocks failed on one pin at 152.81 ps, DRC still running at 16:10); top routed clean and in its ECO rounds when recorded; runs/make_signoff_2.rst"
+hg_eco_2,2026-12-21,head_group,eco,0.183,0,0.042,,0,,"make_signoff_2 partition ECO on sign-off's parasitics: from -0.336 ns setup and -0.052 ns fast hold; 337 cells free, 672 nets routed again"
+hg_eco_clk_1,2026-12-21,head_group,eco,0.260,0,0.050,,0,985263,"variant ecoclk on make_signoff_2's routed partition with flow/common/eco_clock_pins.tcl: 8 clock pins over 500 um buffered, then the usual repairs; 345 cells free, 687 nets routed again; utilization 54.04%"
+hg_record_1,2026-12-21,head_group,signoff,0.180,,0.040,,,985260,"signoff --only design,bench,size,placement,routing,power,slack,clocks,electrical,sdc,constrained,exceptions,goals,record --record -D partition=ecoclk: all pass, clocks 22 of 22; 17 figures written to runs/signoff.csv (power 42.97 mW)"
+verifier_route_s,2026-12-21,verifier,6_final,-0.68,-1.09,,0,0,,"make_signoff_2 top on the partition's eco views: 1196 partition diodes, global route no overflow (setup +0.06 ns), detailed route 0 violations in 75 min, one antenna net left; flow's report before the ECO rounds"

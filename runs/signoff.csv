@@ -1,20 +1,21 @@
 name,figure,value
 head_group,bench_chien_positions,4
 head_group,bench_grade_interval_cycles,70
+head_group,bench_resume_cycles_max,0
 head_group,bench_verdict_latency_cycles,78
-head_group,cell_area_um2,995084
-head_group,core_area_um2,2.33873e+06
-head_group,die_area_um2,2.37884e+06
+head_group,cell_area_um2,985263
+head_group,core_area_um2,2.47678e+06
+head_group,die_area_um2,2.52202e+06
 head_group,excepted_endpoints,660
 head_group,exceptions,17
-head_group,hold_slack_ns,0.034964
+head_group,hold_slack_ns,0.040008
 head_group,max_delays_ns,8.333
 head_group,period_ns,8.333
-head_group,power_mw,39.2867
-head_group,setup_slack_ns,0.039082
+head_group,power_mw,42.9721
+head_group,setup_slack_ns,0.180291
 head_group,synth_cells,40593
 head_group,timed_endpoints,38832
-head_group,wire_length_um,3.24603e+06
+head_group,wire_length_um,3.08072e+06
 verifier,bench_chien_positions,4
 verifier,bench_grade_interval_cycles,70
 verifier,bench_verdict_latency_cycles,78

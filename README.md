@@ -8,17 +8,21 @@ It serves 32 tracks in four head groups and runs at 120 MHz in IHP SG13G2. The p
 and placed four times in the top `verifier`, which adds the verdict and replay arbiters, a count log and an AHB-Lite
 register port.
 
-![verifier, routed](runs/verifier_routed.png)
+![verifier, routed](runs/verifier_routed_small.png)
+
+The routed top of the new outline, drawn from its GDS with the four partitions and the SRAMs merged in (make_signoff_2,
+before the top's ECO rounds; runs/verifier_routed.png is the full-size picture). Group 0 is at the north, the east strip
+with the two turned log SRAMs on the right.
 
 **Status: not signed off.** The block is on its new outline, fixed at RTL freeze: a partition of 2,400.00 um by
 1,050.84 um, four of which stack with the east strip into a top of 2,827.68 um by 4,278.96 um (width over height
 0.661). The new partition has been built from a clean clone through routing, its ECO and its whole sign-off run
 (make_signoff_2, runs/make_signoff_2.rst). It routes at 54.03% of its placeable area and carries 3,133 hold buffers
 where the first layout had 4,220. Its sign-off run failed on one clock pin's slew (152.8 ps against 150 ps at the
-typical corner), which an edit of the partition's ECO now fixes, and on `record`, whose figures were those of the
-first layout. The new top was being routed when these figures were taken, so every top and cross-level figure below
-that names make_signoff_1 still comes from the first layout (2,498.4 um by 4,898.88 um), and the picture above shows
-that layout. The open items are in `signoff/pending` with their figures. RTL freeze is declared below.
+typical corner). An edit of the partition's ECO now buffers far clock pins, and with it sign-off's timing, power and
+layout checks pass on the same routed partition and have renewed its figures in runs/signoff.csv (hg_record_1). The new top was routed (detailed route clean in 75 minutes) and was in its ECO rounds when these figures
+were taken, so every top and cross-level figure below that names make_signoff_1 still comes from the first layout
+(2,498.4 um by 4,898.88 um). The open items are in `signoff/pending` with their figures. RTL freeze is declared below.
 
 ## Targets and results
 
@@ -34,12 +38,12 @@ gave the figure. The partition's figures come from the new outline (make_signoff
 | Resets | each reset alone, in traffic, with an access on the first cycle after it; no transfer taken in reset | checked in the resets, ahb and stop runs (doc/stop_restart.rst) | verifier_bench_2 |
 | Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 29 and 18; four survivors that no input tells apart and one (top 97) without a test, doc/mutants.rst | mutants_hg_3, mutants_top_3 |
 | Coverage | 90% of lines and branches | top 99.68% of lines and 97.24% of branches, partition 99.59% and 97.40%, in CI | verifier_signoff_2, hg_signoff_5 |
-| Setup and hold, partition | 0 ns at every corner and mode | sign-off met both (`slack` passes); the ECO's estimate +0.183 ns slow setup and +0.042 ns fast hold; with the kit's later Liberty (0.1.4) +0.06 ns slow setup | make_signoff_2, kit_lib_hg_1 |
+| Setup and hold, partition | 0 ns at every corner and mode | setup +0.180 ns (slow), hold +0.040 ns (fast) with the ECO's clock-pin edit; met also on the ECO without it; with the kit's later Liberty (0.1.4) +0.06 ns slow setup | hg_record_1, make_signoff_2, kit_lib_hg_1 |
 | Setup and hold, top and flat | 0 ns | first layout: top setup +0.313 ns, hold +0.048 ns; flat across both levels setup +0.077 ns slow, hold +0.048 ns fast | verifier_signoff_2, flat-timing in make_signoff_1 |
 | Recovery and removal | met on every reset at both corners | first layout: met on all 35 reset sources, recovery +2.628 ns (slow) and +6.029 ns (fast), removal +0.466 ns (slow) and +0.153 ns (fast); table by source in doc/reset_timing.rst | flat-timing in make_signoff_1 |
 | core_clk insertion and skew | 5.1 ns, 0.8 ns | first layout: 2.811 to 3.314 ns, skew 0.503 ns, across both levels' 27,492 registers | clock-tree in make_signoff_1 |
 | wr_clk, rd_clk, hclk skew | 0.5 ns | first layout: wr_clk 0.134 ns (1.802 to 1.936 ns), rd_clk 0.113 ns in each group, hclk 0.010 ns | clock-tree in make_signoff_1 |
-| Partition clock-pin slew | 150 ps at typical | 152.81 ps on one pin (u_write_fifo/read_data[4]); the ECO now buffers the 8 clock pins over 500 um from their drivers | make_signoff_2 |
+| Partition clock-pin slew | 150 ps at typical | every pin under 150 ps once the ECO buffers the 8 clock pins over 500 um from their drivers (`clocks` 22 of 22); 152.81 ps on one pin without it | hg_record_1, make_signoff_2 |
 | Partition utilization | 54% over the placeable area (53% to 55%) | 54.03% routed (985,074 um2 of cells in 1,823,107 um2) | utilization_2 |
 | Partition outline | at most 2.59 mm2 | 2,400.00 x 1,050.84 um, 2.522 mm2 | make_signoff_2 |
 | Top outline | at most 12.8 mm2, width over height 0.6 to 0.75 | 2,827.68 x 4,278.96 um, 12.10 mm2, 0.661 (floorplan of make_signoff_2, not yet signed off) | make_signoff_2 |
@@ -48,7 +52,7 @@ gave the figure. The partition's figures come from the new outline (make_signoff
 | Static IR drop | 2% partition, 1% top | partition passes; top 0.141% in the first layout, ideal supplies on the TopMetal2 pins | make_signoff_2, verifier_signoff_2 |
 | DRC and LVS | clean | partition LVS clean; first layout: both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | make_signoff_2, hg_signoff_5, verifier_signoff_2 |
 | Antennas | the kit's ratios | first layout: sign-off's check passes at both levels, the project's stricter reading of the top's GDS finds four gates over 200 (231.8, 219.4, 211.1, 200.3); the new layout, with halved SRAM gate areas and a diode at every partition input, has not been read yet | antenna_verifier_2 |
-| Power | | first layout: 39.29 mW per partition on the workload, 182.88 mW for the whole verifier | hg_signoff_5, verifier_signoff_2 |
+| Power | | 42.97 mW per partition on the workload; first layout: 182.88 mW for the whole verifier | hg_record_1, verifier_signoff_2 |
 | Partition size | about 17,000 instances, planned 37,600 logic cells | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_5 |
 | Top size | about 14,000 instances, planned 13,000 | 12,996 synthesized cells | verifier_signoff_2 |
 
