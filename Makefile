@@ -60,7 +60,14 @@ signoff-levels:
 	$(MAKE) -k --no-print-directory signoff-verifier || status=1; \
 	exit $$status
 
-signoff:
+# Sources whose content the cache has built keep the time they had then (scripts/source_stamps.py), so that a fresh
+# checkout redoes only the stages behind what changed.
+.PHONY: source-stamps
+source-stamps:
+	$(PYTHON) scripts/source_stamps.py restore
+	$(PYTHON) scripts/source_stamps.py save
+
+signoff: source-stamps
 	status=0; \
 	$(MAKE) -j1 --no-print-directory final-head_group || status=1; \
 	$(MAKE) -j1 --no-print-directory eco-head_group || status=1; \
