@@ -76,4 +76,20 @@ signoff: source-stamps
 	$(MAKE) -k --no-print-directory checks-signed || status=1; \
 	exit $$status
 
+# Release: the whole sign-off, then both levels side by side against the release bars, then the hand-off views. The
+# release runs write beside the sign-off runs, and the top's reads the partition's sign-off run for its levels check.
+.PHONY: release release-head_group release-verifier
+release-head_group:
+	signoff run signoff/head_group.toml --release --out build/signoff/release_head_group
+
+release-verifier:
+	signoff run signoff/verifier.toml --release --out build/signoff/release_verifier
+
+release:
+	status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) -k -j2 --no-print-directory release-head_group release-verifier || status=1; \
+	$(MAKE) -j4 --no-print-directory views || status=1; \
+	exit $$status
+
 include scripts/views.mk
