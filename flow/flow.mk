@@ -66,8 +66,12 @@ grt-head_group: build/head_group/floorplan.mk
 route-head_group: build/head_group/floorplan.mk
 	$(HEAD_GROUP_FLOW) route
 
+# The flow's finish step always merges the GDS again (its prerequisite check-klayout is no file), and a new GDS would
+# send both levels' later stages round again, so it runs only when the GDS is missing or older than the route.
 final-head_group: route-head_group
-	$(HEAD_GROUP_FLOW) finish
+	if [ ! -f $(HEAD_GROUP_RESULTS)/6_final.gds -o $(HEAD_GROUP_RESULTS)/5_route.odb -nt $(HEAD_GROUP_RESULTS)/6_final.gds ]; then \
+	  $(HEAD_GROUP_FLOW) finish; \
+	fi
 
 # One session for each corner, so that no view takes another corner's clock-to-output. Each view gets a library
 # name of its own, so that the top loads all three without STA-1140. ABSTRACT_STAGE=4_cts gives early views.
@@ -109,7 +113,9 @@ route-verifier: build/verifier/floorplan.mk
 	$(VERIFIER_FLOW) route
 
 final-verifier: route-verifier
-	$(VERIFIER_FLOW) finish
+	if [ ! -f $(VERIFIER_RESULTS)/6_final.gds -o $(VERIFIER_RESULTS)/5_route.odb -nt $(VERIFIER_RESULTS)/6_final.gds ]; then \
+	  $(VERIFIER_FLOW) finish; \
+	fi
 
 # Both levels from synthesis to their final databases, GDS and the partition's views, for make signoff
 # Each level is routed, extracted by sign-off and repaired by its ECO. The top is floorplanned and timed with the
