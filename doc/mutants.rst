@@ -11,7 +11,8 @@ Runs
 ----
 
 Each run is ``signoff run signoff/head_group.toml --only mutants --out build/signoff_mutants_hg``, or the same with
-signoff/verifier.toml and build/signoff_mutants_top, on the RTL of this branch.
+signoff/verifier.toml and build/signoff_mutants_top (build/signoff_mutants_top_4 for mutants_top_4), on the RTL of
+this branch.
 
 ============= ========= ========================================= ======== ======== =======================
 Run           Level     Bench                                     All      Control  Survivors
@@ -21,10 +22,12 @@ mutants_top_1 top       stop-restart cases (3d1ee7f)              29 of 30 17 of
 mutants_hg_2  partition reset checks (b82c03b)                    29 of 30 16 of 20 12; 91, 97, 99, 103
 mutants_hg_3  partition decoder-queue order, seven-pair distance  29 of 30 18 of 20 12; 97, 103
 mutants_top_3 top       decoder-queue order, seven-pair distance  29 of 30 18 of 20 24; 90, 97
+mutants_top_4 top       slot_reuse run added                      29 of 30 19 of 20 24; 90
 ============= ========= ========================================= ======== ======== =======================
 
 Both levels meet the bars in every run. A top run on b82c03b stopped before it wrote its report and is not counted.
-Of the five survivors left, four cannot be told apart at the ports and one (top 97) still needs a test.
+The five survivors left (partition 12, 97 and 103, top 24 and 90) cannot be told apart at the ports. The partition's
+check was not run again after the slot_reuse run was added, so its figures are still those of mutants_hg_3.
 
 Survivors
 ---------
@@ -81,16 +84,25 @@ top       90     track_unit.sv:185, ``differ`` of group 2's track 5 is   No inpu
                                                                          the holding register only through ``consume``
                                                                          and ``complete``, which need a pair begun since
                                                                          the reset.
-top       97     slot_manager.sv:224, group 2, track 4: the end of any   Not caught. It shows only when a new pair of the
-                 replay of the track frees slot 1 while slot 1 waits     track takes slot 1 and writes into it before the
-                 to replay                                               replay still waiting there is read. A new pair
-                                                                         takes the lowest free slot, so slot 0 must be
-                                                                         busy at its header while the replay waits, and
-                                                                         the replay link may be held for at most 2,000
-                                                                         cycles, less than a pair time. We found no
-                                                                         schedule within these rules and the readback
-                                                                         distance of 2.5 pair times that does this, and
-                                                                         no test for it was written.
+top       97     slot_manager.sv:224, group 2, track 4: the end of any   Caught (mutants_top_4, by slot_reuse). It shows
+                 replay of the track frees slot 1 while slot 1 waits     only when a new pair takes slot 1 while slot 0
+                 to replay                                               is busy and the pair in slot 1 still waits to
+                                                                         replay. Graded verdicts of one track come a pair
+                                                                         time apart, longer than the link may be held,
+                                                                         but lost ones need not. Pairs 2, 3 and 4 of the
+                                                                         track sit in slots 2, 0 and 1, and readback
+                                                                         headers nine bytes apart end each of them in
+                                                                         turn, so their lost verdicts leave in that
+                                                                         order. Every readback starts after its copy is
+                                                                         complete and at most 2.2 pair times behind. The
+                                                                         replay link is held until pair 4's verdict has
+                                                                         left and again from the end of pair 2's replay,
+                                                                         681 cycles in all (verifier_bench_4). A new pair
+                                                                         then takes slot 1 under the mutant, and pair 4's
+                                                                         replay leaves with the new pair's tag and first
+                                                                         words. A copy of the RTL with the change written
+                                                                         into its source fails the run the same way in a
+                                                                         local simulation.
 top       98     slot_manager.sv:224, group 1, track 4: ``replay_slot == Caught (mutants_top_3, by distance), which now
                  2`` inverted                                            writes seven pairs a track. Slot 2 stays in
                                                                          replay after its own replay until another slot

@@ -769,6 +769,10 @@ east_hold    verdict_ready and replay_ready held low for less than 2,000 cycles,
              track split around a stop. Nothing is lost or duplicated
 stall        a track's readback breaks off mid-pair with its clock running. The pair is lost with replay, and later pairs
              of the track are still stored
+slot_reuse   three pairs of one track, in slots 2, 0 and 1, lost with replay in that order by readback headers a few
+             bytes apart, with the replay link held twice and for less than 2,000 cycles in all. A new pair of the
+             track starts after the first replay and must take the freed slot, so the replays still waiting keep their
+             tags and bytes
 ============ ===========================================================================================================
 
 The three stop runs print a ``CASE`` line for each stop and ``FIGURE resume_cycles_max``, and the stop-restart results

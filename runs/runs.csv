@@ -76,3 +76,5 @@ hg_eco_2,2026-12-21,head_group,eco,0.183,0,0.042,,0,,"make_signoff_2 partition E
 hg_eco_clk_1,2026-12-21,head_group,eco,0.260,0,0.050,,0,985263,"variant ecoclk on make_signoff_2's routed partition with flow/common/eco_clock_pins.tcl: 8 clock pins over 500 um buffered, then the usual repairs; 345 cells free, 687 nets routed again; utilization 54.04%"
 hg_record_1,2026-12-21,head_group,signoff,0.180,,0.040,,,985260,"signoff --only design,bench,size,placement,routing,power,slack,clocks,electrical,sdc,constrained,exceptions,goals,record --record -D partition=ecoclk: all pass, clocks 22 of 22; 17 figures written to runs/signoff.csv (power 42.97 mW)"
 verifier_route_s,2026-12-21,verifier,6_final,-0.68,-1.09,,0,0,,"make_signoff_2 top on the partition's eco views: 1196 partition diodes, global route no overflow (setup +0.06 ns), detailed route 0 violations in 75 min, one antenna net left; flow's report before the ECO rounds"
+verifier_bench_4,2026-12-21,verifier,bench,,,,,,,"signoff run signoff/verifier.toml --only lock,design,bench with the slot_reuse run: 12 of 12 runs pass, bench_resume_cycles_max 0; 2,291 us simulated, rtl_simulation_s 38.1 on a loaded machine; slot_reuse holds the replay link for 681 cycles in all"
+mutants_top_4,2026-12-21,verifier,mutants,,,,,,,"--only mutants with the slot_reuse run: 29 of 30, 19 of 20; survivors 24; 90 (97 caught by slot_reuse), none of them visible at the ports (doc/mutants.rst)"

@@ -56,6 +56,13 @@ module verifier_tb;
   localparam int RESET_HOLD_EDGES = 2;
   localparam int SLOW_PAIR_SLOTS = 1220;
   localparam real SLOW_PERIOD = 125.0;
+  localparam int REUSE_GROUP = 2;
+  localparam int REUSE_TRACK = 4;
+  localparam int REUSE_LATE_BYTES = 1058;
+  localparam int REUSE_CUT_BYTES = 392;
+  localparam int REUSE_SHORT_BYTES = 8;
+  localparam int REUSE_FILL_BYTES = 64;
+  localparam int HOLD_LIMIT_CYCLES = 2000;
 
   // pair expectations
   localparam int EXPECT_GRADED = 0;
@@ -705,6 +712,7 @@ module verifier_tb;
     case (test_name)
       "errors": return 32 + (lane + 32 * seq) % 96;
       "distance": return 80 + (lane + 5 * seq) % 32;
+      "slot_reuse": return (lane + seq) % 32;
       "east_hold": return phase == 2 ? (lane + seq) % 32 : (lane + 32 * seq + 64) % 128;
       "workload": begin
         // aligned pairs: codeword 1 alone failing in group 0, and readback that only the saturated count flags
@@ -726,6 +734,9 @@ module verifier_tb;
                  MODE_NORMAL};
     if (test_name == "headers" && seq == 1) begin
       return rotation[(g * TRACKS + t + seq) % 8];
+    end
+    if (test_name == "slot_reuse" && g == REUSE_GROUP && t == REUSE_TRACK && seq >= 2 && seq <= 4) begin
+      return seq == 4 ? MODE_CUT_GARBAGE : MODE_CUT_MATCH;
     end
     // One pair of each track is never read, in a slot that moves with the track and group. In the stall run its
     // next pair is read after one or two later headers, and at the distance run's spacing after three.
@@ -823,6 +834,15 @@ module verifier_tb;
     end
     tag_pid[g][t][p_tag[pid]] = pid;
     return pid;
+  endfunction
+
+  // Pair 2 of the reuse track is read late and cut once pair 4 is complete, and pairs 3 and 4 are cut after a few
+  // bytes each.
+  function automatic int cut_length(int pid);
+    if (test_name != "slot_reuse") begin
+      return CUT_BYTES;
+    end
+    return p_seq[pid] == 2 ? REUSE_CUT_BYTES : REUSE_SHORT_BYTES;
   endfunction
 
   // a probe header belongs to no pair of the run, so it takes no sequence number and no tag of the track
@@ -1428,6 +1448,9 @@ module verifier_tb;
     g = p_group[pid];
     byte_time = rd_period[g];
     due = header_time + readback_delay[g];
+    if (test_name == "slot_reuse" && p_seq[pid] == 2) begin
+      due = header_time + REUSE_LATE_BYTES * byte_time;
+    end
     prev = p_prev[pid];
     if (disabled) begin
       void'(add_segment(pid, due, p_tag[pid], 1'b1, PAIR_BYTES, 1'b0, 1'b0));
@@ -1456,10 +1479,10 @@ module verifier_tb;
         p_primary[pid] = add_segment(pid, due, p_tag[pid], 1'b1, PAIR_BYTES, 1'b1, 1'b0);
       end
       MODE_CUT_MATCH: begin
-        p_primary[pid] = add_segment(pid, due, p_tag[pid], 1'b1, CUT_BYTES, 1'b1, 1'b0);
+        p_primary[pid] = add_segment(pid, due, p_tag[pid], 1'b1, cut_length(pid), 1'b1, 1'b0);
       end
       MODE_CUT_GARBAGE: begin
-        p_primary[pid] = add_segment(pid, due, p_tag[pid], 1'b1, CUT_BYTES, 1'b1, 1'b0);
+        p_primary[pid] = add_segment(pid, due, p_tag[pid], 1'b1, cut_length(pid), 1'b1, 1'b0);
         void'(add_segment(pid, due + 0.002, bogus_tag(g, p_track[pid]), 1'b1, 10, 1'b0, 1'b1));
       end
       MODE_STALL: begin
@@ -4005,6 +4028,81 @@ module verifier_tb;
     end
   endtask
 
+  // One track writes five pairs back to back. Pairs 0 and 1 are read about one pair time behind and free slots 0
+  // and 1 for pairs 3 and 4, while pair 2 sits in slot 2 and is read 2.2 pair times behind. Just after pair 4 is
+  // complete, the headers of pairs 3 and 4 and one of no pair follow a few bytes apart, so pairs 2, 3 and 4 are
+  // lost with replay in that order. The replay link is held until pair 4's verdict has left, and again from the end
+  // of pair 2's replay until a new pair of the track has written 64 bytes. The new pair must take the slot that
+  // pair 2 freed and leave pair 4's slot, whose replay is still waiting, alone.
+  task automatic run_slot_reuse();
+    int  g;
+    int  t;
+    int  lost [3];
+    int  next;
+    real held;
+    real freed;
+    int  span;
+    g = REUSE_GROUP;
+    t = REUSE_TRACK;
+    phase = 1;
+    configure_group(g, PAIR_BYTES + 1, 520.0 * rd_period[g], 0, 1'b0);
+    start_group(g, 0);
+    pairs_left[g][t] = 5;
+    w_next_slot[g][t] = w_slot[g] + 2;
+
+    // pairs 2, 3 and 4 lost in turn
+    while (!(r_sid[g][t] >= 0 && p_seq[s_pid[r_sid[g][t]]] == 2 && r_pos[g][t] >= REUSE_CUT_BYTES - 16)) begin
+      @(posedge core_clk);
+    end
+    replay_hold = 1'b1;
+    held = $realtime;
+    lost[0] = s_pid[r_sid[g][t]];
+    lost[2] = last_pid[g][t];
+    lost[1] = p_prev[lost[2]];
+    if (p_seq[lost[2]] != 4 || p_prev[lost[1]] != lost[0]) begin
+      report_error("bench schedule: pair 4 of the reuse track is not written when pair 2 is cut");
+      replay_hold = 1'b0;
+      return;
+    end
+    while (p_verdicts[lost[2]] == 0) begin
+      @(posedge core_clk);
+    end
+
+    // new pair while pair 3's replay is held
+    replay_hold = 1'b0;
+    while (!p_replay_done[lost[0]]) begin
+      @(posedge core_clk);
+    end
+    replay_hold = 1'b1;
+    freed = $realtime;
+    pairs_left[g][t] = 1;
+    w_next_slot[g][t] = w_slot[g];
+    while (!(last_pid[g][t] != lost[2] && w_pid[g][t] == last_pid[g][t] && w_index[g][t] >= REUSE_FILL_BYTES)) begin
+      @(posedge core_clk);
+    end
+    next = last_pid[g][t];
+    replay_hold = 1'b0;
+    span = int'(($realtime - held) / core_period);
+
+    // the case must have come about as planned
+    for (int k = 1; k < 3; k++) begin
+      if (p_verdicts[lost[k]] == 0 || p_offer_time[lost[k]] <= p_offer_time[lost[k - 1]]) begin
+        report_error($sformatf("bench schedule: %s does not get its verdict after %s", pair_text(lost[k]),
+                               pair_text(lost[k - 1])));
+      end
+    end
+    if (p_write_time[next] < freed) begin
+      report_error($sformatf("bench schedule: %s starts before the replay of %s ends", pair_text(next),
+                             pair_text(lost[0])));
+    end
+    if (span >= HOLD_LIMIT_CYCLES) begin
+      report_error($sformatf("bench schedule: the replay link is held over %0d cycles", span));
+    end
+    $display("NOTE replay link held for %0d cycles in all, with one replay between", span);
+    wait_groups_written();
+    wait_settled(80000.0);
+  endtask
+
   task automatic run_stall();
     int ended_first;
     int ended_last;
@@ -4333,6 +4431,7 @@ module verifier_tb;
       "stop_all": run_stop_all();
       "east_hold": run_east_hold();
       "stall": run_stall();
+      "slot_reuse": run_slot_reuse();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     final_checks();
