@@ -88,7 +88,8 @@
       "+test=stop_wr",
       "+test=stop_all",
       "+test=east_hold",
-      "+test=stall"
+      "+test=stall",
+      "+test=slot_reuse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -11,8 +11,8 @@ Runs
 ----
 
 Each run is ``signoff run signoff/head_group.toml --only mutants --out build/signoff_mutants_hg``, or the same with
-signoff/verifier.toml and build/signoff_mutants_top (build/signoff_mutants_top_4 for mutants_top_4), on the RTL of
-this branch.
+signoff/verifier.toml and build/signoff_mutants_top (build/signoff_mutants_top_4 and build/signoff_mutants_hg_4 for the
+last two), on the RTL of this branch.
 
 ============= ========= ========================================= ======== ======== =======================
 Run           Level     Bench                                     All      Control  Survivors
@@ -23,11 +23,12 @@ mutants_hg_2  partition reset checks (b82c03b)                    29 of 30 16 of
 mutants_hg_3  partition decoder-queue order, seven-pair distance  29 of 30 18 of 20 12; 97, 103
 mutants_top_3 top       decoder-queue order, seven-pair distance  29 of 30 18 of 20 24; 90, 97
 mutants_top_4 top       slot_reuse run added                      29 of 30 19 of 20 24; 90
+mutants_hg_4  partition slot_reuse run added                      29 of 30 18 of 20 12; 97, 103
 ============= ========= ========================================= ======== ======== =======================
 
 Both levels meet the bars in every run. A top run on b82c03b stopped before it wrote its report and is not counted.
 The five survivors left (partition 12, 97 and 103, top 24 and 90) cannot be told apart at the ports. The partition's
-check was not run again after the slot_reuse run was added, so its figures are still those of mutants_hg_3.
+run list took slot_reuse as well (mutants_hg_4), which left its survivors as they were.
 
 Survivors
 ---------

@@ -78,3 +78,4 @@ hg_record_1,2026-12-21,head_group,signoff,0.180,,0.040,,,985260,"signoff --only 
 verifier_route_s,2026-12-21,verifier,6_final,-0.68,-1.09,,0,0,,"make_signoff_2 top on the partition's eco views: 1196 partition diodes, global route no overflow (setup +0.06 ns), detailed route 0 violations in 75 min, one antenna net left; flow's report before the ECO rounds"
 verifier_bench_4,2026-12-21,verifier,bench,,,,,,,"signoff run signoff/verifier.toml --only lock,design,bench with the slot_reuse run: 12 of 12 runs pass, bench_resume_cycles_max 0; 2,291 us simulated, rtl_simulation_s 38.1 on a loaded machine; slot_reuse holds the replay link for 681 cycles in all"
 mutants_top_4,2026-12-21,verifier,mutants,,,,,,,"--only mutants with the slot_reuse run: 29 of 30, 19 of 20; survivors 24; 90 (97 caught by slot_reuse), none of them visible at the ports (doc/mutants.rst)"
+mutants_hg_4,2026-12-21,head_group,mutants,,,,,,,"--only lock,design,bench,mutants with slot_reuse in the partition's run list (12 runs): bench 12 of 12 pass; mutants 29 of 30, 18 of 20; survivors 12; 97; 103 as in mutants_hg_3"

@@ -36,7 +36,7 @@ gave the figure. The partition's figures come from the new outline (make_signoff
 | Bench on RTL | every run passes | every run passes at both levels, 12 runs at the top with slot_reuse | make_signoff_2, verifier_bench_4 |
 | Stop-restart simulation | passes on RTL and both netlists; service within 64 cycles of the restart | 35 stop cases pass on RTL and, four starts each, on the partition's synthesized and final netlists (280 case lines); service resumes on the restart edge (0 of 64 cycles); the top's netlists have not run these cases (doc/stop_restart.rst) | verifier_bench_3, gatesim_hg_2 |
 | Resets | each reset alone, in traffic, with an access on the first cycle after it; no transfer taken in reset | checked in the resets, ahb and stop runs (doc/stop_restart.rst) | verifier_bench_2 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 29 and 19; five survivors, none of which any input at the ports tells apart, doc/mutants.rst | mutants_hg_3, mutants_top_4 |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 29 and 19; five survivors, none of which any input at the ports tells apart, doc/mutants.rst | mutants_hg_4, mutants_top_4 |
 | Coverage | 90% of lines and branches | top 99.68% of lines and 97.24% of branches, partition 99.59% and 97.40%, in CI | verifier_signoff_2, hg_signoff_5 |
 | Setup and hold, partition | 0 ns at every corner and mode | setup +0.180 ns (slow), hold +0.040 ns (fast) with the ECO's clock-pin edit; met also on the ECO without it; with the kit's later Liberty (0.1.4) +0.06 ns slow setup | hg_record_1, make_signoff_2, kit_lib_hg_1 |
 | Setup and hold, top and flat | 0 ns | first layout: top setup +0.313 ns, hold +0.048 ns; flat across both levels setup +0.077 ns slow, hold +0.048 ns fast | verifier_signoff_2, flat-timing in make_signoff_1 |
