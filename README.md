@@ -82,10 +82,20 @@ by sign-off (`--only parasitics`) and repaired by the scripted ECO (`flow/common
 first buffers clock pins far from their drivers, `flow/common/eco_clock_pins.tcl`), and its views are written one
 corner per session. Its whole sign-off run then goes beside the top's flow. The top is built on
 the partition's views and takes three ECO rounds (variants `eco`, `eco2` and `eco3`): the first two repair, since the
-nets that a round adds are timed without wires, and the third only buffers SRAM inputs whose slew on sign-off's wires
-is over 0.45 ns (`flow/verifier/eco_sram_inputs.tcl`). The top's whole sign-off run follows the partition's, since it
+nets that a round adds are timed without wires, and the third only edits by the slews on sign-off's wires
+(`flow/verifier/eco_slew_edits.tcl`): a buffer beside each SRAM input over 0.45 ns, and a stronger driver for each
+net whose other inputs are over 1.9 ns. The top's whole sign-off run follows the partition's, since it
 reads that report, beside the project's checks that read only flow results; the checks that read sign-off's netlists
-and parasitics come last (`make checks` runs them all). Other targets: `make bench`, `make model` (the Murphi models,
+and parasitics come last (`make checks` runs them all). `make release` runs `make signoff`, then both levels against
+the release bars (`signoff run --release`) side by side, then `make views`.
+
+A build folder outlives its checkout. `make signoff` first gives every tracked file whose content the build folder has
+already built the time it had then (`scripts/source_stamps.py`, which records content and time in
+build/source_stamps.json), so a fresh checkout of the same sources redoes no stage of the flow and a changed file
+redoes only the stages behind it. The flow's own finish step is run only when a level's GDS is missing or older than
+its route, since that step always merges the GDS again and a new GDS would send every later stage round again.
+
+Other targets: `make bench`, `make model` (the Murphi models,
 outside CI, needs the Debian package rumur), `make cases`, `make eco-head_group`, `make eco-verifier`, `make checks`,
 `make views`, `make image-verifier-routed`.
 
