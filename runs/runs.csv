@@ -79,3 +79,13 @@ verifier_route_s,2026-12-21,verifier,6_final,-0.68,-1.09,,0,0,,"make_signoff_2 t
 verifier_bench_4,2026-12-21,verifier,bench,,,,,,,"signoff run signoff/verifier.toml --only lock,design,bench with the slot_reuse run: 12 of 12 runs pass, bench_resume_cycles_max 0; 2,291 us simulated, rtl_simulation_s 38.1 on a loaded machine; slot_reuse holds the replay link for 681 cycles in all"
 mutants_top_4,2026-12-21,verifier,mutants,,,,,,,"--only mutants with the slot_reuse run: 29 of 30, 19 of 20; survivors 24; 90 (97 caught by slot_reuse), none of them visible at the ports (doc/mutants.rst)"
 mutants_hg_4,2026-12-21,head_group,mutants,,,,,,,"--only lock,design,bench,mutants with slot_reuse in the partition's run list (12 runs): bench 12 of 12 pass; mutants 29 of 30, 18 of 20; survivors 12; 97; 103 as in mutants_hg_3"
+hg_eco_3,2026-12-21,head_group,eco,0.260,0,0.050,,0,985263,"make_signoff_3 partition ECO with the clock-pin edit on make_signoff_2's routed partition: 8 clock buffers; slow setup -0.336 to +0.260 ns, fast hold -0.052 to +0.050 ns; 345 cells free, 687 nets routed again; equal to hg_eco_clk_1"
+hg_signoff_6,2026-12-21,head_group,signoff,0.180,,0.040,,0,985263,"make_signoff_3 partition sign-off: SIGNOFF PASS head_group, 30 passed; clocks 22 of 22, record 19 of 19, 42.97 mW, IR 0.091%, drc 10,222 s with the kit's extra rules"
+verifier_route_3,2026-12-21,verifier,6_final,-0.191,-0.457,0.009,0,0,,"make_signoff_3 top redone from its synthesized database on the partition's new views: global route no overflow (+0.009 ns), detailed route 0 violations and 0 antenna nets in 73 min; flow's report before the ECO rounds"
+verifier_eco_3,2026-12-21,verifier,eco,0.294,0,0.051,,0,,"make_signoff_3 first top round: slow setup -0.888 to +0.294 ns, fast hold -0.062 to +0.051 ns; 102 cells free, 195 nets routed again"
+verifier_eco2_3,2026-12-21,verifier,eco2,0.329,0,0.051,,0,,"make_signoff_3 second top round: +0.184 to +0.329 ns; 35 cells free, 65 nets routed again"
+verifier_signoff_3,2026-12-21,verifier,signoff,,,,,,,"make_signoff_3 top sign-off on eco3 before the long-net edit, stopped by hand: 24 checks passed, electrical failed (wire7429/A 2.516 ns against 2.507 at slow); drc, lvs, mutants unfinished"
+verifier_record_2,2026-12-21,verifier,signoff,0.246,,0.044,,,279750,"--only figure checks --record on the same eco3: electrical failed as above, the rest passed; 20 figures written, superseded by verifier_record_3"
+eco3t_trial,2026-12-21,verifier,eco3t,0.215,0,0.045,,0,,"trial of flow/verifier/eco_slew_edits.tcl on the eco2 top: 13 SRAM inputs buffered as before and 5 nets over 1.9 ns given a sg13g2_buf_4 (2 drivers swapped, 3 buffers beside gates); 24 cells free, 36 nets, 0 violations"
+antenna_verifier_3,2026-12-21,verifier,antenna,,,,,,,"make antenna on eco3 before the long-net edit: 3 gates over 200 in the strict reading, 200.10 in the east strip and 200.85 and 201.67 inside the partition (each counted on Metal4 and above); first layout 231.8, 219.4, 211.1, 200.3 and 273.0"
+verifier_record_3,2026-12-21,verifier,signoff,0.210,,0.044,,,279804,"--only design,bench,size,placement,routing,power,slack,clocks,electrical,sdc,constrained,exceptions,goals,record --record on make_signoff_3's eco3 with the long-net edit: all pass (electrical 19 of 19); 20 top figures written to runs/signoff.csv (196.38 mW, die 12.10 mm2, aspect 0.661)"

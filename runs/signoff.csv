@@ -18,19 +18,21 @@ head_group,timed_endpoints,38832
 head_group,wire_length_um,3.08072e+06
 verifier,bench_chien_positions,4
 verifier,bench_grade_interval_cycles,70
+verifier,bench_resume_cycles_max,0
 verifier,bench_verdict_latency_cycles,78
-verifier,cell_area_um2,283166
-verifier,core_area_um2,1.21594e+07
-verifier,die_area_um2,1.22394e+07
-verifier,excepted_endpoints,4352
+verifier,cell_area_um2,279804
+verifier,core_area_um2,1.20199e+07
+verifier,die_area_um2,1.20995e+07
+verifier,die_aspect,0.660833
+verifier,excepted_endpoints,4354
 verifier,exceptions,15
 verifier,grade_interval_excess_cycles,0
-verifier,hold_slack_ns,0.048354
+verifier,hold_slack_ns,0.044395
 verifier,max_delays_ns,8.333
 verifier,period_ns,8.333
-verifier,power_mw,182.885
-verifier,setup_slack_ns,0.312705
+verifier,power_mw,196.381
+verifier,setup_slack_ns,0.210117
 verifier,synth_cells,12996
-verifier,timed_endpoints,13249
+verifier,timed_endpoints,13250
 verifier,verdict_latency_excess_cycles,-2
-verifier,wire_length_um,1.82965e+06
+verifier,wire_length_um,1.63576e+06
