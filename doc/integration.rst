@@ -194,8 +194,7 @@ MANIFEST                                      size and SHA-256 of every other fi
 The port budgets count from the mean clock arrival at the registers, which the project's constraints compute with a
 helper of the sign-off tool when they are read. The hand-off SDC carries the result instead. Each input and output delay
 names the register clock pin nearest the mean arrival (``-reference_pin``), so the SDC needs only the netlist and the
-SPEF. That register differs between corners (in views_1, hclk's is ``u_ahb_slave.address[7]$_DFFE_PN0P_`` at slow and
-``u_ahb_slave.hrdata[28]$_DFFE_PN0P_`` at typical and fast), so each mode has one file per corner. The SDC sets
+SPEF. That register can differ between corners, so each mode has one file per corner. The SDC sets
 propagated clocks. It must be timed with on-chip variation and with recovery, removal and clock-gating checks on, as
 sign-off times it. It times each partition by its Liberty view, so flat timing must add the partition's own crossings
 (the Gray pointers into core_clk and the reset into the stream clocks, as scripts/flat_timing.tcl does).
@@ -203,20 +202,19 @@ sign-off times it. It times each partition by its Liberty view, so flat timing m
 Each Liberty view is written in a session with its corner alone, from the flow's functional constraints with
 ``scan_en`` left free (as for the partition's views) and without driving cells, so that the chip's own drivers are not
 counted twice. Its clock tree path arcs give the insertion down to every register, those inside the partitions
-included. In views_1, built on the first layout (2,498.4 um by 4,898.88 um), they were as follows. The views of the
-new outline have not been built yet.
+included. In views_2, built on the new outline (make_signoff_3), they were as follows.
 
 ========== ================ ================ ================
 Clock      slow (ns)        typical (ns)     fast (ns)
 ========== ================ ================ ================
-core_clk   2.836 to 3.620   1.782 to 2.365   1.204 to 1.665
-rd_clk{g}  1.156 to 1.268   0.744 to 0.828   0.516 to 0.572
-wr_clk     1.911 to 2.143   1.234 to 1.383   0.853 to 0.959
-hclk       0.440 to 0.497   0.296 to 0.337   0.212 to 0.244
+core_clk   3.014 to 3.769   1.955 to 2.448   1.325 to 1.717
+rd_clk{g}  1.149 to 1.230   0.739 to 0.803   0.514 to 0.553
+wr_clk     1.730 to 1.908   1.106 to 1.235   0.762 to 0.850
+hclk       0.485 to 0.548   0.322 to 0.363   0.230 to 0.260
 ========== ================ ================ ================
 
 These are rising edges, early to late, with the partitions' insertion from their own views, so they run wider than
-the flat clock-tree check (core_clk 2.811 to 3.314 ns at slow in make_signoff_1).
+the flat clock-tree check (core_clk 2.811 to 3.314 ns at slow in make_signoff_1, the first layout).
 
 ``make views`` fails unless every view passes three checks. Every copy must equal its origin, and the databases,
 partition views and constraints that the views come from must be the files that the sign-off runs read, by the SHA-256

@@ -71,11 +71,11 @@ cases. Sign-off records it as ``bench_resume_cycles_max``, from ``stop_rd`` as t
 Results
 -------
 
-The table below is from the RTL. Sign-off's gatesim check runs the same bench on the synthesized and final netlists,
-from three random starts and from all ones. In run gatesim_hg_2 (``signoff run signoff/head_group.toml --only
-gatesim`` on the partition of make_signoff_2, inside the top's RTL) all 280 case lines of the four starts on both of the
-partition's netlists passed, each resume figure 0 cycles. The top's netlists have not run this bench yet, so the
-netlist column of the table, which reads the top's gate-level logs, still reads "not run".
+The RTL column of the table below is from the top's sign-off run verifier_signoff_4. Sign-off's gatesim check runs
+the same bench on the synthesized and final netlists, from three random starts and from all ones, and the netlist
+column gives the eight gate-level runs of that same sign-off run, on the top's netlists with the four partitions'
+netlists in them. The partition's own gatesim check runs the bench with the partition's netlists inside the top's RTL,
+and it passed in hg_signoff_6 as it had in gatesim_hg_2 (all 280 case lines, each resume figure 0 cycles).
 
 .. include:: stop_restart_cases.rst
 

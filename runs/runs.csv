@@ -89,3 +89,6 @@ verifier_record_2,2026-12-21,verifier,signoff,0.246,,0.044,,,279750,"--only figu
 eco3t_trial,2026-12-21,verifier,eco3t,0.215,0,0.045,,0,,"trial of flow/verifier/eco_slew_edits.tcl on the eco2 top: 13 SRAM inputs buffered as before and 5 nets over 1.9 ns given a sg13g2_buf_4 (2 drivers swapped, 3 buffers beside gates); 24 cells free, 36 nets, 0 violations"
 antenna_verifier_3,2026-12-21,verifier,antenna,,,,,,,"make antenna on eco3 before the long-net edit: 3 gates over 200 in the strict reading, 200.10 in the east strip and 200.85 and 201.67 inside the partition (each counted on Metal4 and above); first layout 231.8, 219.4, 211.1, 200.3 and 273.0"
 verifier_record_3,2026-12-21,verifier,signoff,0.210,,0.044,,,279804,"--only design,bench,size,placement,routing,power,slack,clocks,electrical,sdc,constrained,exceptions,goals,record --record on make_signoff_3's eco3 with the long-net edit: all pass (electrical 19 of 19); 20 top figures written to runs/signoff.csv (196.38 mW, die 12.10 mm2, aspect 0.661)"
+verifier_whole,2026-12-21,verifier,signoff,0.210,,0.044,,0,279804,"whole top sign-off on make_signoff_3's build from a checkout of 245883b, which holds the recorded top figures: SIGNOFF PASS verifier, 31 passed (drc, lvs, gatesim, mutants, levels, record 22 of 22 among them)"
+verifier_signoff_4,2026-12-21,verifier,signoff,0.210,,0.044,,0,279804,"make_signoff_3 top sign-off after the long-net edit: 30 passed, record failed (the clone's runs/signoff.csv held the first layout's top figures); IR 0.137%, 196.38 mW"
+views_2,2026-12-21,verifier,views,,,,,,,"make -j4 views on make_signoff_3: 24 files, GDS check and SDC read-back pass (0.000 ps), 4 min 29 s"

@@ -10,51 +10,50 @@ register port.
 
 ![verifier, routed](runs/verifier_routed_small.png)
 
-The routed top of the new outline, drawn from its GDS with the four partitions and the SRAMs merged in (make_signoff_2,
-before the top's ECO rounds; runs/verifier_routed.png is the full-size picture). Group 0 is at the north, the east strip
-with the two turned log SRAMs on the right.
+The routed top of the new outline, drawn from its GDS with the four partitions and the SRAMs merged in
+(make_signoff_3, after the top's three ECO rounds; runs/verifier_routed.png is the full-size picture). Group 0 is at
+the north, the east strip with the two turned log SRAMs on the right.
 
-**Status: not signed off.** The block is on its new outline, fixed at RTL freeze: a partition of 2,400.00 um by
-1,050.84 um, four of which stack with the east strip into a top of 2,827.68 um by 4,278.96 um (width over height
-0.661). The new partition has been built from a clean clone through routing, its ECO and its whole sign-off run
-(make_signoff_2, runs/make_signoff_2.rst). It routes at 54.03% of its placeable area and carries 3,133 hold buffers
-where the first layout had 4,220. Its sign-off run failed on one clock pin's slew (152.8 ps against 150 ps at the
-typical corner). An edit of the partition's ECO now buffers far clock pins, and with it sign-off's timing, power and
-layout checks pass on the same routed partition and have renewed its figures in runs/signoff.csv (hg_record_1). The new top was routed (detailed route clean in 75 minutes) and was in its ECO rounds when these figures
-were taken, so every top and cross-level figure below that names make_signoff_1 still comes from the first layout
-(2,498.4 um by 4,898.88 um). The open items are in `signoff/pending` with their figures. RTL freeze is declared below.
+**Status: not signed off.** Both levels of the new outline have been routed, repaired and judged in whole sign-off
+runs of one build (make_signoff_3, runs/make_signoff_3.rst): the partition gave SIGNOFF PASS (hg_signoff_6), and the
+top passed every check but `record` (verifier_signoff_4), whose figures had not been recorded for this outline yet. They
+are now in runs/signoff.csv (verifier_record_3), and a whole top run against them gave SIGNOFF PASS (verifier_whole, 31 passed). That build
+is not a clean checkout: it continued make_signoff_2's build, and the clean `make signoff` and release 1.0 are still to
+be run. The partition is 2,400.00 um by 1,050.84 um and routes at 54.04% of its placeable area; four of them stack with
+the east strip into a top of 2,827.68 um by 4,278.96 um (12.10 mm2, width over height 0.661). The open items are in
+`signoff/pending` with their figures. RTL freeze is declared below.
 
 ## Targets and results
 
 P (Chien positions per cycle) is 4. "Run" names a record in runs/ (runs.csv lists every run) or the sign-off run that
-gave the figure. The partition's figures come from the new outline (make_signoff_2) unless a row says otherwise.
+gave the figure. Every figure comes from the new outline, from make_signoff_3 unless a row says otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | signoff bench and goals, hg_signoff_5, verifier_signoff_2 |
+| Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | hg_signoff_6, verifier_whole |
 | Verdict latency | 20 + 240/P = 80 core cycles | 78 | same |
-| Bench on RTL | every run passes | every run passes at both levels, 12 runs at the top with slot_reuse | make_signoff_2, verifier_bench_4 |
-| Stop-restart simulation | passes on RTL and both netlists; service within 64 cycles of the restart | 35 stop cases pass on RTL and, four starts each, on the partition's synthesized and final netlists (280 case lines); service resumes on the restart edge (0 of 64 cycles); the top's netlists have not run these cases (doc/stop_restart.rst) | verifier_bench_3, gatesim_hg_2 |
+| Bench on RTL | every run passes | every run passes at both levels: 12 at the top with slot_reuse, the partition's 12 in mutants_hg_4 and its 11 in hg_signoff_6 | verifier_whole, mutants_hg_4, hg_signoff_6 |
+| Stop-restart simulation | passes on RTL and both netlists; service within 64 cycles of the restart | 35 stop cases pass on RTL and on the top's synthesized and final netlists with the partitions' in them (eight gate-level runs each), and in the partition's own gate-level runs (280 case lines); service resumes on the restart edge (0 of 64 cycles); doc/stop_restart.rst | verifier_signoff_4, hg_signoff_6 |
 | Resets | each reset alone, in traffic, with an access on the first cycle after it; no transfer taken in reset | checked in the resets, ahb and stop runs (doc/stop_restart.rst) | verifier_bench_2 |
 | Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 29 and 19; five survivors, none of which any input at the ports tells apart, doc/mutants.rst | mutants_hg_4, mutants_top_4 |
-| Coverage | 90% of lines and branches | top 99.68% of lines and 97.24% of branches, partition 99.59% and 97.40%, in CI | verifier_signoff_2, hg_signoff_5 |
-| Setup and hold, partition | 0 ns at every corner and mode | setup +0.180 ns (slow), hold +0.040 ns (fast) with the ECO's clock-pin edit; met also on the ECO without it; with the kit's later Liberty (0.1.4) +0.06 ns slow setup | hg_record_1, make_signoff_2, kit_lib_hg_1 |
-| Setup and hold, top and flat | 0 ns | first layout: top setup +0.313 ns, hold +0.048 ns; flat across both levels setup +0.077 ns slow, hold +0.048 ns fast | verifier_signoff_2, flat-timing in make_signoff_1 |
-| Recovery and removal | met on every reset at both corners | first layout: met on all 35 reset sources, recovery +2.628 ns (slow) and +6.029 ns (fast), removal +0.466 ns (slow) and +0.153 ns (fast); table by source in doc/reset_timing.rst | flat-timing in make_signoff_1 |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | first layout: 2.811 to 3.314 ns, skew 0.503 ns, across both levels' 27,492 registers | clock-tree in make_signoff_1 |
-| wr_clk, rd_clk, hclk skew | 0.5 ns | first layout: wr_clk 0.134 ns (1.802 to 1.936 ns), rd_clk 0.113 ns in each group, hclk 0.010 ns | clock-tree in make_signoff_1 |
-| Partition clock-pin slew | 150 ps at typical | every pin under 150 ps once the ECO buffers the 8 clock pins over 500 um from their drivers (`clocks` 22 of 22); 152.81 ps on one pin without it | hg_record_1, make_signoff_2 |
-| Partition utilization | 54% over the placeable area (53% to 55%) | 54.03% routed (985,074 um2 of cells in 1,823,107 um2) | utilization_2 |
-| Partition outline | at most 2.59 mm2 | 2,400.00 x 1,050.84 um, 2.522 mm2 | make_signoff_2 |
-| Top outline | at most 12.8 mm2, width over height 0.6 to 0.75 | 2,827.68 x 4,278.96 um, 12.10 mm2, 0.661 (floorplan of make_signoff_2, not yet signed off) | make_signoff_2 |
-| Hold buffers | | partition 3,133 (5.19% of cell area) against 4,220 (6.93%) in the first layout; by cause in runs/hold_buffers.rst | hold_buffers_3, hold_buffers_1 |
-| Channels between partitions | at most 25 um | 20 um, no cells | channels in make_signoff_1 |
-| Static IR drop | 2% partition, 1% top | partition passes; top 0.141% in the first layout, ideal supplies on the TopMetal2 pins | make_signoff_2, verifier_signoff_2 |
-| DRC and LVS | clean | partition LVS clean; first layout: both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | make_signoff_2, hg_signoff_5, verifier_signoff_2 |
-| Antennas | the kit's ratios | first layout: sign-off's check passes at both levels, the project's stricter reading of the top's GDS finds four gates over 200 (231.8, 219.4, 211.1, 200.3); the new layout, with halved SRAM gate areas and a diode at every partition input, has not been read yet | antenna_verifier_2 |
-| Power | | 42.97 mW per partition on the workload; first layout: 182.88 mW for the whole verifier | hg_record_1, verifier_signoff_2 |
-| Partition size | about 17,000 instances, planned 37,600 logic cells | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_5 |
-| Top size | about 14,000 instances, planned 13,000 | 12,996 synthesized cells | verifier_signoff_2 |
+| Coverage | 90% of lines and branches | top 99.68% of lines and 97.24% of branches, partition 99.59% and 97.40% | verifier_whole, hg_signoff_6 |
+| Setup and hold, partition | 0 ns at every corner and mode | setup +0.180 ns (slow), hold +0.040 ns (fast); with the kit's later Liberty (0.1.4) alone, +0.06 ns slow setup | hg_signoff_6, kit_lib_hg_1 |
+| Setup and hold, top and flat | 0 ns | top setup +0.210 ns (slow), hold +0.044 ns (fast); flat across both levels setup +0.210 ns and hold +0.141 ns at slow, setup +2.619 ns and hold +0.044 ns at fast | verifier_whole, flat-timing in make_signoff_3 |
+| Recovery and removal | met on every reset at both corners | met on all 35 reset sources, recovery +3.092 ns (slow) and +6.178 ns (fast), removal +0.618 ns (slow) and +0.219 ns (fast); table by source in doc/reset_timing.rst | flat-timing in make_signoff_3 |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns | first layout: 2.811 to 3.314 ns, skew 0.503 ns, across both levels' 27,492 registers; the check on make_signoff_3 had not ended when this table was written | clock-tree in make_signoff_1 |
+| wr_clk, rd_clk, hclk skew | 0.5 ns | first layout: wr_clk 0.134 ns (1.802 to 1.936 ns), rd_clk 0.113 ns in each group, hclk 0.010 ns; see the row above | clock-tree in make_signoff_1 |
+| Partition clock-pin slew | 150 ps at typical | every pin under 150 ps (`clocks` 22 of 22) with the ECO's buffers on the 8 clock pins over 500 um from their drivers; 152.81 ps on one pin without them | hg_signoff_6, make_signoff_2 |
+| Partition utilization | 54% over the placeable area (53% to 55%) | 54.04% routed (1,823,107 um2 placeable) | utilization in make_signoff_3 |
+| Partition outline | at most 2.59 mm2 | 2,400.00 x 1,050.84 um, 2.522 mm2 | hg_signoff_6 |
+| Top outline | at most 12.8 mm2, width over height 0.6 to 0.75 | 2,827.68 x 4,278.96 um, 12.10 mm2, 0.661 | verifier_whole |
+| Hold buffers | | partition 3,133 (5.19% of cell area) against 4,220 (6.93%) in the first layout, on make_signoff_2's ECO; by cause in runs/hold_buffers.rst | hold_buffers_3, hold_buffers_1 |
+| Channels between partitions | at most 25 um | 20 um, no cells | channels in make_signoff_3 |
+| Static IR drop | 2% partition, 1% top | partition 0.091%, top 0.137%, ideal supplies on the TopMetal2 pins | hg_signoff_6, verifier_whole |
+| DRC and LVS | clean | both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | hg_signoff_6, verifier_whole |
+| Antennas | the kit's ratios | sign-off's check passes at both levels; the project's stricter reading of the top's GDS finds three gates over 200, at 200.10 in the east strip and 200.85 and 201.67 inside the partition, against 231.8, 219.4, 211.1, 200.3 and 273.0 in the first layout (read on eco3 before its long-net edit; the reading of the final GDS had not ended when this table was written) | hg_signoff_6, verifier_whole, antenna_verifier_3 |
+| Power | | 42.97 mW per partition and 196.38 mW for the whole verifier on the workload | hg_signoff_6, verifier_whole |
+| Partition size | about 17,000 instances, planned 37,600 logic cells | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_6 |
+| Top size | about 14,000 instances, planned 13,000 | 12,996 synthesized cells | verifier_whole |
 
 ## RTL freeze
 
@@ -116,20 +115,19 @@ Flat timing reads the libraries that the flow and sign-off read, the flow platfo
 them, and `make signoff` also runs it with the kit's own later revision of that Liberty (0.1.4 against 0.1.3, about
 2.4% slower on the partition's longest paths; `LIBERTY_SOURCE=kit`). The partition repairs setup 0.2 ns beyond the bar
 in the flow and 0.3 ns in its ECO for it. Timed alone with the kit's revision, the new partition meets slow setup with
-+0.06 ns (kit_lib_hg_1); flat timing of the new outline has not run yet (`kit_liberty_revision` in `signoff/pending`).
++0.06 ns (kit_lib_hg_1); flat timing of the new outline with that revision had not ended when this was written
+(`kit_liberty_revision` in `signoff/pending`).
 
 `make signoff NUM_CORES=8` ran end to end on a clean clone with an empty build folder in 4 h 46 min on the first
-layout (runs/make_signoff_1.rst). On the new outline (make_signoff_2) the partition took 85 minutes from detailed
-placement to GDS, 46 for its ECO and views, and its sign-off run went beside the top's flow; two faults found on the
-way (a missing LEF for synthesis and diode names that sign-off's extraction could not match) were fixed and the run
-restarted from the partition's detailed placement. The target exits with a failure while any project check misses.
-The record check compares the figures with runs/signoff.csv, which still holds the first layout's, so a whole run on
-the new outline fails `record` until those figures are renewed with `signoff run --record` on its results.
+layout (runs/make_signoff_1.rst). On the new outline it has not yet run from a clean checkout. make_signoff_3 continued
+make_signoff_2's build: the partition's ECO, views and whole sign-off run took from 16:31 to 20:12 UTC, 2 h 50 min of
+it in the kit's extra DRC rules, and the top was built from its synthesized database to its third ECO round beside it
+in 2 h 25 min. The target exits with a failure while any project check misses.
 
 `make -j4 views` collects the hand-off views of the signed-off top in build/views, from both levels' final results
-and sign-off outputs, without running the flow (101 s in views_1). It checks the merged GDS and reads each hand-off SDC
-back in sta against the sign-off constraints' worst slacks. The integration notes (Hand-off views) list the files, and
-the run record views_1 gives the results.
+and sign-off outputs, without running the flow (4 min 29 s in views_2, on make_signoff_3). It checks the merged GDS
+and reads each hand-off SDC back in sta against the sign-off constraints' worst slacks. The integration notes
+(Hand-off views) list the files, and the run record views_2 gives the results.
 
 The top's sign-off configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release
 run does above 10,000 cells. Read flat, the top holds four copies of the partition and those decks would take hours.
