@@ -27,7 +27,7 @@ top ECO rounds                 18:59 - 19:48 eco: setup -0.888 to +0.294 ns, fas
                                              +0.051 ns (102 cells free, 195 nets); eco2: +0.184 to
                                              +0.329 ns (35 free, 65 nets); eco3: 13 SRAM inputs over
                                              0.45 ns buffered
-top sign-off                   20:12 - 20:35 stopped by hand after 24 checks had passed and electrical
+top sign-off                   20:12 - 20:35 stopped after 24 checks had passed and electrical
                                              had failed (below)
 ============================== ============= ===========================================================
 

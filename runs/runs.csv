@@ -84,7 +84,7 @@ hg_signoff_6,2026-12-21,head_group,signoff,0.180,,0.040,,0,985263,"make_signoff_
 verifier_route_3,2026-12-21,verifier,6_final,-0.191,-0.457,0.009,0,0,,"make_signoff_3 top redone from its synthesized database on the partition's new views: global route no overflow (+0.009 ns), detailed route 0 violations and 0 antenna nets in 73 min; flow's report before the ECO rounds"
 verifier_eco_3,2026-12-21,verifier,eco,0.294,0,0.051,,0,,"make_signoff_3 first top round: slow setup -0.888 to +0.294 ns, fast hold -0.062 to +0.051 ns; 102 cells free, 195 nets routed again"
 verifier_eco2_3,2026-12-21,verifier,eco2,0.329,0,0.051,,0,,"make_signoff_3 second top round: +0.184 to +0.329 ns; 35 cells free, 65 nets routed again"
-verifier_signoff_3,2026-12-21,verifier,signoff,,,,,,,"make_signoff_3 top sign-off on eco3 before the long-net edit, stopped by hand: 24 checks passed, electrical failed (wire7429/A 2.516 ns against 2.507 at slow); drc, lvs, mutants unfinished"
+verifier_signoff_3,2026-12-21,verifier,signoff,,,,,,,"make_signoff_3 top sign-off on eco3 before the long-net edit, stopped: 24 checks passed, electrical failed (wire7429/A 2.516 ns against 2.507 at slow); drc, lvs, mutants unfinished"
 verifier_record_2,2026-12-21,verifier,signoff,0.246,,0.044,,,279750,"--only figure checks --record on the same eco3: electrical failed as above, the rest passed; 20 figures written, superseded by verifier_record_3"
 eco3t_trial,2026-12-21,verifier,eco3t,0.215,0,0.045,,0,,"trial of flow/verifier/eco_slew_edits.tcl on the eco2 top: 13 SRAM inputs buffered as before and 5 nets over 1.9 ns given a sg13g2_buf_4 (2 drivers swapped, 3 buffers beside gates); 24 cells free, 36 nets, 0 violations"
 antenna_verifier_3,2026-12-21,verifier,antenna,,,,,,,"make antenna on eco3 before the long-net edit: 3 gates over 200 in the strict reading, 200.10 in the east strip and 200.85 and 201.67 inside the partition (each counted on Metal4 and above); first layout 231.8, 219.4, 211.1, 200.3 and 273.0"
