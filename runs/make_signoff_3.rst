@@ -161,13 +161,17 @@ floorplan check, top        FLOORPLAN CHECK PASSED                              
 utilization, partition      54.04% of 1,823,107 um2 placeable (band 53% to 55%)                            pass
 flat timing, slow           setup +0.210, hold +0.141, recovery +3.092, removal +0.618 ns                  pass
 flat timing, fast           setup +2.619, hold +0.044, recovery +6.178, removal +0.219 ns                  pass
+antenna, strict reading     three gates over 200: 200.10 (east strip), 200.85 and 201.67 (partition)       FAIL
 =========================== ============================================================================== ======
 
 Every one of the 32,579 register reset pins has a recovery check, and the 35 reset sources are in
-doc/reset_timing.rst (generated from these logs). Flat timing with the kit's later Liberty, the clock-tree check and the
-strict antenna reading of the final GDS had not ended when this record was written. The strict reading of eco3 before
-its long-net edit, from the same routed top, found three gates over the ratio of 200 (antenna_verifier_3): 200.10 in
-the east strip, and 200.85 and 201.67 inside the partition, each on Metal4.
+doc/reset_timing.rst (generated from these logs). Flat timing with the kit's later Liberty and the clock-tree check had not ended when this record was
+written. The strict antenna reading of the final GDS (antenna_verifier_4, 21:25 to 22:18) found the same three gates
+over the ratio of 200 as the reading of eco3 before its long-net edit (antenna_verifier_3), each with Metal4 as most of
+its ratio (192.1, 196.7 and 197.5) and counted again on every layer above it, so the check reports 24 markers. Every
+marker lies in a standard cell of the partition or the top, none inside an SRAM. The flow's own antenna check, which reads
+the same wires by OpenROAD's rules, reported no violation at the end of either level's routing. ``make signoff`` fails on this
+check, and the gates are listed in signoff/pending (antenna_strict).
 
 What is open
 ^^^^^^^^^^^^

@@ -50,7 +50,7 @@ gave the figure. Every figure comes from the new outline, from make_signoff_3 un
 | Channels between partitions | at most 25 um | 20 um, no cells | channels in make_signoff_3 |
 | Static IR drop | 2% partition, 1% top | partition 0.091%, top 0.137%, ideal supplies on the TopMetal2 pins | hg_signoff_6, verifier_whole |
 | DRC and LVS | clean | both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | hg_signoff_6, verifier_whole |
-| Antennas | the kit's ratios | sign-off's check passes at both levels; the project's stricter reading of the top's GDS finds three gates over 200, at 200.10 in the east strip and 200.85 and 201.67 inside the partition, against 231.8, 219.4, 211.1, 200.3 and 273.0 in the first layout (read on eco3 before its long-net edit; the reading of the final GDS had not ended when this table was written) | hg_signoff_6, verifier_whole, antenna_verifier_3 |
+| Antennas | the kit's ratios | sign-off's check passes at both levels; the project's stricter reading of the top's GDS finds three gates over 200, at 200.10 in the east strip and 200.85 and 201.67 inside the partition, against 231.8, 219.4, 211.1, 200.3 and 273.0 in the first layout | hg_signoff_6, verifier_whole, antenna_verifier_4 |
 | Power | | 42.97 mW per partition and 196.38 mW for the whole verifier on the workload | hg_signoff_6, verifier_whole |
 | Partition size | about 17,000 instances, planned 37,600 logic cells | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_6 |
 | Top size | about 14,000 instances, planned 13,000 | 12,996 synthesized cells | verifier_whole |
