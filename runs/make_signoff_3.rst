@@ -161,11 +161,12 @@ floorplan check, top        FLOORPLAN CHECK PASSED                              
 utilization, partition      54.04% of 1,823,107 um2 placeable (band 53% to 55%)                            pass
 flat timing, slow           setup +0.210, hold +0.141, recovery +3.092, removal +0.618 ns                  pass
 flat timing, fast           setup +2.619, hold +0.044, recovery +6.178, removal +0.219 ns                  pass
+flat timing, slow, kit lib  setup +0.056, hold +0.103, recovery +3.018, removal +0.600 ns                  pass
 antenna, strict reading     three gates over 200: 200.10 (east strip), 200.85 and 201.67 (partition)       FAIL
 =========================== ============================================================================== ======
 
 Every one of the 32,579 register reset pins has a recovery check, and the 35 reset sources are in
-doc/reset_timing.rst (generated from these logs). Flat timing with the kit's later Liberty and the clock-tree check had not ended when this record was
+doc/reset_timing.rst (generated from these logs). Flat timing with the kit's later Liberty at fast and the clock-tree check had not ended when this record was
 written. The strict antenna reading of the final GDS (antenna_verifier_4, 21:25 to 22:18) found the same three gates
 over the ratio of 200 as the reading of eco3 before its long-net edit (antenna_verifier_3), each with Metal4 as most of
 its ratio (192.1, 196.7 and 197.5) and counted again on every layer above it, so the check reports 24 markers. Every

@@ -37,7 +37,7 @@ gave the figure. Every figure comes from the new outline, from make_signoff_3 un
 | Resets | each reset alone, in traffic, with an access on the first cycle after it; no transfer taken in reset | checked in the resets, ahb and stop runs (doc/stop_restart.rst) | verifier_bench_2 |
 | Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 29 and 19; five survivors, none of which any input at the ports tells apart, doc/mutants.rst | mutants_hg_4, mutants_top_4 |
 | Coverage | 90% of lines and branches | top 99.68% of lines and 97.24% of branches, partition 99.59% and 97.40% | verifier_whole, hg_signoff_6 |
-| Setup and hold, partition | 0 ns at every corner and mode | setup +0.180 ns (slow), hold +0.040 ns (fast); with the kit's later Liberty (0.1.4) alone, +0.06 ns slow setup | hg_signoff_6, kit_lib_hg_1 |
+| Setup and hold, partition | 0 ns at every corner and mode | setup +0.180 ns (slow), hold +0.040 ns (fast); with the kit's later Liberty (0.1.4) alone, +0.06 ns slow setup, and flat with it +0.056 ns | hg_signoff_6, kit_lib_hg_1, flat-timing in make_signoff_3 |
 | Setup and hold, top and flat | 0 ns | top setup +0.210 ns (slow), hold +0.044 ns (fast); flat across both levels setup +0.210 ns and hold +0.141 ns at slow, setup +2.619 ns and hold +0.044 ns at fast | verifier_whole, flat-timing in make_signoff_3 |
 | Recovery and removal | met on every reset at both corners | met on all 35 reset sources, recovery +3.092 ns (slow) and +6.178 ns (fast), removal +0.618 ns (slow) and +0.219 ns (fast); table by source in doc/reset_timing.rst | flat-timing in make_signoff_3 |
 | core_clk insertion and skew | 5.1 ns, 0.8 ns | first layout: 2.811 to 3.314 ns, skew 0.503 ns, across both levels' 27,492 registers; the check on make_signoff_3 had not ended when this table was written | clock-tree in make_signoff_1 |
@@ -115,8 +115,9 @@ Flat timing reads the libraries that the flow and sign-off read, the flow platfo
 them, and `make signoff` also runs it with the kit's own later revision of that Liberty (0.1.4 against 0.1.3, about
 2.4% slower on the partition's longest paths; `LIBERTY_SOURCE=kit`). The partition repairs setup 0.2 ns beyond the bar
 in the flow and 0.3 ns in its ECO for it. Timed alone with the kit's revision, the new partition meets slow setup with
-+0.06 ns (kit_lib_hg_1); flat timing of the new outline with that revision had not ended when this was written
-(`kit_liberty_revision` in `signoff/pending`).
++0.06 ns (kit_lib_hg_1). Flat timing of both levels of make_signoff_3 with that revision passes at slow (setup
++0.056 ns, hold +0.103 ns); its run at fast had not ended when this was written (`kit_liberty_revision` in
+`signoff/pending`).
 
 `make signoff NUM_CORES=8` ran end to end on a clean clone with an empty build folder in 4 h 46 min on the first
 layout (runs/make_signoff_1.rst). On the new outline it has not yet run from a clean checkout. make_signoff_3 continued
