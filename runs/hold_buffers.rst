@@ -31,6 +31,9 @@ thousand that the outline's sizing allowed for. The ECO, timed on sign-off's par
 on scan data. Scan data ended 284 lower than in the first layout, and register-to-register paths 148 higher. Both
 follow the tree, which was built anew on the new outline, and we have not traced them further.
 
+Run hold_buffers_4 read make_signoff_3's partition, the one signed off in hg_signoff_6 (985,263 um2 of standard
+cells). Its ECO with the clock-pin edit left the same 3,133 buffers in the same classes as hold_buffers_3.
+
 Flat timing at both corners checks hold across both levels on every west input (runs/make_signoff_2.rst). What was
 not done: the scan chains are still stitched by location before the tree, and a restitch by clock leaf, which could
 remove more of the scan-data buffers, was not tried.

@@ -93,3 +93,4 @@ verifier_whole,2026-12-21,verifier,signoff,0.210,,0.044,,0,279804,"whole top sig
 verifier_signoff_4,2026-12-21,verifier,signoff,0.210,,0.044,,0,279804,"make_signoff_3 top sign-off after the long-net edit: 30 passed, record failed (the clone's runs/signoff.csv held the first layout's top figures); IR 0.137%, 196.38 mW"
 views_2,2026-12-21,verifier,views,,,,,,,"make -j4 views on make_signoff_3: 24 files, GDS check and SDC read-back pass (0.000 ps), 4 min 29 s"
 antenna_verifier_4,2026-12-21,verifier,antenna,,,,,,,"make antenna on make_signoff_3's final top (eco3 with the long-net edit), 21:25 to 22:18: FAIL, the same three gates as antenna_verifier_3 (200.10, 200.85, 201.67), 24 markers over Metal4 to TopMetal2"
+hold_buffers_4,2026-12-21,head_group,hold,,,,,,985263,"make hold-buffers on make_signoff_3's partition after its ECO with the clock-pin edit (the database that hg_signoff_6 signed off): 3133 (5.19%), the same counts by cause as hold_buffers_3"

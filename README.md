@@ -46,7 +46,7 @@ gave the figure. Every figure comes from the new outline, from make_signoff_3 un
 | Partition utilization | 54% over the placeable area (53% to 55%) | 54.04% routed (1,823,107 um2 placeable) | utilization in make_signoff_3 |
 | Partition outline | at most 2.59 mm2 | 2,400.00 x 1,050.84 um, 2.522 mm2 | hg_signoff_6 |
 | Top outline | at most 12.8 mm2, width over height 0.6 to 0.75 | 2,827.68 x 4,278.96 um, 12.10 mm2, 0.661 | verifier_whole |
-| Hold buffers | | partition 3,133 (5.19% of cell area) against 4,220 (6.93%) in the first layout, on make_signoff_2's ECO; by cause in runs/hold_buffers.rst | hold_buffers_3, hold_buffers_1 |
+| Hold buffers | | partition 3,133 (5.19% of cell area) against 4,220 (6.93%) in the first layout, on make_signoff_3's ECO; by cause in runs/hold_buffers.rst | hold_buffers_4, hold_buffers_1 |
 | Channels between partitions | at most 25 um | 20 um, no cells | channels in make_signoff_3 |
 | Static IR drop | 2% partition, 1% top | partition 0.091%, top 0.137%, ideal supplies on the TopMetal2 pins | hg_signoff_6, verifier_whole |
 | DRC and LVS | clean | both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | hg_signoff_6, verifier_whole |
