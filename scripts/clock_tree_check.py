@@ -69,7 +69,8 @@ def extracted_spef(level, odb):
     """Sign-off's or the flow's extraction of a routed database, if there is one."""
     if odb.stem != "6_final":
         return None
-    for path in [ROOT / f"build/signoff/{level}/parasitics/slow.spef", odb.parent / "6_final_slow.spef",
+    signed = ROOT / f"build/signoff/{level}/parasitics"
+    for path in [signed / "slow_1p08V_125C.spef", signed / "slow.spef", odb.parent / "6_final_slow.spef",
                  odb.parent / "6_final.spef"]:
         if path.exists():
             return path
@@ -152,7 +153,7 @@ def main():
         clocks = PARTITION_CLOCKS
         top = "head_group"
         script = measure_script(work, [partition_netlist], [partition_spef], "head_group", clocks)
-        sources = f"{partition_odb} alone"
+        sources = f"{partition_odb} alone, with {partition_spef}"
     else:
         top_odb = database("verifier", args.top_odb)
         top_netlist, top_spef = export("verifier", top_odb, work, args.timeout)
@@ -160,7 +161,7 @@ def main():
         top = "verifier"
         script = measure_script(work, [partition_netlist, top_netlist], [top_spef, partition_spef], "verifier",
                                 clocks)
-        sources = f"{top_odb} with four copies of {partition_odb}"
+        sources = f"{top_odb} with {top_spef}, and four copies of {partition_odb} with {partition_spef}"
     log = work / "measure.log"
     run(["sta", "-no_init", "-exit", str(script)], log, args.timeout)
 

@@ -32,8 +32,17 @@ def union_area(boxes):
     return area
 
 
-# A level's flow results. Both levels are signed off from their ECO variants unless HEAD_GROUP_VARIANT or
-# VERIFIER_VARIANT names another.
+# A level's flow results, from the variant that it is signed off from. HEAD_GROUP_VARIANT or VERIFIER_VARIANT names
+# another, else the default comes from flow/flow.mk, so that a script run outside make reads what make would.
 def results_dir(root, level):
-    variant = os.environ.get(f"{level.upper()}_VARIANT", "eco")
+    name = f"{level.upper()}_VARIANT"
+    variant = os.environ.get(name)
+    makefile = os.path.join(root, "flow/flow.mk")
+    if not variant and os.path.exists(makefile):
+        for line in open(makefile):
+            found = re.match(r"^\s*%s\s*\?=\s*(\S+)\s*$" % name, line)
+            if found:
+                variant = found.group(1)
+    if not variant:
+        raise SystemExit(f"flow_config: FAIL: no {name} in the environment or in flow/flow.mk")
     return os.path.join(root, f"build/{level}/results/ihp-sg13g2/{level}/{variant}")
