@@ -202,7 +202,7 @@ sign-off times it. It times each partition by its Liberty view, so flat timing m
 Each Liberty view is written in a session with its corner alone, from the flow's functional constraints with
 ``scan_en`` left free (as for the partition's views) and without driving cells, so that the chip's own drivers are not
 counted twice. Its clock tree path arcs give the insertion down to every register, those inside the partitions
-included. In views_2, built on the new outline (make_signoff_3), they were as follows.
+included. In views_4, the views of release 1.0 (make_signoff_4), they were as follows, as in views_2 before it.
 
 ========== ================ ================ ================
 Clock      slow (ns)        typical (ns)     fast (ns)
@@ -214,7 +214,7 @@ hclk       0.485 to 0.548   0.322 to 0.363   0.230 to 0.260
 ========== ================ ================ ================
 
 These are rising edges, early to late, with the partitions' insertion from their own views, so they run wider than
-the flat clock-tree check (core_clk 2.811 to 3.314 ns at slow in make_signoff_1, the first layout).
+the flat clock-tree check (core_clk 2.856 to 3.546 ns at slow in clock_4, on sign-off's parasitics).
 
 ``make views`` fails unless every view passes three checks. Every copy must equal its origin, and the databases,
 partition views and constraints that the views come from must be the files that the sign-off runs read, by the SHA-256

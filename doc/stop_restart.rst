@@ -71,11 +71,11 @@ cases. Sign-off records it as ``bench_resume_cycles_max``, from ``stop_rd`` as t
 Results
 -------
 
-The RTL column of the table below is from the top's sign-off run verifier_signoff_4. Sign-off's gatesim check runs
+The RTL column of the table below is from the top's sign-off run verifier_signoff_5 (make_signoff_4). Sign-off's gatesim check runs
 the same bench on the synthesized and final netlists, from three random starts and from all ones, and the netlist
 column gives the eight gate-level runs of that same sign-off run, on the top's netlists with the four partitions'
 netlists in them. The partition's own gatesim check runs the bench with the partition's netlists inside the top's RTL,
-and it passed in hg_signoff_6 as it had in gatesim_hg_2 (all 280 case lines, each resume figure 0 cycles).
+and it passed in hg_signoff_7 as it had in hg_signoff_6 and gatesim_hg_2 (all 280 case lines, each resume figure 0 cycles).
 
 .. include:: stop_restart_cases.rst
 

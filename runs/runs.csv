@@ -94,3 +94,13 @@ verifier_signoff_4,2026-12-21,verifier,signoff,0.210,,0.044,,0,279804,"make_sign
 views_2,2026-12-21,verifier,views,,,,,,,"make -j4 views on make_signoff_3: 24 files, GDS check and SDC read-back pass (0.000 ps), 4 min 29 s"
 antenna_verifier_4,2026-12-21,verifier,antenna,,,,,,,"make antenna on make_signoff_3's final top (eco3 with the long-net edit), 21:25 to 22:18: FAIL, the same three gates as antenna_verifier_3 (200.10, 200.85, 201.67), 24 markers over Metal4 to TopMetal2"
 hold_buffers_4,2026-12-21,head_group,hold,,,,,,985263,"make hold-buffers on make_signoff_3's partition after its ECO with the clock-pin edit (the database that hg_signoff_6 signed off): 3133 (5.19%), the same counts by cause as hold_buffers_3"
+hg_signoff_7,2026-12-21,head_group,signoff,0.180,,0.040,,0,985263,"make_signoff_4, clean checkout of e5181b6 on make_signoff_3's build (no flow stage redone), 22:44 to 01:24: SIGNOFF PASS head_group, 30 passed; 42.97 mW, IR 0.091%, drc with the extra rules 9614 s; rtl_simulation_s 40.8"
+verifier_signoff_5,2026-12-22,verifier,signoff,0.210,,0.044,,0,279804,"make_signoff_4 top sign-off, 01:24 to 02:26: SIGNOFF PASS verifier, 31 passed (record 22 of 22, levels, goals 5 of 5); 196.38 mW, IR 0.137%, 12.10 mm2, aspect 0.661; rtl_simulation_s 43.1"
+release_hg_1,2026-12-22,head_group,release,0.180,,0.040,,0,985263,"make release-head_group (signoff run --release) on make_signoff_4's build, 01:25 to 02:08: SIGNOFF PASS head_group, 30 passed; drc without the extra rules 2606 s"
+release_verifier_1,2026-12-22,verifier,release,0.210,,0.044,,0,279804,"make release-verifier (signoff run --release) on make_signoff_4's build beside verifier_signoff_5, 01:25 to 02:26: SIGNOFF PASS verifier, 31 passed"
+flat_5,2026-12-22,both,flat,0.056,0,0.015,,,,"make flat-timing at both corners with the platform's and the kit's Liberty on make_signoff_4 (each in its own CHECKS_WORK): all four pass; platform slow +0.210/+0.141, fast +2.619/+0.044; kit slow +0.056/+0.103, fast +2.537/+0.015; recovery and removal met on 35 sources"
+clock_4,2026-12-22,both,clock,,,,,,,"scripts/clock_tree_check.py (variant from flow/flow.mk, sign-off's slow SPEF) on make_signoff_4: core_clk 2.856 to 3.546 ns (skew 0.690), wr_clk 0.119, rd_clk 0.087 to 0.088, hclk 0.011; pass. An earlier reading by the e5181b6 script outside make (top eco variant, flow SPEF) is not used"
+ci_cbc300a,2026-12-21,both,ci,,,,,,,"CI (.ci/run) on a clean clone of cbc300a with an empty HOME: 9 passed, 0 failed, about 15 min, beside make_signoff_4's partition sign-off"
+views_4,2026-12-22,verifier,views,,,,,,,"make -j4 views on make_signoff_4 (release 1.0) with build/views emptied first: 24 files, 391768385 bytes, GDS check and SDC read-back pass (0.000 ps), 5 min 11 s"
+ci_a999199,2026-12-22,both,ci,,,,,,,"CI (.ci/run) on a clean clone of a999199 (the clock-tree script fix) with an empty HOME: 9 passed, 0 failed, about 20 min"
+antenna_verifier_5,2026-12-22,verifier,antenna,,,,,,,"make antenna in make_signoff_4 on the final top (the GDS of antenna_verifier_4), 02:49 to 03:40: FAIL, the same three gates (200.10, 200.85, 201.67), 24 markers over Metal4 to TopMetal2"

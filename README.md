@@ -10,50 +10,73 @@ register port.
 
 ![verifier, routed](runs/verifier_routed_small.png)
 
-The routed top of the new outline, drawn from its GDS with the four partitions and the SRAMs merged in
-(make_signoff_3, after the top's three ECO rounds; runs/verifier_routed.png is the full-size picture). Group 0 is at
-the north, the east strip with the two turned log SRAMs on the right.
+The routed top of the new outline, drawn from its GDS with the four partitions and the SRAMs merged in (built in
+make_signoff_3 and signed off in make_signoff_4, after the top's three ECO rounds; runs/verifier_routed.png is the
+full-size picture). Group 0 is at the north, the east strip with the two turned log SRAMs on the right.
 
-**Status: not signed off.** Both levels of the new outline have been routed, repaired and judged in whole sign-off
-runs of one build (make_signoff_3, runs/make_signoff_3.rst): the partition gave SIGNOFF PASS (hg_signoff_6), and the
-top passed every check but `record` (verifier_signoff_4), whose figures had not been recorded for this outline yet. They
-are now in runs/signoff.csv (verifier_record_3), and a whole top run against them gave SIGNOFF PASS (verifier_whole, 31 passed). That build
-is not a clean checkout: it continued make_signoff_2's build, and the clean `make signoff` and release 1.0 are still to
-be run. The partition is 2,400.00 um by 1,050.84 um and routes at 54.04% of its placeable area; four of them stack with
-the east strip into a top of 2,827.68 um by 4,278.96 um (12.10 mm2, width over height 0.661). The open items are in
-`signoff/pending` with their figures. RTL freeze is declared below.
+**Status: release 1.0, with one open miss.** `make signoff NUM_CORES=8` from a clean checkout of e5181b6 gave
+SIGNOFF PASS at both levels (hg_signoff_7, 30 passed; verifier_signoff_5, 31 passed), and `signoff run --release`
+passed at both levels after it (release_hg_1, release_verifier_1). `make views` then built every hand-off view
+(views_4). The run is recorded in runs/make_signoff_4.rst. Its checkout shared make_signoff_3's build folder, so no
+stage of the flow was redone and the databases are make_signoff_3's. Every project check passes but one: the strict
+antenna reading of the top's GDS still finds three gates over the kit's ratio of 200 (200.10, 200.85 and 201.67).
+The sign-off command's own antenna check passes, but we treat the strict reading as the true one, so the design is not
+fully signed off, and the item stays open in `signoff/pending`. The partition is 2,400.00 um by 1,050.84 um and routes
+at 54.04% of its placeable area; four of them stack with the east strip into a top of 2,827.68 um by 4,278.96 um
+(12.10 mm2, width over height 0.661). RTL freeze is declared below.
 
 ## Targets and results
 
 P (Chien positions per cycle) is 4. "Run" names a record in runs/ (runs.csv lists every run) or the sign-off run that
-gave the figure. Every figure comes from the new outline, from make_signoff_3 unless a row says otherwise.
+gave the figure. Every figure comes from the new outline, from make_signoff_4 unless a row says otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | hg_signoff_6, verifier_whole |
+| Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | hg_signoff_7, verifier_signoff_5 |
 | Verdict latency | 20 + 240/P = 80 core cycles | 78 | same |
-| Bench on RTL | every run passes | every run passes at both levels: 12 at the top with slot_reuse, the partition's 12 in mutants_hg_4 and its 11 in hg_signoff_6 | verifier_whole, mutants_hg_4, hg_signoff_6 |
-| Stop-restart simulation | passes on RTL and both netlists; service within 64 cycles of the restart | 35 stop cases pass on RTL and on the top's synthesized and final netlists with the partitions' in them (eight gate-level runs each), and in the partition's own gate-level runs (280 case lines); service resumes on the restart edge (0 of 64 cycles); doc/stop_restart.rst | verifier_signoff_4, hg_signoff_6 |
+| Bench on RTL | every run passes | every run passes at both levels: 12 at the top with slot_reuse, the partition's 12 in mutants_hg_4 and its 11 in hg_signoff_7 | verifier_signoff_5, mutants_hg_4, hg_signoff_7 |
+| Stop-restart simulation | passes on RTL and both netlists; service within 64 cycles of the restart | 35 stop cases pass on RTL and on the top's synthesized and final netlists with the partitions' in them (eight gate-level runs each), and in the partition's own gate-level runs (280 case lines); service resumes on the restart edge (0 of 64 cycles); doc/stop_restart.rst | verifier_signoff_5, hg_signoff_7 |
 | Resets | each reset alone, in traffic, with an access on the first cycle after it; no transfer taken in reset | checked in the resets, ahb and stop runs (doc/stop_restart.rst) | verifier_bench_2 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 29 and 19; five survivors, none of which any input at the ports tells apart, doc/mutants.rst | mutants_hg_4, mutants_top_4 |
-| Coverage | 90% of lines and branches | top 99.68% of lines and 97.24% of branches, partition 99.59% and 97.40% | verifier_whole, hg_signoff_6 |
-| Setup and hold, partition | 0 ns at every corner and mode | setup +0.180 ns (slow), hold +0.040 ns (fast); with the kit's later Liberty (0.1.4) alone, +0.06 ns slow setup, and flat with it +0.056 ns | hg_signoff_6, kit_lib_hg_1, flat-timing in make_signoff_3 |
-| Setup and hold, top and flat | 0 ns | top setup +0.210 ns (slow), hold +0.044 ns (fast); flat across both levels setup +0.210 ns and hold +0.141 ns at slow, setup +2.619 ns and hold +0.044 ns at fast | verifier_whole, flat-timing in make_signoff_3 |
-| Recovery and removal | met on every reset at both corners | met on all 35 reset sources, recovery +3.092 ns (slow) and +6.178 ns (fast), removal +0.618 ns (slow) and +0.219 ns (fast); table by source in doc/reset_timing.rst | flat-timing in make_signoff_3 |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | first layout: 2.811 to 3.314 ns, skew 0.503 ns, across both levels' 27,492 registers; the check on make_signoff_3 had not ended when this table was written | clock-tree in make_signoff_1 |
-| wr_clk, rd_clk, hclk skew | 0.5 ns | first layout: wr_clk 0.134 ns (1.802 to 1.936 ns), rd_clk 0.113 ns in each group, hclk 0.010 ns; see the row above | clock-tree in make_signoff_1 |
-| Partition clock-pin slew | 150 ps at typical | every pin under 150 ps (`clocks` 22 of 22) with the ECO's buffers on the 8 clock pins over 500 um from their drivers; 152.81 ps on one pin without them | hg_signoff_6, make_signoff_2 |
-| Partition utilization | 54% over the placeable area (53% to 55%) | 54.04% routed (1,823,107 um2 placeable) | utilization in make_signoff_3 |
-| Partition outline | at most 2.59 mm2 | 2,400.00 x 1,050.84 um, 2.522 mm2 | hg_signoff_6 |
-| Top outline | at most 12.8 mm2, width over height 0.6 to 0.75 | 2,827.68 x 4,278.96 um, 12.10 mm2, 0.661 | verifier_whole |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 29 and 19; five survivors, none of which any input at the ports tells apart, doc/mutants.rst | hg_signoff_7, verifier_signoff_5, mutants_hg_4, mutants_top_4 |
+| Coverage | 90% of lines and branches | top 99.68% of lines and 97.24% of branches, partition 99.59% and 97.40% | verifier_signoff_5, hg_signoff_7 |
+| Setup and hold, partition | 0 ns at every corner and mode | setup +0.180 ns (slow), hold +0.040 ns (fast); with the kit's later Liberty (0.1.4) alone, +0.06 ns slow setup, and flat with it setup +0.056 ns (slow) and hold +0.015 ns (fast) | hg_signoff_7, kit_lib_hg_1, flat_5 |
+| Setup and hold, top and flat | 0 ns | top setup +0.210 ns (slow), hold +0.044 ns (fast); flat across both levels setup +0.210 ns and hold +0.141 ns at slow, setup +2.619 ns and hold +0.044 ns at fast | verifier_signoff_5, flat_5 |
+| Recovery and removal | met on every reset at both corners | met on all 35 reset sources, recovery +3.092 ns (slow) and +6.178 ns (fast), removal +0.618 ns (slow) and +0.219 ns (fast); table by source in doc/reset_timing.rst | flat_5 |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.856 to 3.546 ns, skew 0.690 ns, across both levels' 27,492 registers | clock_4 |
+| wr_clk, rd_clk, hclk skew | 0.5 ns | wr_clk 0.119 ns (1.649 to 1.768 ns); rd_clk 0.087 to 0.088 ns in each group (1.025 to 1.116 ns); hclk 0.011 ns (0.516 to 0.527 ns) | clock_4 |
+| Partition clock-pin slew | 150 ps at typical | every pin under 150 ps (`clocks` 22 of 22) with the ECO's buffers on the 8 clock pins over 500 um from their drivers; 152.81 ps on one pin without them | hg_signoff_7, make_signoff_2 |
+| Partition utilization | 54% over the placeable area (53% to 55%) | 54.04% routed (1,823,107 um2 placeable) | utilization in make_signoff_4 |
+| Partition outline | at most 2.59 mm2 | 2,400.00 x 1,050.84 um, 2.522 mm2 | hg_signoff_7 |
+| Top outline | at most 12.8 mm2, width over height 0.6 to 0.75 | 2,827.68 x 4,278.96 um, 12.10 mm2, 0.661 | verifier_signoff_5 |
 | Hold buffers | | partition 3,133 (5.19% of cell area) against 4,220 (6.93%) in the first layout, on make_signoff_3's ECO; by cause in runs/hold_buffers.rst | hold_buffers_4, hold_buffers_1 |
-| Channels between partitions | at most 25 um | 20 um, no cells | channels in make_signoff_3 |
-| Static IR drop | 2% partition, 1% top | partition 0.091%, top 0.137%, ideal supplies on the TopMetal2 pins | hg_signoff_6, verifier_whole |
-| DRC and LVS | clean | both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | hg_signoff_6, verifier_whole |
-| Antennas | the kit's ratios | sign-off's check passes at both levels; the project's stricter reading of the top's GDS finds three gates over 200, at 200.10 in the east strip and 200.85 and 201.67 inside the partition, against 231.8, 219.4, 211.1, 200.3 and 273.0 in the first layout | hg_signoff_6, verifier_whole, antenna_verifier_4 |
-| Power | | 42.97 mW per partition and 196.38 mW for the whole verifier on the workload | hg_signoff_6, verifier_whole |
-| Partition size | about 17,000 instances, planned 37,600 logic cells | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_6 |
-| Top size | about 14,000 instances, planned 13,000 | 12,996 synthesized cells | verifier_whole |
+| Channels between partitions | at most 25 um | 20 um, no cells | channels in make_signoff_4 |
+| Static IR drop | 2% partition, 1% top | partition 0.091%, top 0.137%, ideal supplies on the TopMetal2 pins | hg_signoff_7, verifier_signoff_5 |
+| DRC and LVS | clean | both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | hg_signoff_7, verifier_signoff_5 |
+| Antennas | the kit's ratios | sign-off's check passes at both levels; the project's stricter reading of the top's GDS finds three gates over 200, at 200.10 in the east strip and 200.85 and 201.67 inside the partition, against 231.8, 219.4, 211.1, 200.3 and 273.0 in the first layout | hg_signoff_7, verifier_signoff_5, antenna_verifier_5 |
+| Power | | 42.97 mW per partition and 196.38 mW for the whole verifier on the workload | hg_signoff_7, verifier_signoff_5 |
+| Partition size | about 17,000 instances, planned 37,600 logic cells | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_7 |
+| Top size | about 14,000 instances, planned 13,000 | 12,996 synthesized cells | verifier_signoff_5 |
+
+## Release 1.0
+
+Release 1.0 is commit e5181b6, with the run make_signoff_4 (runs/make_signoff_4.rst): `make signoff NUM_CORES=8` from
+a clean checkout of that commit, then `signoff run --release` at both levels, then `make -j4 views`.
+
+| Step | Run | Result |
+|---|---|---|
+| Partition sign-off | hg_signoff_7 | SIGNOFF PASS head_group, 30 passed |
+| Top sign-off | verifier_signoff_5 | SIGNOFF PASS verifier, 31 passed |
+| Partition release bars | release_hg_1 | SIGNOFF PASS head_group, 30 passed |
+| Top release bars | release_verifier_1 | SIGNOFF PASS verifier, 31 passed |
+| Project checks | flat_5, clock_4, make_signoff_4 | all pass but the strict antenna reading (antenna_verifier_5) |
+| Hand-off views | views_4 | 24 files, GDS check and SDC read-back pass (0.000 ps) |
+
+Every figure in the table above was compared with what this run gave. The release runs were started as soon as the
+partition's sign-off had passed, beside the top's sign-off, rather than after the whole of `make signoff`, and the
+flat timing and clock-tree checks were started by hand on the same build. The clock-tree check (clock_4) ran with
+the script of a999199, which reads the signed-off variants and sign-off's parasitics when run outside make. The release
+keeps one open miss, the three
+gates of the strict antenna reading, so the design is not fully signed off.
 
 ## RTL freeze
 
@@ -115,15 +138,16 @@ Flat timing reads the libraries that the flow and sign-off read, the flow platfo
 them, and `make signoff` also runs it with the kit's own later revision of that Liberty (0.1.4 against 0.1.3, about
 2.4% slower on the partition's longest paths; `LIBERTY_SOURCE=kit`). The partition repairs setup 0.2 ns beyond the bar
 in the flow and 0.3 ns in its ECO for it. Timed alone with the kit's revision, the new partition meets slow setup with
-+0.06 ns (kit_lib_hg_1). Flat timing of both levels of make_signoff_3 with that revision passes at slow (setup
-+0.056 ns, hold +0.103 ns); its run at fast had not ended when this was written (`kit_liberty_revision` in
-`signoff/pending`).
++0.06 ns (kit_lib_hg_1). Flat timing of both levels with that revision passes at both corners (flat_5: setup
++0.056 ns at slow, hold +0.015 ns at fast).
 
 `make signoff NUM_CORES=8` ran end to end on a clean clone with an empty build folder in 4 h 46 min on the first
-layout (runs/make_signoff_1.rst). On the new outline it has not yet run from a clean checkout. make_signoff_3 continued
-make_signoff_2's build: the partition's ECO, views and whole sign-off run took from 16:31 to 20:12 UTC, 2 h 50 min of
-it in the kit's extra DRC rules, and the top was built from its synthesized database to its third ECO round beside it
-in 2 h 25 min. The target exits with a failure while any project check misses.
+layout (runs/make_signoff_1.rst). On the new outline, make_signoff_3 built both levels from the partition's ECO and the
+top's synthesized database on, and make_signoff_4 ran from a clean checkout on that build folder: with no flow stage to
+redo, the partition's sign-off took 2 h 40 min, as long as its DRC with the kit's extra rules (9,614 s), which runs
+beside its other checks, and the top's took 1 h 2 min after it. The target exits with a failure while any project check misses. After a
+pull into a clone that shares a build folder, run `make source-stamps` before any flow target, or the stamps of the
+files that the pull changed are lost.
 
 `make -j4 views` collects the hand-off views of the signed-off top in build/views, from both levels' final results
 and sign-off outputs, without running the flow (4 min 29 s in views_2, on make_signoff_3). It checks the merged GDS
