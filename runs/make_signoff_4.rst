@@ -165,6 +165,9 @@ SDC gives the sign-off constraints' worst slacks::
 The slacks read back (func: setup +0.210 ns at slow, hold +0.044 ns at fast) and the clock tree paths of the three
 Liberty views equal views_2's to the last digit, so the insertion table in the integration notes stands.
 
+The routed pictures runs/head_group_routed.png and runs/verifier_routed.png were drawn in make_signoff_3 from the
+GDS files that this run signed off, so they were not drawn again.
+
 What failed or went unchecked
 -----------------------------
 
@@ -175,6 +178,8 @@ What failed or went unchecked
   many times, so a shorter run list would be safer.
 * The flow results are make_signoff_3's. No level was built from synthesis in this run. The last build of both levels
   from an empty build folder was make_signoff_1, on the first layout.
-* ``make signoff`` itself also runs the flat timing and the clock-tree check after the antenna reading. Those later
-  runs were not waited for, and this record gives the hand-started runs above.
+* ``make signoff`` itself ran its flat timing after the antenna reading, from 03:40. Its runs with the platform's
+  Liberty at slow and fast and with the kit's at slow passed with flat_5's figures. The fourth (the kit's at fast)
+  and the clock-tree check after it were stopped at 04:27 so that this run could land, so ``make signoff`` did not
+  end by itself. flat_5 and clock_4 above give those two checks.
 * The STA-1648 weakness recorded in make_signoff_2 is unchanged.
