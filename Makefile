@@ -39,10 +39,10 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean checkout to GDS, then the sign-off command at each level and the project's own scripts.
-# It takes hours. The partition's sign-off runs beside the top's flow, and the checks that read no sign-off output
-# beside the top's sign-off, which reads the partition's sign-off report and so comes after it. Every step runs even
-# after a failure, and the target fails if any did. Sub-makes of the flow run one job at a time (-j1); NUM_CORES sets
-# each tool's threads.
+# It takes hours. The partition's sign-off runs beside the top's flow and then the checks that read only the flow's
+# results; the top's sign-off reads the partition's sign-off report and so comes after it, and the checks that read
+# sign-off's netlists and parasitics come last. Every step runs even after a failure, and the target fails if any
+# did. Sub-makes of the flow run one job at a time (-j1); NUM_CORES sets each tool's threads.
 .PHONY: signoff-head_group signoff-verifier signoff-top-flow
 signoff-head_group:
 	signoff run signoff/head_group.toml
@@ -53,6 +53,13 @@ signoff-verifier:
 signoff-top-flow:
 	$(MAKE) -j1 --no-print-directory final-verifier
 	$(MAKE) -j1 --no-print-directory eco-verifier
+# the top's flow, then the layout checks on its results; the checks run even if the flow failed, and fail then too
+.PHONY: signoff-top-flow-checks
+signoff-top-flow-checks:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-top-flow || status=1; \
+	$(MAKE) --no-print-directory checks-layout || status=1; \
+	exit $$status
 
 signoff-levels:
 	status=0; \
@@ -71,8 +78,8 @@ signoff: source-stamps
 	status=0; \
 	$(MAKE) -j1 --no-print-directory final-head_group || status=1; \
 	$(MAKE) -j1 --no-print-directory eco-head_group || status=1; \
-	$(MAKE) -k -j2 --no-print-directory signoff-head_group signoff-top-flow || status=1; \
-	$(MAKE) -k -j2 --no-print-directory signoff-verifier checks-layout || status=1; \
+	$(MAKE) -k -j2 --no-print-directory signoff-head_group signoff-top-flow-checks || status=1; \
+	$(MAKE) -k --no-print-directory signoff-verifier || status=1; \
 	$(MAKE) -k --no-print-directory checks-signed || status=1; \
 	exit $$status
 

@@ -24,25 +24,28 @@ FLAT_STAGE ?= $(if $(filter 1,$(DRY_RUN)),3_place,6_final)
 FLAT_WORK = $(CHECKS_WORK)/flat
 # the flow platform's libraries, as the flow and sign-off read them; kit for the kit's later standard-cell revision
 LIBERTY_SOURCE ?= platform
+# Each corner and library has a folder of its own for its netlists and lists, so that the four runs can go side by
+# side; the logs stay together in FLAT_WORK, where reset-table reads them.
+FLAT_RUN_WORK = $(FLAT_WORK)/$(CORNER)_$(LIBERTY_SOURCE)
 flat-timing:
-	mkdir -p $(FLAT_WORK)
+	mkdir -p $(FLAT_RUN_WORK)
 	@for level in head_group verifier; do \
 	  results=build/$$level/results/ihp-sg13g2/$$level/$$([ $$level = head_group ] && echo $(HEAD_GROUP_VARIANT) || echo $(VERIFIER_VARIANT)); \
-	  netlist=$(FLAT_WORK)/$${level}_$(FLAT_STAGE).v; \
+	  netlist=$(FLAT_RUN_WORK)/$${level}_$(FLAT_STAGE).v; \
 	  rm -f $$netlist; \
 	  if [ "$(FLAT_STAGE)" = 6_final -a -f build/signoff/$$level/layout/final.v ]; then \
 	    cp build/signoff/$$level/layout/final.v $$netlist; \
 	  elif [ -f $$results/$(FLAT_STAGE).v ]; then \
 	    cp $$results/$(FLAT_STAGE).v $$netlist; \
 	  elif [ -f $$results/$(FLAT_STAGE).odb ]; then \
-	    printf 'read_db %s\nwrite_verilog %s\n' $$results/$(FLAT_STAGE).odb $$netlist >$(FLAT_WORK)/write_$$level.tcl; \
-	    timeout $(CHECK_TIMEOUT) openroad -no_init -exit $(FLAT_WORK)/write_$$level.tcl >$(FLAT_WORK)/write_$$level.log 2>&1 || exit 1; \
+	    printf 'read_db %s\nwrite_verilog %s\n' $$results/$(FLAT_STAGE).odb $$netlist >$(FLAT_RUN_WORK)/write_$$level.tcl; \
+	    timeout $(CHECK_TIMEOUT) openroad -no_init -exit $(FLAT_RUN_WORK)/write_$$level.tcl >$(FLAT_RUN_WORK)/write_$$level.log 2>&1 || exit 1; \
 	  fi; \
 	done
-	PARTITION_NETLIST=$(FLAT_WORK)/head_group_$(FLAT_STAGE).v TOP_NETLIST=$(FLAT_WORK)/verifier_$(FLAT_STAGE).v \
+	PARTITION_NETLIST=$(FLAT_RUN_WORK)/head_group_$(FLAT_STAGE).v TOP_NETLIST=$(FLAT_RUN_WORK)/verifier_$(FLAT_STAGE).v \
 	  CORNER=$(CORNER) FLOW_HOME=$(FLOW_HOME) LIBERTY_SOURCE=$(LIBERTY_SOURCE) \
 	  $(if $(filter 1,$(DRY_RUN)),ALLOW_MISSING_SPEF=1 IDEAL_CLOCKS=1) \
-	  FLAT_WORK=$(FLAT_WORK) timeout $(CHECK_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl 2>&1 \
+	  FLAT_WORK=$(FLAT_RUN_WORK) timeout $(CHECK_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl 2>&1 \
 	  | tee $(FLAT_WORK)/flat_timing_$(CORNER)$(if $(filter kit,$(LIBERTY_SOURCE)),_kit).log; \
 	  exit $${PIPESTATUS[0]}
 
@@ -87,28 +90,46 @@ antenna-self-test:
 	$(PYTHON_EXE) scripts/antenna_check.py --self-test --work $(CHECKS_WORK)/antenna_self_test --threads 2
 
 # every check once, as make signoff runs them: first those that read only the flow's results, which make signoff
-# runs beside the top's sign-off, then those that read sign-off's netlists and parasitics
-.PHONY: checks-layout checks-signed
+# runs beside the partition's sign-off, then those that read sign-off's netlists and parasitics. Within each group
+# the checks are independent (each writes a work folder of its own) and run CHECK_JOBS at a time; -k runs them all
+# after a failure, and the group fails if any one did.
+CHECK_JOBS ?= 4
+LAYOUT_CHECKS = check-xprop-rtl check-xprop-netlist check-scan-head_group check-scan-verifier check-channels \
+  check-floorplan-top check-utilization check-antenna
+SIGNED_CHECKS = check-flat-slow check-flat-fast check-flat-slow-kit check-flat-fast-kit check-clock-tree
+.PHONY: checks-layout checks-signed $(LAYOUT_CHECKS) $(SIGNED_CHECKS)
+check-xprop-rtl:
+	$(MAKE) --no-print-directory xprop
+check-xprop-netlist:
+	$(MAKE) --no-print-directory xprop NETLIST=build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v
+check-scan-head_group:
+	$(MAKE) --no-print-directory scan-shift LEVEL=head_group
+check-scan-verifier:
+	$(MAKE) --no-print-directory scan-shift LEVEL=verifier
+check-channels:
+	$(MAKE) --no-print-directory channels
+check-floorplan-top:
+	$(MAKE) --no-print-directory check-floorplan-verifier
+check-utilization:
+	$(MAKE) --no-print-directory utilization LEVEL=head_group
+check-antenna:
+	$(MAKE) --no-print-directory antenna
+check-flat-slow:
+	$(MAKE) --no-print-directory flat-timing CORNER=slow
+check-flat-fast:
+	$(MAKE) --no-print-directory flat-timing CORNER=fast
+check-flat-slow-kit:
+	$(MAKE) --no-print-directory flat-timing CORNER=slow LIBERTY_SOURCE=kit
+check-flat-fast-kit:
+	$(MAKE) --no-print-directory flat-timing CORNER=fast LIBERTY_SOURCE=kit
+check-clock-tree:
+	$(MAKE) --no-print-directory clock-tree
+
 checks-layout:
-	status=0; \
-	$(MAKE) --no-print-directory xprop || status=1; \
-	$(MAKE) --no-print-directory xprop NETLIST=build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v || status=1; \
-	$(MAKE) --no-print-directory scan-shift LEVEL=head_group || status=1; \
-	$(MAKE) --no-print-directory scan-shift LEVEL=verifier || status=1; \
-	$(MAKE) --no-print-directory channels || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-verifier || status=1; \
-	$(MAKE) --no-print-directory utilization LEVEL=head_group || status=1; \
-	$(MAKE) --no-print-directory antenna || status=1; \
-	exit $$status
+	$(MAKE) -k -j$(CHECK_JOBS) -Otarget --no-print-directory $(LAYOUT_CHECKS)
 
 checks-signed:
-	status=0; \
-	$(MAKE) --no-print-directory flat-timing CORNER=slow || status=1; \
-	$(MAKE) --no-print-directory flat-timing CORNER=fast || status=1; \
-	$(MAKE) --no-print-directory flat-timing CORNER=slow LIBERTY_SOURCE=kit || status=1; \
-	$(MAKE) --no-print-directory flat-timing CORNER=fast LIBERTY_SOURCE=kit || status=1; \
-	$(MAKE) --no-print-directory clock-tree || status=1; \
-	exit $$status
+	$(MAKE) -k -j$(CHECK_JOBS) -Otarget --no-print-directory $(SIGNED_CHECKS)
 
 checks:
 	status=0; \

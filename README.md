@@ -106,9 +106,10 @@ corner per session. Its whole sign-off run then goes beside the top's flow. The 
 the partition's views and takes three ECO rounds (variants `eco`, `eco2` and `eco3`): the first two repair, since the
 nets that a round adds are timed without wires, and the third only edits by the slews on sign-off's wires
 (`flow/verifier/eco_slew_edits.tcl`): a buffer beside each SRAM input over 0.45 ns, and a stronger driver for each
-net whose other inputs are over 1.9 ns. The top's whole sign-off run follows the partition's, since it
-reads that report, beside the project's checks that read only flow results; the checks that read sign-off's netlists
-and parasitics come last (`make checks` runs them all). `make release` runs `make signoff`, then both levels against
+net whose other inputs are over 1.9 ns. Once the top's flow has ended, the project's checks that read
+only flow results run beside the partition's sign-off. The top's whole sign-off run follows the partition's, since it
+reads that report, and the checks that read sign-off's netlists and parasitics come last. Within each group the checks
+run four at a time (`CHECK_JOBS`), each in a work folder of its own (`make checks` runs both groups). `make release` runs `make signoff`, then both levels against
 the release bars (`signoff run --release`) side by side, then `make views`.
 
 A build folder outlives its checkout. `make signoff` first gives every tracked file whose content the build folder has
@@ -132,7 +133,9 @@ flat in sta, with recovery and removal by reset source), `scripts/clock_tree_che
 levels), `scripts/utilization.py` (routed standard-cell utilization and the die that 54% would need),
 `scripts/channel_check.py`, `scripts/antenna_check.py` (antennas in the top's GDS by a stricter reading of the kit's
 deck, since sign-off's antenna check reads the routed database and the partition's abstract carries no antenna
-values; its self-test is in CI) and `scripts/check_floorplan.py` (floorplan and scan targets, in CI).
+values; it fails on a cumulative metal ratio over 220, which sign-off's notes on the kit let stand for this reading
+(signoff help closing, ihp-sg13g2), lists every gate over the kit's 200, and fails on any other marker; its self-test,
+in CI, must fail a gate at 768, list one at 210 and find nothing with a diode) and `scripts/check_floorplan.py` (floorplan and scan targets, in CI).
 
 Flat timing reads the libraries that the flow and sign-off read, the flow platform's standard-cell Liberty among
 them, and `make signoff` also runs it with the kit's own later revision of that Liberty (0.1.4 against 0.1.3, about
