@@ -179,7 +179,11 @@ File                                          Contents
 verifier.gds                                  the signed-off layout, with the four partitions, the two log SRAMs and
                                               the partitions' 16 SRAMs merged in
 verifier.lef                                  the abstract: the outline above, 848 signal pins
-                                              up to TopMetal1, VDD and VSS on TopMetal2, obstructions on every layer
+                                              up to TopMetal1, VDD and VSS on TopMetal2, obstructions on every layer.
+                                              Each signal pin with cells behind it gives the partial metal and cut
+                                              areas of its net inside the block and the gate and diffusion areas of
+                                              those cells, by layer where the cells join only above the pin's own
+                                              layer.
 verifier_slow.lib, _typ.lib, _fast.lib        timing model of the top at slow_1p08V_125C, typ_1p20V_25C and
                                               fast_1p32V_m40C
 verifier.v, head_group.v                      final netlists, with the scan chains and antenna diodes, whose names

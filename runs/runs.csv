@@ -104,3 +104,4 @@ ci_cbc300a,2026-12-21,both,ci,,,,,,,"CI (.ci/run) on a clean clone of cbc300a wi
 views_4,2026-12-22,verifier,views,,,,,,,"make -j4 views on make_signoff_4 (release 1.0) with build/views emptied first: 24 files, 391768385 bytes, GDS check and SDC read-back pass (0.000 ps), 5 min 11 s"
 ci_a999199,2026-12-22,both,ci,,,,,,,"CI (.ci/run) on a clean clone of a999199 (the clock-tree script fix) with an empty HOME: 9 passed, 0 failed, about 20 min"
 antenna_verifier_5,2026-12-22,verifier,antenna,,,,,,,"make antenna in make_signoff_4 on the final top (the GDS of antenna_verifier_4), 02:49 to 03:40: FAIL, the same three gates (200.10, 200.85, 201.67), 24 markers over Metal4 to TopMetal2"
+lef_antenna_1,2026-12-22,verifier,views,,,,,,,"scripts/views_lef.tcl on the signed-off top in 11 s. ANTENNAGATEAREA on 665 inputs (0.1092 to 1.56 um2), ANTENNADIFFAREA on 154 pins (0.7068 to 4.0308 um2), partial metal and cut areas on 817 (largest 329.41 um2 of TopMetal1 on replay_id[0]), by layer on 129, none on the 31 unused inputs. The rest equals views_4 and reads back clean. The self-test strips core_clk and fails as it must"

@@ -27,7 +27,7 @@ VIEWS_FILES = $(VIEWS)/verifier.gds $(VIEWS)/verifier.lef $(VIEWS)/verifier.v $(
     $(VIEWS)/head_group_$(call views_short,$(corner)).lib $(VIEWS)/verifier_$(corner).spef $(VIEWS)/head_group_$(corner).spef) \
   $(VIEWS_SDCS) $(VIEWS)/reports/gds_check.txt $(VIEWS)/reports/sdc_readback.txt
 
-.PHONY: views views-gds-self-test views-sdc-self-test
+.PHONY: views views-gds-self-test views-lef-self-test views-sdc-self-test
 views: $(VIEWS)/MANIFEST
 
 # Before the manifest, every copy must equal its origin, and every origin be a file that the sign-off runs read or
@@ -80,6 +80,18 @@ $(VIEWS)/verifier.lef: $(VIEWS_ODB) scripts/views_lef.tcl
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUTPUT=$@.partial \
 	  timeout $(VIEWS_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit scripts/views_lef.tcl
 	mv $@.partial $@
+
+# One input pin of the abstract loses its antenna statements, and the abstract's own check must fail on it.
+VIEWS_LEF_TEST_DIR = $(VIEWS_WORK)/lef_self_test
+views-lef-self-test: $(VIEWS_ODB) scripts/views_lef.tcl
+	rm -rf $(VIEWS_LEF_TEST_DIR)
+	mkdir -p $(VIEWS_LEF_TEST_DIR)
+	! VIEWS_LEF_SELF_TEST=1 VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUTPUT=$(VIEWS_LEF_TEST_DIR)/verifier.lef \
+	  timeout $(VIEWS_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit scripts/views_lef.tcl \
+	  >$(VIEWS_LEF_TEST_DIR)/log.txt
+	cat $(VIEWS_LEF_TEST_DIR)/log.txt
+	grep -q "^views-lef: FAIL: input pin .* has no ANTENNAGATEAREA" $(VIEWS_LEF_TEST_DIR)/log.txt
+	@echo "views-lef-self-test: PASS, the dropped gate area was caught"
 
 # netlists and parasitics, as sign-off exported and extracted them
 $(VIEWS)/verifier.v: $(VIEWS_TOP_SIGNOFF)/layout/final.v
