@@ -344,20 +344,23 @@ if {[catch {
     dict set statements $name $lines
   }
 
-  # Antenna statements go after the pin's USE line.
+  # Antenna statements go after the pin's last PORT, where LEF 5.8 places them.
   set lines {}
   set pin ""
   set placed 0
   foreach line [split $text \n] {
-    lappend lines $line
     if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      lappend lines $line
       continue
     }
-    if {$pin ne "" && [regexp {^\s*USE\s} $line] && [dict exists $statements $pin]} {
-      lappend lines {*}[dict get $statements $pin]
-      incr placed
+    if {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      if {[dict exists $statements $pin]} {
+        lappend lines {*}[dict get $statements $pin]
+        incr placed
+      }
       set pin ""
     }
+    lappend lines $line
   }
   if {$placed != [dict size $statements]} {
     error "antenna statements placed on $placed pins of [dict size $statements]"
