@@ -105,3 +105,8 @@ views_4,2026-12-22,verifier,views,,,,,,,"make -j4 views on make_signoff_4 (relea
 ci_a999199,2026-12-22,both,ci,,,,,,,"CI (.ci/run) on a clean clone of a999199 (the clock-tree script fix) with an empty HOME: 9 passed, 0 failed, about 20 min"
 antenna_verifier_5,2026-12-22,verifier,antenna,,,,,,,"make antenna in make_signoff_4 on the final top (the GDS of antenna_verifier_4), 02:49 to 03:40: FAIL, the same three gates (200.10, 200.85, 201.67), 24 markers over Metal4 to TopMetal2"
 lef_antenna_1,2026-12-22,verifier,views,,,,,,,"scripts/views_lef.tcl on the signed-off top in 11 s. ANTENNAGATEAREA on 665 inputs (0.1092 to 1.56 um2), ANTENNADIFFAREA on 154 pins (0.7068 to 4.0308 um2), partial metal and cut areas on 817 (largest 329.41 um2 of TopMetal1 on replay_id[0]), by layer on 129, none on the 31 unused inputs. The rest equals views_4 and reads back clean. The self-test strips core_clk and fails as it must"
+antenna_selftest_2,2026-12-22,none,antenna,,,,,,,"make antenna-self-test with the 220 bar: a drawn gate at cumulative ratio 768.08 fails, one at 210.00 is listed and passes, one with a 1 um2 n+ diode gives no marker; pass. A copy of the script with the bar raised to 1000 fails the self-test (the 768 gate is only listed)"
+antenna_nets_1,2026-12-22,both,antenna,,,,,,,"OpenROAD check_antennas -verbose on the nets of the three gates that the strict reading lists, from the signed-off databases: Metal4 cumulative ratios 199.22 (u_decoder.u_bm0/theta[12] SCD), 198.40 (g_track[4].u_track_unit/compare_index[3] SCD) and 199.52 (_15359_ A2, top) against 200; the deck's sums (201.67, 200.85, 200.10) exceed them by exactly the Metal1 of the cell's own pin (2.45, 2.45, 0.58)"
+antenna_kit_1,2026-12-22,verifier,antenna,,,,,0,,"the kit's antenna deck as installed (antenna.drc, 2 threads) on make_signoff_4's final top GDS (sha1 db3cc087): 0 markers in 31 categories, 04:53 to 05:57"
+checks_parallel_1,2026-12-22,both,checks,0.056,0,0.015,,,,"make checks-signed (four at a time, each flat-timing run in its own folder) on make_signoff_4's build in 21 min: flat platform slow +0.210/+0.141, fast +2.619/+0.044, kit slow +0.056/+0.103, fast +2.537/+0.015, clock tree pass, as flat_5 and clock_4. The layout checks but the antenna reading ran four at a time too: xprop RTL and netlists, partition scan shift, channels, floorplan and utilization 54.04% pass; the top's scan shift was stopped before its end so that make_signoff_5 could use the folder"
+ci_a827eaa,2026-12-22,both,ci,,,,,,,"CI (.ci/run) on a clean clone of a827eaa with an empty HOME: 9 passed, 0 failed, about 18 min, beside make_signoff_5's partition sign-off"
