@@ -164,6 +164,19 @@ joined inside to the partitions' TopMetal1 straps and to the top's own grid. The
 these straps, and routes no other TopMetal2 over the block. The static drop inside the block is held to 3% of the supply
 on each rail, measured from the TopMetal2 straps. The drop of the chip's grid up to the straps is the chip's own.
 
+Antennas
+--------
+
+Each signal pin of the abstract gives the antenna areas of the block's side of its net, so the chip's antenna repair
+and check can count them. Where the cells behind a pin join its wire only above the pin's own layer, the gate and
+diffusion areas are given by layer. The top's inputs reach only buffers, delay cells and antenna diodes inside the block
+(lef_antenna_1), and every input of a partition has an antenna diode beside it.
+
+The kit's antenna deck finds no violation in the block's GDS (antenna_kit_1). The project's stricter reading of the deck, which
+counts a net as protected only by a diode or driver already joined at each metal, finds three gates just over the
+kit's ratio of 200 (201.67, 200.85 and 200.10, mostly on Metal4). Sign-off's notes on the kit let a ratio up to 220
+stand in this reading.
+
 Hand-off views
 --------------
 
