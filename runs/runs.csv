@@ -110,3 +110,11 @@ antenna_nets_1,2026-12-22,both,antenna,,,,,,,"OpenROAD check_antennas -verbose o
 antenna_kit_1,2026-12-22,verifier,antenna,,,,,0,,"the kit's antenna deck as installed (antenna.drc, 2 threads) on make_signoff_4's final top GDS (sha1 db3cc087): 0 markers in 31 categories, 04:53 to 05:57"
 checks_parallel_1,2026-12-22,both,checks,0.056,0,0.015,,,,"make checks-signed (four at a time, each flat-timing run in its own folder) on make_signoff_4's build in 21 min: flat platform slow +0.210/+0.141, fast +2.619/+0.044, kit slow +0.056/+0.103, fast +2.537/+0.015, clock tree pass, as flat_5 and clock_4. The layout checks but the antenna reading ran four at a time too: xprop RTL and netlists, partition scan shift, channels, floorplan and utilization 54.04% pass; the top's scan shift was stopped before its end so that make_signoff_5 could use the folder"
 ci_a827eaa,2026-12-22,both,ci,,,,,,,"CI (.ci/run) on a clean clone of a827eaa with an empty HOME: 9 passed, 0 failed, about 18 min, beside make_signoff_5's partition sign-off"
+make_signoff_5,2026-12-22,both,signoff,0.056,0,0.015,,0,,"make signoff NUM_CORES=8 from a clean clone of a827eaa on the build folder of release 1.0 (no flow stage redone), 05:19:53 to 08:44:49, exit 0: SIGNOFF PASS at both levels and every project check passes; runs/make_signoff_5.rst"
+hg_signoff_8,2026-12-22,head_group,signoff,0.180,,0.040,,0,985263,"make_signoff_5, 05:20 to 07:57: SIGNOFF PASS head_group, 30 passed; 42.97 mW, IR 0.091%, 37672 logic cells, mutants 29 of 30 and 18 of 20, drc with the extra rules 9455 s"
+verifier_signoff_6,2026-12-22,verifier,signoff,0.210,,0.044,,0,279804,"make_signoff_5, 07:57 to 08:28: SIGNOFF PASS verifier, 31 passed; 196.38 mW, IR 0.137%, 12.10 mm2, aspect 0.661, mutants 29 of 30 and 19 of 20, drc 1855 s, mutants 1283 s; antenna note: the partition's inputs not checked for want of ANTENNAGATEAREA"
+antenna_verifier_6,2026-12-22,verifier,antenna,,,,,,,"make antenna in make_signoff_5 (8 threads, 220 bar), 05:25 to 06:10: PASS, 24 markers, three gates over 200 listed (201.67 and 200.85 in the partition, 200.10 in the east strip), none over 220"
+flat_6,2026-12-22,both,flat,0.056,0,0.015,,,,"make flat-timing in make_signoff_5's checks-signed, each run in its own folder: all four pass with flat_5's figures (platform slow +0.210/+0.141, fast +2.619/+0.044; kit slow +0.056/+0.103, fast +2.537/+0.015; recovery 3.092/6.178, removal 0.618/0.219 with the platform's Liberty)"
+clock_5,2026-12-22,both,clock,,,,,,,"clock-tree check in make_signoff_5: core_clk 2.856 to 3.546 ns (skew 0.690), wr_clk 0.119, rd_clk 0.087 to 0.088, hclk 0.011; pass, as clock_4"
+rebuild_hg_1,2026-12-22,head_group,eco,,,,,,,"make final-head_group, then make eco-head_group NUM_CORES=8, from an empty build folder on a clone of a827eaa, 06:32 to 08:36: exit 0; the synthesized netlist, every database from floorplan to the ECO's 6_final.odb, the ECO's netlist, abstract and slow view have the shared folder's sha1; the ECO's GDS differs in sha1 (not compared further)"
+ci_a39e97d,2026-12-22,both,ci,,,,,,,"CI (.ci/run) on a clean clone of a39e97d with an empty HOME, on the replaced machine (Debian 13): 9 passed, 0 failed, 11:37:50 to 11:56:31, beside make_signoff_6's partition flow"
