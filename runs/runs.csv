@@ -118,3 +118,12 @@ flat_6,2026-12-22,both,flat,0.056,0,0.015,,,,"make flat-timing in make_signoff_5
 clock_5,2026-12-22,both,clock,,,,,,,"clock-tree check in make_signoff_5: core_clk 2.856 to 3.546 ns (skew 0.690), wr_clk 0.119, rd_clk 0.087 to 0.088, hclk 0.011; pass, as clock_4"
 rebuild_hg_1,2026-12-22,head_group,eco,,,,,,,"make final-head_group, then make eco-head_group NUM_CORES=8, from an empty build folder on a clone of a827eaa, 06:32 to 08:36: exit 0; the synthesized netlist, every database from floorplan to the ECO's 6_final.odb, the ECO's netlist, abstract and slow view have the shared folder's sha1; the ECO's GDS differs in sha1 (not compared further)"
 ci_a39e97d,2026-12-22,both,ci,,,,,,,"CI (.ci/run) on a clean clone of a39e97d with an empty HOME, on the replaced machine (Debian 13): 9 passed, 0 failed, 11:37:50 to 11:56:31, beside make_signoff_6's partition flow"
+make_signoff_6,2026-12-22,both,signoff,0.056,0,0.015,,0,,"make signoff NUM_CORES=8 from a clean clone of a39e97d with an EMPTY build folder on the replaced machine (Debian 13), 11:36:55 to 17:16:51, exit 0: both levels built from synthesis, SIGNOFF PASS at both levels, every project check passes, every figure equal to release 1.0's; runs/make_signoff_6.rst"
+hg_flow_6,2026-12-22,head_group,eco,,,,,0,985263,"make_signoff_6 partition from synthesis: base to GDS 11:37 to 12:53, ECO and three timing views to 13:22; 8 clock buffers, 345 cells free, 687 nets routed again, as hg_eco_3"
+verifier_flow_6,2026-12-22,verifier,eco3,,,,,0,279804,"make_signoff_6 top from synthesis: base to GDS 13:22 to 14:41 (detailed route 3737 s, 0 antenna pins), ECO rounds to 15:21: 102 cells free and 195 nets, 35 and 65, 24 and 36"
+hg_signoff_9,2026-12-22,head_group,signoff,0.180,,0.040,,0,985263,"make_signoff_6, 13:22 to 15:59: SIGNOFF PASS head_group, 30 passed; 42.97 mW, IR 0.091%, 37672 logic cells, coverage 99.59/97.40, mutants 29 of 30 and 18 of 20, drc with the extra rules 9358 s; rtl_simulation_s 30.6"
+verifier_signoff_7,2026-12-22,verifier,signoff,0.210,,0.044,,0,279804,"make_signoff_6, 16:22 to 16:58: SIGNOFF PASS verifier, 31 passed; 196.38 mW, IR 0.137%, 12.10 mm2, aspect 0.661, coverage 99.68/97.24, mutants 29 of 30 and 19 of 20, drc 2157 s; rtl_simulation_s 42.6; antenna note: the partition's inputs not checked for want of ANTENNAGATEAREA"
+antenna_verifier_7,2026-12-22,verifier,antenna,,,,,,,"make antenna in make_signoff_6 on the rebuilt top, 15:25 to 16:22: PASS, 24 markers, the same three gates over 200 at the same places (201.67, 200.85 in the partition, 200.10 in the east strip), none over 220"
+flat_7,2026-12-22,both,flat,0.056,0,0.015,,,,"make flat-timing in make_signoff_6: all four pass with flat_5's figures (platform slow +0.210/+0.141, fast +2.619/+0.044; kit slow +0.056/+0.103, fast +2.537/+0.015); 32579 of 32579 reset pins have a recovery check"
+clock_6,2026-12-22,both,clock,,,,,,,"clock-tree check in make_signoff_6: core_clk 2.856 to 3.546 ns (skew 0.690), wr_clk 0.119, rd_clk 0.087 to 0.088, hclk 0.011; pass, as clock_4"
+ci_2d3613c,2026-12-22,both,ci,,,,,,,"CI (.ci/run) on a clean clone of 2d3613c with an empty HOME on the replaced machine: 9 passed, 0 failed, 16:40:01 to 16:59:32"

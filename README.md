@@ -14,48 +14,49 @@ The routed top of the new outline, drawn from its GDS with the four partitions a
 make_signoff_3 and signed off in make_signoff_4, after the top's three ECO rounds; runs/verifier_routed.png is the
 full-size picture). Group 0 is at the north, the east strip with the two turned log SRAMs on the right.
 
-**Status: signed off, every project check passing.** `make signoff NUM_CORES=8` from a clean checkout of a827eaa
-(make_signoff_5, runs/make_signoff_5.rst) ended with exit status 0: SIGNOFF PASS at both levels (hg_signoff_8,
-30 passed; verifier_signoff_6, 31 passed), and every project check passes. Its checkout shared the build folder of
-release 1.0, so no stage of the flow was redone and the databases are release 1.0's (built in make_signoff_3). The
-strict antenna reading of the top's GDS passes at the ratio of 220 that sign-off's notes on the kit let stand for it,
-and lists three gates over the kit's 200 (201.67, 200.85 and 200.10); they stay in `signoff/pending` as
-antenna_strict, whose reason starts with 'tool:', because sign-off's own antenna check, which passes, cannot see
-behind the partition's abstract. The partition is 2,400.00 um by 1,050.84 um and routes at 54.04% of its placeable
-area; four of them stack with the east strip into a top of 2,827.68 um by 4,278.96 um (12.10 mm2, width over height
-0.661). RTL freeze is declared below.
+**Status: signed off, every project check passing, rebuilt from an empty build folder.** `make signoff NUM_CORES=8`
+from a clean checkout of a39e97d with an empty build folder, on a new machine (make_signoff_6,
+runs/make_signoff_6.rst), built both levels from synthesis and ended with exit status 0 after 5 h 40 min: SIGNOFF PASS
+at both levels (hg_signoff_9, 30 passed; verifier_signoff_7, 31 passed), every project check passing, and every figure
+equal to release 1.0's. make_signoff_5 (a827eaa, on release 1.0's build folder) had given the same. The strict
+antenna reading of the top's GDS passes at the ratio of 220 that sign-off's notes on the kit let stand for it, and
+lists three gates over the kit's 200 (201.67, 200.85 and 200.10); they stay in `signoff/pending` as antenna_strict,
+whose reason starts with 'tool:', because sign-off's own antenna check, which passes, cannot see behind the
+partition's abstract. The partition is 2,400.00 um by 1,050.84 um and routes at 54.04% of its placeable area; four of
+them stack with the east strip into a top of 2,827.68 um by 4,278.96 um (12.10 mm2, width over height 0.661). RTL
+freeze is declared below.
 
 ## Targets and results
 
 P (Chien positions per cycle) is 4. "Run" names a record in runs/ (runs.csv lists every run) or the sign-off run that
-gave the figure. Every figure comes from the new outline, from make_signoff_5 unless a row says otherwise.
+gave the figure. Every figure comes from the new outline, from make_signoff_6 unless a row says otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | hg_signoff_7, verifier_signoff_5 |
+| Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | hg_signoff_9, verifier_signoff_7 |
 | Verdict latency | 20 + 240/P = 80 core cycles | 78 | same |
 | Bench on RTL | every run passes | every run passes at both levels: 12 at the top with slot_reuse, the partition's 12 in mutants_hg_4 and its 11 in hg_signoff_7 | verifier_signoff_5, mutants_hg_4, hg_signoff_7 |
 | Stop-restart simulation | passes on RTL and both netlists; service within 64 cycles of the restart | 35 stop cases pass on RTL and on the top's synthesized and final netlists with the partitions' in them (eight gate-level runs each), and in the partition's own gate-level runs (280 case lines); service resumes on the restart edge (0 of 64 cycles); doc/stop_restart.rst | verifier_signoff_5, hg_signoff_7 |
 | Resets | each reset alone, in traffic, with an access on the first cycle after it; no transfer taken in reset | checked in the resets, ahb and stop runs (doc/stop_restart.rst) | verifier_bench_2 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 29 and 19; five survivors, none of which any input at the ports tells apart, doc/mutants.rst | hg_signoff_8, verifier_signoff_6, mutants_hg_4, mutants_top_4 |
-| Coverage | 90% of lines and branches | top 99.68% of lines and 97.24% of branches, partition 99.59% and 97.40% | verifier_signoff_5, hg_signoff_7 |
-| Setup and hold, partition | 0 ns at every corner and mode | setup +0.180 ns (slow), hold +0.040 ns (fast); with the kit's later Liberty (0.1.4) alone, +0.06 ns slow setup, and flat with it setup +0.056 ns (slow) and hold +0.015 ns (fast) | hg_signoff_8, kit_lib_hg_1, flat_6 |
-| Setup and hold, top and flat | 0 ns | top setup +0.210 ns (slow), hold +0.044 ns (fast); flat across both levels setup +0.210 ns and hold +0.141 ns at slow, setup +2.619 ns and hold +0.044 ns at fast | verifier_signoff_6, flat_6 |
-| Recovery and removal | met on every reset at both corners | met on all 35 reset sources, recovery +3.092 ns (slow) and +6.178 ns (fast), removal +0.618 ns (slow) and +0.219 ns (fast); table by source in doc/reset_timing.rst | flat_6 |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.856 to 3.546 ns, skew 0.690 ns, across both levels' 27,492 registers | clock_5 |
-| wr_clk, rd_clk, hclk skew | 0.5 ns | wr_clk 0.119 ns (1.649 to 1.768 ns); rd_clk 0.087 to 0.088 ns in each group (1.025 to 1.116 ns); hclk 0.011 ns (0.516 to 0.527 ns) | clock_5 |
-| Partition clock-pin slew | 150 ps at typical | every pin under 150 ps (`clocks` 22 of 22) with the ECO's buffers on the 8 clock pins over 500 um from their drivers; 152.81 ps on one pin without them | hg_signoff_7, make_signoff_2 |
-| Partition utilization | 54% over the placeable area (53% to 55%) | 54.04% routed (1,823,107 um2 placeable) | utilization in make_signoff_5 |
-| Partition outline | at most 2.59 mm2 | 2,400.00 x 1,050.84 um, 2.522 mm2 | hg_signoff_8 |
-| Top outline | at most 12.8 mm2, width over height 0.6 to 0.75 | 2,827.68 x 4,278.96 um, 12.10 mm2, 0.661 | verifier_signoff_6 |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 29 and 19; five survivors, none of which any input at the ports tells apart, doc/mutants.rst | hg_signoff_9, verifier_signoff_7, mutants_hg_4, mutants_top_4 |
+| Coverage | 90% of lines and branches | top 99.68% of lines and 97.24% of branches, partition 99.59% and 97.40% | verifier_signoff_7, hg_signoff_9 |
+| Setup and hold, partition | 0 ns at every corner and mode | setup +0.180 ns (slow), hold +0.040 ns (fast); with the kit's later Liberty (0.1.4) alone, +0.06 ns slow setup, and flat with it setup +0.056 ns (slow) and hold +0.015 ns (fast) | hg_signoff_9, kit_lib_hg_1, flat_7 |
+| Setup and hold, top and flat | 0 ns | top setup +0.210 ns (slow), hold +0.044 ns (fast); flat across both levels setup +0.210 ns and hold +0.141 ns at slow, setup +2.619 ns and hold +0.044 ns at fast | verifier_signoff_7, flat_7 |
+| Recovery and removal | met on every reset at both corners | met on all 35 reset sources, recovery +3.092 ns (slow) and +6.178 ns (fast), removal +0.618 ns (slow) and +0.219 ns (fast); table by source in doc/reset_timing.rst | flat_7 |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.856 to 3.546 ns, skew 0.690 ns, across both levels' 27,492 registers | clock_6 |
+| wr_clk, rd_clk, hclk skew | 0.5 ns | wr_clk 0.119 ns (1.649 to 1.768 ns); rd_clk 0.087 to 0.088 ns in each group (1.025 to 1.116 ns); hclk 0.011 ns (0.516 to 0.527 ns) | clock_6 |
+| Partition clock-pin slew | 150 ps at typical | every pin under 150 ps (`clocks` 22 of 22) with the ECO's buffers on the 8 clock pins over 500 um from their drivers; 152.81 ps on one pin without them | hg_signoff_9, make_signoff_2 |
+| Partition utilization | 54% over the placeable area (53% to 55%) | 54.04% routed (1,823,107 um2 placeable) | utilization in make_signoff_6 |
+| Partition outline | at most 2.59 mm2 | 2,400.00 x 1,050.84 um, 2.522 mm2 | hg_signoff_9 |
+| Top outline | at most 12.8 mm2, width over height 0.6 to 0.75 | 2,827.68 x 4,278.96 um, 12.10 mm2, 0.661 | verifier_signoff_7 |
 | Hold buffers | | partition 3,133 (5.19% of cell area) against 4,220 (6.93%) in the first layout, on make_signoff_3's ECO; by cause in runs/hold_buffers.rst | hold_buffers_4, hold_buffers_1 |
-| Channels between partitions | at most 25 um | 20 um, no cells | channels in make_signoff_5 |
-| Static IR drop | 2% partition, 1% top | partition 0.091%, top 0.137%, ideal supplies on the TopMetal2 pins | hg_signoff_8, verifier_signoff_6 |
-| DRC and LVS | clean | both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | hg_signoff_8, verifier_signoff_6 |
-| Antennas | the kit's ratios | sign-off's check passes at both levels; the project's stricter reading of the top's GDS passes at 220 and lists three gates over 200, 201.67 and 200.85 inside the partition and 200.10 in the east strip, which OpenROAD reads at 199.22, 198.40 and 199.52; the kit's deck finds none; the first layout had 231.8, 219.4, 211.1, 200.3 and 273.0 | hg_signoff_8, verifier_signoff_6, antenna_verifier_6, antenna_nets_1, antenna_kit_1 |
-| Power | | 42.97 mW per partition and 196.38 mW for the whole verifier on the workload | hg_signoff_8, verifier_signoff_6 |
-| Partition size | about 17,000 instances, planned 37,600 logic cells | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_7 |
-| Top size | about 14,000 instances, planned 13,000 | 12,996 synthesized cells | verifier_signoff_5 |
+| Channels between partitions | at most 25 um | 20 um, no cells | channels in make_signoff_6 |
+| Static IR drop | 2% partition, 1% top | partition 0.091%, top 0.137%, ideal supplies on the TopMetal2 pins | hg_signoff_9, verifier_signoff_7 |
+| DRC and LVS | clean | both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | hg_signoff_9, verifier_signoff_7 |
+| Antennas | the kit's ratios | sign-off's check passes at both levels; the project's stricter reading of the top's GDS passes at 220 and lists three gates over 200, 201.67 and 200.85 inside the partition and 200.10 in the east strip, which OpenROAD reads at 199.22, 198.40 and 199.52; the kit's deck finds none; the first layout had 231.8, 219.4, 211.1, 200.3 and 273.0 | hg_signoff_9, verifier_signoff_7, antenna_verifier_7, antenna_nets_1, antenna_kit_1 |
+| Power | | 42.97 mW per partition and 196.38 mW for the whole verifier on the workload | hg_signoff_9, verifier_signoff_7 |
+| Partition size | about 17,000 instances, planned 37,600 logic cells | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_9 |
+| Top size | about 14,000 instances, planned 13,000 | 12,996 synthesized cells | verifier_signoff_7 |
 
 ## Release 1.0
 
@@ -151,7 +152,9 @@ top's synthesized database on, and make_signoff_4 ran from a clean checkout on t
 redo, the partition's sign-off took 2 h 40 min, as long as its DRC with the kit's extra rules (9,614 s), which runs
 beside its other checks, and the top's took 1 h 2 min after it. make_signoff_5, from a clean checkout of a827eaa on
 the same folder, ran the layout checks beside the partition's sign-off and every check four at a time, and took
-3 h 25 min in all. The target exits with a failure while any project check misses. After a
+3 h 25 min in all. make_signoff_6 built everything again from an empty folder on a new machine in 5 h 40 min: the
+partition to its views in 1 h 46 min, then its sign-off (2 h 37 min) beside the top's flow (2 h) and layout checks
+(1 h, the strict antenna reading most of it), then the top's sign-off (36 min) and the checks on its outputs (18 min). The target exits with a failure while any project check misses. After a
 pull into a clone that shares a build folder, run `make source-stamps` before any flow target, or the stamps of the
 files that the pull changed are lost.
 
