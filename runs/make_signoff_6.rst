@@ -166,6 +166,20 @@ gates at the same places and the same flat-timing and clock-tree tables. Each GD
 headers of its library and of every structure, so a GDS's sha1 changes at every merge; in rebuild_hg_1 every
 database and netlist had the same sha1 as the old folder's and only the GDS differed.
 
+Hand-off views (views_5)
+------------------------
+
+After the run, ``make -j4 views`` on the same folder (build/views empty) took 3 min 23 s with exit status 0. It is the
+first views run with the abstract's antenna values::
+
+    views-lef: pins with ANTENNAGATEAREA 665, ANTENNADIFFAREA 154, ANTENNAPARTIALMETALAREA 817, ANTENNAPARTIALCUTAREA 817, gate or diffusion area by layer 129
+    views-lef: verifier, 2827.68 by 4278.96 um, 850 pins
+    views-gds: PASS build/views/verifier.gds
+    views-sdc-readback: PASS: largest difference 0.000 ps, allowed 1.000 ps
+    views-inputs: PASS: 8 inputs of build/signoff/verifier/report.json and 8 copies, 0 failed
+    views-inputs: PASS: 2 inputs of build/signoff/head_group/report.json and 4 copies, 0 failed
+    views-manifest: 24 files, 392036257 bytes, in build/views/MANIFEST
+
 The layout pictures runs/head_group_routed.png and runs/verifier_routed.png were drawn from release 1.0's GDS and
 were not drawn again.
 

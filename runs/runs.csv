@@ -127,3 +127,4 @@ antenna_verifier_7,2026-12-22,verifier,antenna,,,,,,,"make antenna in make_signo
 flat_7,2026-12-22,both,flat,0.056,0,0.015,,,,"make flat-timing in make_signoff_6: all four pass with flat_5's figures (platform slow +0.210/+0.141, fast +2.619/+0.044; kit slow +0.056/+0.103, fast +2.537/+0.015); 32579 of 32579 reset pins have a recovery check"
 clock_6,2026-12-22,both,clock,,,,,,,"clock-tree check in make_signoff_6: core_clk 2.856 to 3.546 ns (skew 0.690), wr_clk 0.119, rd_clk 0.087 to 0.088, hclk 0.011; pass, as clock_4"
 ci_2d3613c,2026-12-22,both,ci,,,,,,,"CI (.ci/run) on a clean clone of 2d3613c with an empty HOME on the replaced machine: 9 passed, 0 failed, 16:40:01 to 16:59:32"
+views_5,2026-12-22,verifier,views,,,,,,,"make -j4 views on make_signoff_6 (empty build/views), 17:23:20 to 17:26:43, exit 0: 24 files, 392036257 bytes (views_4: 391768385; the LEF now carries antenna values: 665 gate, 154 diffusion, 817 partial metal and cut areas, 129 by layer); GDS check, SDC read-back (0.000 ps) and inputs pass"
