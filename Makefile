@@ -32,6 +32,7 @@ bench:
 
 include flow/flow.mk
 include flow/eco.mk
+include eco/eco1.mk
 include scripts/checks.mk
 
 # what CI runs on every landing
