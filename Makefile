@@ -44,22 +44,32 @@ ci:
 # results; the top's sign-off reads the partition's sign-off report and so comes after it, and the checks that read
 # sign-off's netlists and parasitics come last. Every step runs even after a failure, and the target fails if any
 # did. Sub-makes of the flow run one job at a time (-j1); NUM_CORES sets each tool's threads.
-.PHONY: signoff-head_group signoff-verifier signoff-top-flow
+.PHONY: signoff-head_group signoff-verifier signoff-verifier_eco1 signoff-top-flow
 signoff-head_group:
 	signoff run signoff/head_group.toml
 
 signoff-verifier:
 	signoff run signoff/verifier.toml
 
+signoff-verifier_eco1:
+	signoff run signoff/verifier_eco1.toml
+
 signoff-top-flow:
 	$(MAKE) -j1 --no-print-directory final-verifier
 	$(MAKE) -j1 --no-print-directory eco-verifier
-# the top's flow, then the layout checks on its results; the checks run even if the flow failed, and fail then too
-.PHONY: signoff-top-flow-checks
+# the top's flow, then the layout checks on its results beside the ECO of release 1.1 and the layout checks on the
+# ECO's top; the checks run even if a flow failed, and fail then too
+.PHONY: signoff-top-flow-checks signoff-eco1-flow-checks
 signoff-top-flow-checks:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-top-flow || status=1; \
-	$(MAKE) --no-print-directory checks-layout || status=1; \
+	$(MAKE) -k -j2 --no-print-directory checks-layout signoff-eco1-flow-checks || status=1; \
+	exit $$status
+
+signoff-eco1-flow-checks:
+	status=0; \
+	$(MAKE) -j1 --no-print-directory eco1 || status=1; \
+	$(MAKE) --no-print-directory checks-layout-eco1 || status=1; \
 	exit $$status
 
 signoff-levels:
@@ -80,8 +90,8 @@ signoff: source-stamps
 	$(MAKE) -j1 --no-print-directory final-head_group || status=1; \
 	$(MAKE) -j1 --no-print-directory eco-head_group || status=1; \
 	$(MAKE) -k -j2 --no-print-directory signoff-head_group signoff-top-flow-checks || status=1; \
-	$(MAKE) -k --no-print-directory signoff-verifier || status=1; \
-	$(MAKE) -k --no-print-directory checks-signed || status=1; \
+	$(MAKE) -k -j2 --no-print-directory signoff-verifier signoff-verifier_eco1 || status=1; \
+	$(MAKE) -k -j2 --no-print-directory checks-signed checks-signed-eco1 || status=1; \
 	exit $$status
 
 # Release: the whole sign-off, then both levels side by side against the release bars, then the hand-off views. The

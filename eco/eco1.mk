@@ -46,3 +46,31 @@ eco1: $(ECO1_SYNTH) $(verifier_$(ECO1_VARIANT)_RESULTS)/6_final.gds
 
 eco1-signoff: eco1
 	signoff run signoff/verifier_eco1.toml
+
+# setup slack of the paths that the patch touches, release 1.0's top beside the ECO's, from their sign-off runs
+.PHONY: eco1-paths
+eco1-paths:
+	mkdir -p $(ECO1_WORK)/paths
+	for run in verifier verifier_eco1; do \
+	  TOP_SIGNOFF=$$run CORNER=slow timeout $(CHECK_TIMEOUT) sta -no_init -exit eco/log_read_paths.tcl \
+	    >$(ECO1_WORK)/paths/$$run.log 2>&1 || { tail -n 5 $(ECO1_WORK)/paths/$$run.log; exit 1; }; \
+	  grep "^log-read-paths:" $(ECO1_WORK)/paths/$$run.log; \
+	done
+
+# The ECO's bench on release 1.0: the patched bench with 1.0's RTL, and with 1.0's synthesized and final netlists in
+# sign-off's gate-level runs. It must fail, and only in the run that holds the LOG reads (ahb), so the target passes
+# when sign-off reports exactly that failure.
+ECO1_ON_1_0 = $(ECO1_WORK)/on_release_1_0
+.PHONY: eco1-bench-on-1.0
+eco1-bench-on-1.0: $(ECO1_WORK)/patched.stamp
+	rm -rf $(ECO1_ON_1_0)
+	mkdir -p $(ECO1_ON_1_0)
+	cp -r rtl $(ECO1_WORK)/tb $(ECO1_ON_1_0)/
+	sed 's|build/eco1/|$(ECO1_ON_1_0)/|' eco/verifier_eco1.json >$(ECO1_ON_1_0)/design.json
+	sed -e 's|^design = .*|design = "$(ECO1_ON_1_0)/design.json"|' \
+	  -e 's|^synth = .*|synth = "$(VERIFIER_RESULTS)/1_2_yosys.v"|' -e 's|^top = .*|top = "eco3"|' \
+	  -e '/^\[frozen\]/,$$d' signoff/verifier_eco1.toml >$(ECO1_ON_1_0)/verifier_eco1_on_1_0.toml
+	signoff run $(ECO1_ON_1_0)/verifier_eco1_on_1_0.toml --only lock,design,bench,gatesim \
+	  --out build/signoff/eco1_on_release_1_0 || true
+	$(PYTHON) eco/expect_failures.py build/signoff/eco1_on_release_1_0/report.json \
+	  bench:run/test=ahb gatesim

@@ -7,8 +7,18 @@
 # the cells they connect to, and eco.tcl legalizes them into free sites and routes only the nets whose pins changed.
 
 set patch_block [ord::get_db_block]
-set patch_db [ord::get_db]
 set ::patch_cells {}
+
+# parasitics as eco.tcl read them
+# Every loaded net of release 1.0's top must carry sign-off's parasitics, so that the slacks printed before and
+# after the edits are sign-off's. The partition's ECO reads some of its clock-buffer names wrongly (STA-1648); this
+# top has no such names, and the count below shows it.
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts/parasitic_annotation.tcl]
+set unannotated [loaded_unannotated_drivers $::env(REPORTS_DIR)/5_4_eco_unannotated.txt]
+puts "ECO: $unannotated loaded drivers without parasitics"
+if {$unannotated > 0} {
+  error "log_read_edits.tcl: $unannotated loaded drivers have no parasitics from sign-off's SPEF"
+}
 
 # The database keeps the brackets of a flattened name escaped (pointer\[8\]).
 proc patch_inst {name} {

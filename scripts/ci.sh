@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.count
 export TMPDIR=/tmp
 
 passed=0
@@ -25,10 +26,16 @@ step() {
   fi
 }
 
-# sign-off of the sources, both levels, beside the partition's placement
+# sign-off of the sources, both levels and release 1.1's top, beside the partition's placement
+step eco1-sources make eco1-sources
 function_checks=lock,design,bench,mutants,coverage
-(step signoff-verifier signoff run signoff/verifier.toml --only $function_checks; echo "$passed $failed" >build/ci/verifier.count) &
-verifier_job=$!
+(passed=0; failed=0
+ step signoff-verifier signoff run signoff/verifier.toml --only $function_checks
+ echo "$passed $failed" >build/ci/verifier.count) &
+# release 1.1's top on its patched copy of the RTL and bench
+(passed=0; failed=0
+ step signoff-verifier_eco1 signoff run signoff/verifier_eco1.toml --only $function_checks
+ echo "$passed $failed" >build/ci/verifier_eco1.count) &
 
 step model-selftest python3 model/selftest.py
 step antenna-self-test make antenna-self-test
@@ -37,13 +44,21 @@ step check-floorplan make check-floorplan CHECK_STAGE=3_3_place_gp
 step early-head_group signoff run signoff/head_group.toml --early build/head_group/results/ihp-sg13g2/head_group/base/3_3_place_gp.odb
 step synth-verifier make synth-verifier NUM_CORES=4
 step early-verifier signoff run signoff/verifier.toml --early build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v
+step synth-verifier_eco1 make eco1-synth NUM_CORES=4
+step early-verifier_eco1 signoff run signoff/verifier_eco1.toml --early build/eco1/synth/results/ihp-sg13g2/verifier/base/1_2_yosys.v
 step signoff-head_group signoff run signoff/head_group.toml --only $function_checks
 
-wait $verifier_job
-read verifier_passed verifier_failed <build/ci/verifier.count
-passed=$((passed + verifier_passed))
-failed=$((failed + verifier_failed))
-cat build/ci/signoff-verifier.log | tail -n 20
+wait
+for job in verifier verifier_eco1; do
+  if ! read job_passed job_failed <build/ci/$job.count; then
+    echo "FAIL  $job: its steps left no count"
+    job_passed=0
+    job_failed=1
+  fi
+  passed=$((passed + job_passed))
+  failed=$((failed + job_failed))
+  tail -n 20 build/ci/signoff-$job.log
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
