@@ -94,8 +94,9 @@ signoff: source-stamps
 	$(MAKE) -k -j2 --no-print-directory checks-signed checks-signed-eco1 || status=1; \
 	exit $$status
 
-# Release: the whole sign-off, then both levels side by side against the release bars, then the hand-off views. The
-# release runs write beside the sign-off runs, and the top's reads the partition's sign-off run for its levels check.
+# Release 1.1: the whole sign-off, then the partition and the ECO's top side by side against the release bars, then
+# the hand-off views of the ECO's top. The release runs write beside the sign-off runs, and the top's reads the
+# partition's sign-off run for its levels check. Release 1.0 (release-verifier and views) is made from its own commit.
 .PHONY: release release-head_group release-verifier
 release-head_group:
 	signoff run signoff/head_group.toml --release --out build/signoff/release_head_group
@@ -106,8 +107,8 @@ release-verifier:
 release:
 	status=0; \
 	$(MAKE) --no-print-directory signoff || status=1; \
-	$(MAKE) -k -j2 --no-print-directory release-head_group release-verifier || status=1; \
-	$(MAKE) -j4 --no-print-directory views || status=1; \
+	$(MAKE) -k -j2 --no-print-directory release-head_group release-verifier_eco1 || status=1; \
+	$(MAKE) -j4 --no-print-directory views-eco1 || status=1; \
 	exit $$status
 
 include scripts/views.mk

@@ -789,3 +789,58 @@ scan shift simulation through every chain, a short four-state simulation in whic
 reset, flat timing across the hierarchy, and a check in CI that holds the placed partition and the flow's settings to
 this floorplan and scan plan. The goals on the grade interval and the latency are judged from the workload run's
 figures.
+
+Release 1.1: unwritten LOG entries
+----------------------------------
+
+Release 1.0 returns the SRAM's uninitialized word for a LOG entry that has not been written since the core reset,
+which a chip-level simulation sees as an unknown on ``hrdata``. Release 1.1 returns 0 for such an entry (the register
+table and the count log paragraph of the interface specification). It is made as an ECO on release 1.0's signed-off
+top, so that release 1.0's RTL, bench and flow stay as they are and still rebuild its databases. The RTL and bench
+changes are patches in ``eco/`` that make applies to a copy under ``build/eco1``. The partition does not change, so its
+release 1.0 sign-off and views stand.
+
+Function
+~~~~~~~~
+
+The count log gets two registers. ``wrapped_q`` is set when the log pointer first wraps from 511 to 0 and is cleared
+only by the core reset. ``unwritten_q`` takes the compare result in the cycle in which a LOG read goes to the SRAM and
+holds it until the register file takes the data two cycles later. The compare is ``!wrapped_q && entry >= pointer``
+on the pointer of that cycle, which already counts a log write that the read had to wait for. So a verdict logged in
+the cycle of the read's request is returned, as "Where requests meet" promises, and one logged in the cycle after the
+read went to the SRAM is not. The read data is cleared on the count log's leg of the register file's read
+multiplexer, after the bank select. The path from the AHB slave's address through the register decode into the
+read-data flops, the top's worst setup path in release 1.0 (+0.210 ns at slow, flat timing), gains no gate.
+
+Note that the log SRAM's read data is registered beside the macro (the SRAM wrapper), so the leg into the read-data
+flops starts at those registers and has most of the period to spare. The SRAM's own read path ends at the wrapper's
+registers and is not touched.
+
+Patch
+~~~~~
+
+No tool computes a functional patch, and copying the read-data flops' fan-in cones from a new netlist would replace
+the whole read multiplexer. The patch therefore adds only new cells to release 1.0's final top and removes or moves
+none (``eco/log_read_edits.tcl``). It finds its anchors by register name and checks the structure that synthesis made
+at each bank select before it touches it.
+
+============================ ===== ==================================================================================
+Cells                        Count Function
+============================ ===== ==================================================================================
+sg13g2_dfrbpq_1              2     ``wrapped_q`` and ``unwritten_q``, on the count log's own core_clk leaf and reset
+sg13g2_inv_1, sg13g2_a21o_1  2     wrap set: the pointer's top bit high and its next state low, so the pointer wraps
+sg13g2_nand2b_1              1     bit 0 of the compare, entry[0] or not pointer[0]
+sg13g2_xor2_1, sg13g2_mux2_1 16    bits 1 to 8 of a ripple compare, the entry bit where the bits differ, else the
+                                   lower bits' result
+sg13g2_nor2b_1               1     not wrapped and entry at or above the pointer
+sg13g2_mux2_1                1     hold of the compare, loaded when the read goes to the SRAM
+sg13g2_or2_1                 32    clearing gates on the inverted word after each bit's bank select
+sg13g2_buf_4                 4     ``unwritten_q`` to the 32 clearing gates, eight each
+Total                        59
+============================ ===== ==================================================================================
+
+The patch changes the pins of 113 nets: the 59 nets that the new cells drive, the 32 nets after the bank selects,
+which the clearing gates drive now, and 22 nets that gain a load (nine entry bits, nine pointer bits, the pointer's top
+bit's next state, the read-go net, one clock leaf and one reset net). Each new load goes on the net of its signal's
+buffer tree with the fewest loads, so that no net exceeds the kit's fanout of 8. These figures are the ECO's goals on
+sign-off's frozen check, with no cell of release 1.0 removed or moved. The two new registers are on no scan chain.

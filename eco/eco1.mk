@@ -74,3 +74,12 @@ eco1-bench-on-1.0: $(ECO1_WORK)/patched.stamp
 	  --out build/signoff/eco1_on_release_1_0 || true
 	$(PYTHON) eco/expect_failures.py build/signoff/eco1_on_release_1_0/report.json \
 	  bench:run/test=ahb gatesim
+
+# release bars and hand-off views of the ECO's top, beside release 1.0's
+.PHONY: release-verifier_eco1 views-eco1
+release-verifier_eco1:
+	signoff run signoff/verifier_eco1.toml --release --out build/signoff/release_verifier_eco1
+
+views-eco1:
+	$(MAKE) --no-print-directory views VERIFIER_VARIANT=$(ECO1_VARIANT) VIEWS_TOP_SIGNOFF=build/signoff/verifier_eco1 \
+	  VIEWS=build/views_eco1 VIEWS_WORK=build/views_eco1_work
