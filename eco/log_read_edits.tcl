@@ -87,9 +87,12 @@ proc patch_fanout {net} {
 }
 
 # Of the nets that carry one signal (a register's output and its buffer tree), the one with the fewest loads, so
-# that a new load keeps every net within the kit's fanout of 8.
+# that a new load keeps every net within the kit's fanout of 8. Where every such net has 8 loads already, a new
+# buffer takes the scan-chain input (SCD) that the signal drives, and the new load goes on the buffer's net: the
+# shift path gains a buffer, and no functional path a gate.
 proc patch_tap {net} {
   set best $net
+  set chain ""
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending current]
@@ -97,15 +100,30 @@ proc patch_tap {net} {
       set best $current
     }
     foreach iterm [$current getITerms] {
-      if {[$iterm isInputSignal] && [patch_is_buffer [$iterm getInst]]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[patch_is_buffer [$iterm getInst]]} {
         lappend pending [patch_net [$iterm getInst] X]
+      } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+        set chain $iterm
       }
     }
   }
-  if {[patch_fanout $best] >= 8} {
-    error "log_read_edits.tcl: every net of [$net getName] already drives 8 loads"
+  if {[patch_fanout $best] < 8} {
+    return $best
   }
-  return $best
+  if {$chain eq ""} {
+    error "log_read_edits.tcl: every net of [$net getName] already drives 8 loads, none of them a scan input"
+  }
+  set source [$chain getNet]
+  set index [llength $::patch_cells]
+  set shifted [patch_new_net eco1_scan_tap_$index]
+  $chain disconnect
+  $chain connect $shifted
+  patch_add sg13g2_buf_1 eco1_scan_buffer_$index [[$chain getInst] getLocation] [list A $source X $shifted]
+  puts "ECO: [[$chain getInst] getName]/SCD moved behind eco1_scan_buffer_$index, [$source getName] is full"
+  return $shifted
 }
 
 proc patch_add {master name location connections} {
