@@ -9,7 +9,7 @@
    localparam int MAX_SEGMENTS = 4096;
    localparam int QUEUE_DEPTH = 16;
    localparam int RECORD_BYTES = 1024;
-@@ -4141,6 +4141,358 @@
+@@ -4171,6 +4171,358 @@
               ended_first, ended_last, aged);
    endtask
  
@@ -368,7 +368,7 @@
    // end of run
  
    // A period of 50 ns is 6.0002 core cycles, so a few hundredths are taken as rounding.
-@@ -4425,7 +4777,10 @@
+@@ -4455,7 +4807,10 @@
        "headers": run_headers();
        "distance": run_distance();
        "resets": run_resets();

@@ -2058,6 +2058,36 @@ module verifier_tb;
     assign rd_start[gi] = start;
   end
 
+  // Event controls on one group's readback clock, each naming its clock by a constant. An event control on
+  // rd_clk[g] becomes a trigger of its own in every inlined copy of the task, and the simulator evaluates every
+  // trigger in every time step.
+  task automatic readback_rise(int g);
+    case (g)
+      0: @(posedge rd_clk[0]);
+      1: @(posedge rd_clk[1]);
+      2: @(posedge rd_clk[2]);
+      default: @(posedge rd_clk[3]);
+    endcase
+  endtask
+
+  task automatic readback_fall(int g);
+    case (g)
+      0: @(negedge rd_clk[0]);
+      1: @(negedge rd_clk[1]);
+      2: @(negedge rd_clk[2]);
+      default: @(negedge rd_clk[3]);
+    endcase
+  endtask
+
+  task automatic wait_readback_restart(int g);
+    case (g)
+      0: wait (!rd_stop_pending[0]);
+      1: wait (!rd_stop_pending[1]);
+      2: wait (!rd_stop_pending[2]);
+      default: wait (!rd_stop_pending[3]);
+    endcase
+  endtask
+
   // clocks
 
   task automatic clock_core();
@@ -2908,7 +2938,7 @@ module verifier_tb;
     n = rd_last_train[g];
     edges = 0;
     while (n >= 0 && tr_taken[n] < tr_size[n] && edges < 4 * MAX_PROBES) begin
-      @(posedge rd_clk[g]);
+      readback_rise(g);
       edges++;
     end
     if (n < 0 || !rd_count_valid[g] || tr_taken[n] < tr_size[n]) begin
@@ -2971,13 +3001,13 @@ module verifier_tb;
     edges = 0;
     forever begin
       bit last_taken;
-      @(posedge rd_clk[g]);
+      readback_rise(g);
       #(0.1);
       last_taken = rd_last_done[g] == rd_last_rise[g];
       if (high) begin
         #(rd_period[g] / 4.0 - 0.1);
       end else begin
-        @(negedge rd_clk[g]);
+        readback_fall(g);
         #(rd_period[g] / 4.0);
       end
       edges++;
@@ -3041,12 +3071,12 @@ module verifier_tb;
     rd_case_probe[g] = probe;
     rd_stop_pending[g] = 1'b1;
     rd_hold[g] = 1'b0;
-    wait (!rd_stop_pending[g]);
+    wait_readback_restart(g);
     if (across_reset) begin
-      repeat (RESET_HOLD_EDGES) @(posedge rd_clk[g]);
+      repeat (RESET_HOLD_EDGES) readback_rise(g);
       #(1.0);
       rd_release_train[g] = probe;
-      @(posedge rd_clk[g]);
+      readback_rise(g);
       #(1.0);
       rd_rst_n[g] = 1'b1;
       rd_reset_across[g] = 1'b0;
@@ -3249,7 +3279,7 @@ module verifier_tb;
     rd_release_request[g] = 1'b1;
     start = $realtime;
     while (!rd_release_now[g] && $realtime - start < 20000.0) begin
-      @(posedge rd_clk[g]);
+      readback_rise(g);
     end
     if (rd_release_now[g]) begin
       rd_release_now[g] = 1'b0;
@@ -3258,7 +3288,7 @@ module verifier_tb;
     end else begin
       report_error($sformatf("bench schedule: no idle track for the header after rd_rst_n%0d", g));
       rd_release_request[g] = 1'b0;
-      @(posedge rd_clk[g]);
+      readback_rise(g);
       #(1.0);
       rd_rst_n[g] = 1'b1;
     end
@@ -3269,7 +3299,7 @@ module verifier_tb;
     rd_probe_request[g] = 1'b1;
     edges = 0;
     while (rd_probe_request[g] && edges < 20) begin
-      @(posedge rd_clk[g]);
+      readback_rise(g);
       edges++;
     end
     if (rd_probe_request[g]) begin
@@ -3346,7 +3376,7 @@ module verifier_tb;
     #(1.0);
     wr_rst_n = 1'b1;
     for (int g = 0; g < GROUPS; g++) begin
-      @(posedge rd_clk[g]);
+      readback_rise(g);
       #(1.0);
       rd_rst_n[g] = 1'b1;
     end
