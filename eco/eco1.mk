@@ -83,3 +83,10 @@ release-verifier_eco1:
 views-eco1:
 	$(MAKE) --no-print-directory views VERIFIER_VARIANT=$(ECO1_VARIANT) VIEWS_TOP_SIGNOFF=build/signoff/verifier_eco1 \
 	  VIEWS=build/views_eco1 VIEWS_WORK=build/views_eco1_work
+
+# picture of the region that the patch changed, the added cells in red
+.PHONY: image-eco1-region
+image-eco1-region:
+	$(PYTHON_EXE) eco/region_image.py $(verifier_$(ECO1_VARIANT)_RESULTS)/6_final.def runs/verifier_eco1_region.png 700 \
+	  '^(eco1_|u_count_log\.(wrapped|unwritten)_q)' $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  build/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(HEAD_GROUP_SIGNED)/head_group.lef

@@ -86,19 +86,11 @@ proc patch_fanout {net} {
   return $count
 }
 
-# Of the nets that carry one signal (a register's output and its buffer tree), the one with the fewest loads, so
-# that a new load keeps every net within the kit's fanout of 8. Where every such net has 8 loads already, a new
-# buffer takes the scan-chain input (SCD) that the signal drives, and the new load goes on the buffer's net: the
-# shift path gains a buffer, and no functional path a gate.
-proc patch_tap {net} {
-  set best $net
-  set chain ""
+# The scan-chain input (SCD) that a signal drives through its buffer tree, if any
+proc patch_scan_load {net} {
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending current]
-    if {[patch_fanout $current] < [patch_fanout $best]} {
-      set best $current
-    }
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -106,24 +98,67 @@ proc patch_tap {net} {
       if {[patch_is_buffer [$iterm getInst]]} {
         lappend pending [patch_net [$iterm getInst] X]
       } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
-        set chain $iterm
+        return $iterm
       }
     }
   }
-  if {[patch_fanout $best] < 8} {
-    return $best
-  }
-  if {$chain eq ""} {
-    error "log_read_edits.tcl: every net of [$net getName] already drives 8 loads, none of them a scan input"
-  }
+  return ""
+}
+
+# A new buffer beside a scan input takes that input over, and its net is free for new loads: the net before it keeps
+# its load and nearly its wire, and only the shift path gains a buffer.
+proc patch_scan_buffer {chain} {
   set source [$chain getNet]
   set index [llength $::patch_cells]
   set shifted [patch_new_net eco1_scan_tap_$index]
   $chain disconnect
   $chain connect $shifted
   patch_add sg13g2_buf_1 eco1_scan_buffer_$index [[$chain getInst] getLocation] [list A $source X $shifted]
-  puts "ECO: [[$chain getInst] getName]/SCD moved behind eco1_scan_buffer_$index, [$source getName] is full"
+  puts "ECO: [[$chain getInst] getName]/SCD moved behind eco1_scan_buffer_$index from [$source getName]"
   return $shifted
+}
+
+# Of the nets that carry one signal (a register's output and its buffer tree), the one with the fewest loads, so
+# that a new load keeps every net within the kit's fanout of 8, or a scan buffer's net where every one is full
+proc patch_tap {net} {
+  set best $net
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {[patch_fanout $current] < [patch_fanout $best]} {
+      set best $current
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [patch_is_buffer [$iterm getInst]]} {
+        lappend pending [patch_net [$iterm getInst] X]
+      }
+    }
+  }
+  if {[patch_fanout $best] < 8} {
+    return $best
+  }
+  set chain [patch_scan_load $net]
+  if {$chain eq ""} {
+    error "log_read_edits.tcl: every net of [$net getName] already drives 8 loads, none of them a scan input"
+  }
+  return [patch_scan_buffer $chain]
+}
+
+# A tap that adds no load and no wire to the signal's own nets, for signals on critical paths: behind a new scan
+# buffer where the signal drives a scan input, else behind a new buffer beside its driver.
+proc patch_isolated_tap {net} {
+  set chain [patch_scan_load $net]
+  if {$chain ne ""} {
+    return [patch_scan_buffer $chain]
+  }
+  if {[patch_fanout $net] >= 8} {
+    error "log_read_edits.tcl: [$net getName] drives 8 loads and no scan input"
+  }
+  set driver [patch_source $net]
+  set index [llength $::patch_cells]
+  set isolated [patch_new_net eco1_isolated_$index]
+  patch_add sg13g2_buf_1 eco1_isolation_buffer_$index [$driver getLocation] [list A $net X $isolated]
+  return $isolated
 }
 
 proc patch_add {master name location connections} {
@@ -211,12 +246,15 @@ patch_add sg13g2_dfrbpq_1 {u_count_log.wrapped_q$_DFFE_PN0P_} $log_site \
 # entry at or above the pointer
 # A ripple compare from bit 0: carry[i+1] is entry[i] where the bits differ and carry[i] where they agree, and
 # carry[1] = entry[0] | !pointer[0], so carry[9] is entry >= pointer.
+# The entry bits are the AHB slave's address registers, whose nets start the top's worst setup path (the address
+# decode into the read-data flops), so they are tapped without a load or wire on those nets: a first try with plain
+# taps took 53 ps from that path.
 set carry [patch_new_net eco1_at_or_above_1]
 patch_add sg13g2_nand2b_1 eco1_compare_0 $log_site \
-  [list A_N [patch_tap [patch_net [lindex $entry_flops 0] Q]] B [patch_tap [patch_net [lindex $pointer_flops 0] Q]] \
-    Y $carry]
+  [list A_N [patch_isolated_tap [patch_net [lindex $entry_flops 0] Q]] \
+    B [patch_tap [patch_net [lindex $pointer_flops 0] Q]] Y $carry]
 for {set bit 1} {$bit < 9} {incr bit} {
-  set entry [patch_tap [patch_net [lindex $entry_flops $bit] Q]]
+  set entry [patch_isolated_tap [patch_net [lindex $entry_flops $bit] Q]]
   set pointer [patch_tap [patch_net [lindex $pointer_flops $bit] Q]]
   set differ [patch_new_net eco1_differ_$bit]
   set next_carry [patch_new_net eco1_at_or_above_[expr {$bit + 1}]]

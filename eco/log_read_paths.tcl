@@ -67,7 +67,7 @@ puts "log-read-paths: $run at $corner, $unannotated drivers without parasitics (
 # path groups
 # Each group is a start and an end collection (any: from every start). The registers that only release 1.1 has are
 # absent from 1.0's top.
-set read_data [get_pins -quiet {u_register_file.read_data_q*/D}]
+set read_data [get_pins -quiet {u_register_file.read_data*/D}]
 if {[llength $read_data] != 32} {
   finish 1 "FAIL: [llength $read_data] read-data flops found, not 32"
 }
