@@ -836,11 +836,20 @@ sg13g2_nor2b_1               1     not wrapped and entry at or above the pointer
 sg13g2_mux2_1                1     hold of the compare, loaded when the read goes to the SRAM
 sg13g2_or2_1                 32    clearing gates on the inverted word after each bit's bank select
 sg13g2_buf_4                 4     ``unwritten_q`` to the 32 clearing gates, eight each
-Total                        59
+sg13g2_buf_1                 9     the entry bits, each beside the scan input that its address register drives
+Total                        68
 ============================ ===== ==================================================================================
 
-The patch changes the pins of 113 nets: the 59 nets that the new cells drive, the 32 nets after the bank selects,
-which the clearing gates drive now, and 22 nets that gain a load (nine entry bits, nine pointer bits, the pointer's top
-bit's next state, the read-go net, one clock leaf and one reset net). Each new load goes on the net of its signal's
-buffer tree with the fewest loads, so that no net exceeds the kit's fanout of 8. These figures are the ECO's goals on
-sign-off's frozen check, with no cell of release 1.0 removed or moved. The two new registers are on no scan chain.
+The entry bits are the AHB slave's address registers, whose nets start the top's worst setup path. A load and a wire
+added to those nets cost that path 53 ps in a first try. So each address register's scan input (SCD, the next flop of
+its chain) moves behind a new buffer placed beside it, and the compare reads the buffer's net. The address nets keep
+their loads and nearly their wires, and only the shift path gains a buffer.
+
+The patch changes the pins of 122 nets. The new cells other than the clearing gates drive 36 new nets. The o21ai of
+each bank select drives a new net into its clearing gate (32), and the gate drives the o21ai's old net, whose driver so
+changes (32). The other 22 are nets of release 1.0 that gain or change a load: nine entry bits, nine pointer bits, the pointer's top bit's next state, the read-go net,
+one clock leaf and one reset net. Each new load on a pointer bit goes on the net of its buffer tree with the fewest
+loads, so that no net exceeds the kit's fanout of 8. The detailed router also moves wires of neighbouring nets, which
+the partition's timing ECO showed at 1.65 nets rerouted for each net destroyed (1,132 for 687). So the ECO's goals on
+sign-off's frozen check are 68 cells added, none removed, resized or moved, and at most 250 nets rerouted (122 times
+1.65, rounded up). The two new registers are on no scan chain.

@@ -90,3 +90,24 @@ image-eco1-region:
 	$(PYTHON_EXE) eco/region_image.py $(verifier_$(ECO1_VARIANT)_RESULTS)/6_final.def runs/verifier_eco1_region.png 700 \
 	  '^(eco1_|u_count_log\.(wrapped|unwritten)_q)' $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	  build/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(HEAD_GROUP_SIGNED)/head_group.lef
+# Project checks on the ECO's top with release 1.0's partition, the same lists as release 1.0's in a work folder of
+# their own, so that both can run side by side. Every input comes from the ECO: the patched RTL and bench, its
+# synthesized netlist, the variant func_eco1 and sign-off's run verifier_eco1, and a missing one fails its check.
+# The ECO's bench reads five count log entries more than release 1.0's (eco/xprop_tb.patch).
+ECO1_CHECK_SETTINGS = CHECKS_WORK=build/checks_eco1 VERIFIER_VARIANT=$(ECO1_VARIANT) TOP_SIGNOFF=verifier_eco1 \
+  XPROP_DESIGN=eco/verifier_eco1.json XPROP_BENCH=$(ECO1_WORK)/tb XPROP_READS=10 TOP_SYNTH_NETLIST=$(ECO1_SYNTH) \
+  TOP_CHECK_ODB=$(verifier_$(ECO1_VARIANT)_RESULTS)/6_final.odb TOP_UNSCANNED="$(ECO1_UNSCANNED)"
+# The ECO's two registers are on no chain: the chains of release 1.0 stay as they were routed.
+ECO1_UNSCANNED = u_count_log.wrapped_q* u_count_log.unwritten_q*
+.PHONY: checks-layout-eco1 checks-signed-eco1 checks-eco1
+checks-layout-eco1: eco1-sources
+	$(MAKE) --no-print-directory checks-layout $(ECO1_CHECK_SETTINGS)
+
+checks-signed-eco1:
+	$(MAKE) --no-print-directory checks-signed $(ECO1_CHECK_SETTINGS)
+
+checks-eco1:
+	status=0; \
+	$(MAKE) --no-print-directory checks-layout-eco1 || status=1; \
+	$(MAKE) --no-print-directory checks-signed-eco1 || status=1; \
+	exit $$status

@@ -128,3 +128,4 @@ flat_7,2026-12-22,both,flat,0.056,0,0.015,,,,"make flat-timing in make_signoff_6
 clock_6,2026-12-22,both,clock,,,,,,,"clock-tree check in make_signoff_6: core_clk 2.856 to 3.546 ns (skew 0.690), wr_clk 0.119, rd_clk 0.087 to 0.088, hclk 0.011; pass, as clock_4"
 ci_2d3613c,2026-12-22,both,ci,,,,,,,"CI (.ci/run) on a clean clone of 2d3613c with an empty HOME on the replaced machine: 9 passed, 0 failed, 16:40:01 to 16:59:32"
 views_5,2026-12-22,verifier,views,,,,,,,"make -j4 views on make_signoff_6 (empty build/views), 17:23:20 to 17:26:43, exit 0: 24 files, 392036257 bytes (views_4: 391768385; the LEF now carries antenna values: 665 gate, 154 diffusion, 817 partial metal and cut areas, 129 by layer); GDS check, SDC read-back (0.000 ps) and inputs pass"
+checks_eco1_1,2026-12-22,verifier,checks,,,,,,,"make checks-layout-eco1 and checks-signed-eco1 before the ECO's top exists: every top check fails on its missing func_eco1 or verifier_eco1 input, xprop passes on the ECO's RTL and netlist (10 reads, the ECO bench fails on 1.0's RTL with 4 unknown LOG reads); the same targets on eco3 with TOP_SIGNOFF=verifier give make_signoff_6's figures (runs/checks_eco1_1.rst)"

@@ -94,7 +94,10 @@ def main():
     soft = [box_of(blockage.getBBox()) for blockage in block.getBlockages() if blockage.isSoft()]
 
     # utilization over the placeable area: the core less macros and their hard halos
-    cells = [inst for inst in insts if not inst.getMaster().isBlock()]
+    # The route stage fills every free site with fill and decap cells (CORE SPACER in the kit's LEF), so a finished
+    # database is judged without them, as a placed one is.
+    cells = [inst for inst in insts
+             if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
     blocked = union_area([box_of(inst.getBBox()) for inst in macros] + hard)
     core_area = (core[2] - core[0]) * (core[3] - core[1])

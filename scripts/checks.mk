@@ -5,19 +5,32 @@ CHECKS_WORK ?= build/checks
 LEVEL ?= head_group
 CORNER ?= slow
 CHECK_TIMEOUT ?= 7200
+# the top's sign-off run, whose netlist and parasitics the checks on sign-off results read
+TOP_SIGNOFF ?= verifier
+# the top's synthesized netlist, and a final database for the top's layout checks in place of its placed one
+TOP_SYNTH_NETLIST ?= build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v
+TOP_CHECK_ODB ?=
 
 .PHONY: xprop scan-shift flat-timing reset-table stop-restart-table clock-tree channels utilization antenna antenna-self-test checks
 
-# four-state reset check on the RTL, or on NETLIST (the top's; the partition's netlist is added to it)
+# four-state reset check on the RTL of XPROP_DESIGN, or on NETLIST (the top's; the partition's netlist is added to
+# it), with the bench in XPROP_BENCH, which must make at least XPROP_READS register reads when that is set
+XPROP_DESIGN ?= design.json
+XPROP_BENCH ?= tb
 xprop:
-	$(PYTHON) scripts/xprop_check.py --timeout $(CHECK_TIMEOUT) $(if $(NETLIST),--netlist $(NETLIST))
+	$(PYTHON) scripts/xprop_check.py --timeout $(CHECK_TIMEOUT) --work $(CHECKS_WORK)/xprop --design $(XPROP_DESIGN) \
+	  --bench $(XPROP_BENCH) $(if $(XPROP_READS),--reads $(XPROP_READS)) $(if $(NETLIST),--netlist $(NETLIST))
 
 # scan shift through every chain of LEVEL, from its final or placed database
+# UNSCANNED lists patterns of registers kept off the chains on purpose, each of which must match one
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --level $(LEVEL) --timeout $(CHECK_TIMEOUT)
+	$(PYTHON) scripts/scan_shift.py --level $(LEVEL) --timeout $(CHECK_TIMEOUT) --work $(CHECKS_WORK)/scan \
+	  $(foreach pattern,$(UNSCANNED),--unscanned '$(pattern)')
 
 # Flat timing reads both levels' final netlists: sign-off's own export, whose names match its SPEF (the flow's
 # 6_final.v leaves the antenna diodes out), else the flow's, written from 6_final.odb where it left no 6_final.v.
+# The top's comes from the sign-off run TOP_SIGNOFF. A run other than build/signoff/verifier (the ECO's top) must
+# give its own netlist and SPEF, since the flow's files would be timed in their place without a word.
 # DRY_RUN=1 reads the placed databases without parasitics or a clock tree, which tests the reading and linking
 # only and is never a sign-off result.
 FLAT_STAGE ?= $(if $(filter 1,$(DRY_RUN)),3_place,6_final)
@@ -31,10 +44,13 @@ flat-timing:
 	mkdir -p $(FLAT_RUN_WORK)
 	@for level in head_group verifier; do \
 	  results=build/$$level/results/ihp-sg13g2/$$level/$$([ $$level = head_group ] && echo $(HEAD_GROUP_VARIANT) || echo $(VERIFIER_VARIANT)); \
+	  signoff=build/signoff/$$([ $$level = head_group ] && echo head_group || echo $(TOP_SIGNOFF)); \
 	  netlist=$(FLAT_RUN_WORK)/$${level}_$(FLAT_STAGE).v; \
 	  rm -f $$netlist; \
-	  if [ "$(FLAT_STAGE)" = 6_final -a -f build/signoff/$$level/layout/final.v ]; then \
-	    cp build/signoff/$$level/layout/final.v $$netlist; \
+	  if [ "$(FLAT_STAGE)" = 6_final -a -f $$signoff/layout/final.v ]; then \
+	    cp $$signoff/layout/final.v $$netlist; \
+	  elif [ $$signoff != build/signoff/$$level ]; then \
+	    echo "flat-timing: FAIL: $$signoff/layout/final.v does not exist"; exit 1; \
 	  elif [ -f $$results/$(FLAT_STAGE).v ]; then \
 	    cp $$results/$(FLAT_STAGE).v $$netlist; \
 	  elif [ -f $$results/$(FLAT_STAGE).odb ]; then \
@@ -43,7 +59,7 @@ flat-timing:
 	  fi; \
 	done
 	PARTITION_NETLIST=$(FLAT_RUN_WORK)/head_group_$(FLAT_STAGE).v TOP_NETLIST=$(FLAT_RUN_WORK)/verifier_$(FLAT_STAGE).v \
-	  CORNER=$(CORNER) FLOW_HOME=$(FLOW_HOME) LIBERTY_SOURCE=$(LIBERTY_SOURCE) \
+	  CORNER=$(CORNER) FLOW_HOME=$(FLOW_HOME) LIBERTY_SOURCE=$(LIBERTY_SOURCE) TOP_SIGNOFF=$(TOP_SIGNOFF) \
 	  $(if $(filter 1,$(DRY_RUN)),ALLOW_MISSING_SPEF=1 IDEAL_CLOCKS=1) \
 	  FLAT_WORK=$(FLAT_RUN_WORK) timeout $(CHECK_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl 2>&1 \
 	  | tee $(FLAT_WORK)/flat_timing_$(CORNER)$(if $(filter kit,$(LIBERTY_SOURCE)),_kit).log; \
@@ -65,11 +81,21 @@ stop-restart-table:
 
 # insertion delay and skew across both levels' trees at the slow corner
 clock-tree:
-	$(PYTHON) scripts/clock_tree_check.py --timeout $(CHECK_TIMEOUT)
+	$(PYTHON) scripts/clock_tree_check.py --timeout $(CHECK_TIMEOUT) --work $(CHECKS_WORK)/clock_tree \
+	  --top-signoff $(TOP_SIGNOFF)
 
 # channels between the partitions in the top's placed database (CHECK_ODB to name another)
 channels:
 	CHECK_ODB=$(CHECK_ODB) timeout $(CHECK_TIMEOUT) openroad -python -exit scripts/channel_check.py
+
+# floorplan check of a finished top database that has no placed stage of its own, outside the flow
+.PHONY: floorplan-top-final
+floorplan-top-final:
+	@[ -f "$(CHECK_ODB)" ] || { echo "floorplan: FAIL: the database '$(CHECK_ODB)' does not exist"; exit 1; }
+	mkdir -p $(CHECKS_WORK)/floorplan_top
+	CHECK_ODB=$(CHECK_ODB) CHECK_LEVEL=verifier timeout $(CHECK_TIMEOUT) openroad -python -threads 1 -exit \
+	  scripts/check_floorplan.py 2>&1 | tee $(CHECKS_WORK)/floorplan_top/check_floorplan.log
+	grep -q "^FLOORPLAN CHECK PASSED" $(CHECKS_WORK)/floorplan_top/check_floorplan.log
 
 # routed standard-cell utilization of LEVEL, from its 6_final.odb (UTILIZATION_ODB to name another)
 # The script prints its own verdict line before exit status 1, so only a crash or time-out gets one here.
@@ -101,15 +127,16 @@ SIGNED_CHECKS = check-flat-slow check-flat-fast check-flat-slow-kit check-flat-f
 check-xprop-rtl:
 	$(MAKE) --no-print-directory xprop
 check-xprop-netlist:
-	$(MAKE) --no-print-directory xprop NETLIST=build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v
+	$(MAKE) --no-print-directory xprop NETLIST=$(TOP_SYNTH_NETLIST)
 check-scan-head_group:
 	$(MAKE) --no-print-directory scan-shift LEVEL=head_group
 check-scan-verifier:
-	$(MAKE) --no-print-directory scan-shift LEVEL=verifier
+	$(MAKE) --no-print-directory scan-shift LEVEL=verifier UNSCANNED="$(TOP_UNSCANNED)"
 check-channels:
-	$(MAKE) --no-print-directory channels
+	$(MAKE) --no-print-directory channels $(if $(TOP_CHECK_ODB),CHECK_ODB=$(TOP_CHECK_ODB))
 check-floorplan-top:
-	$(MAKE) --no-print-directory check-floorplan-verifier
+	$(MAKE) --no-print-directory \
+	  $(if $(TOP_CHECK_ODB),floorplan-top-final CHECK_ODB=$(TOP_CHECK_ODB),check-floorplan-verifier)
 check-utilization:
 	$(MAKE) --no-print-directory utilization LEVEL=head_group
 check-antenna:

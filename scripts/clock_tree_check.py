@@ -65,22 +65,31 @@ def database(level, given):
     fail(f"{level} has no database after the clock tree (6_final.odb or 4_cts.odb) under {results}")
 
 
-def extracted_spef(level, odb):
+def extracted_spef(level, odb, signoff):
     """Sign-off's or the flow's extraction of a routed database, if there is one."""
+    signed = ROOT / f"build/signoff/{signoff}/parasitics"
+    candidates = [signed / "slow_1p08V_125C.spef", signed / "slow.spef"]
+    # Another sign-off run than the level's own (the ECO's top) must give the parasitics itself, because the flow's
+    # or estimated ones would pass in their place.
+    if signoff != level:
+        if odb.stem != "6_final":
+            fail(f"the parasitics of sign-off run {signoff} belong to a final database, not to {odb}")
+        for path in candidates:
+            if path.exists():
+                return path
+        fail(f"{level} has no slow parasitics in {signed} (sign-off run {signoff})")
     if odb.stem != "6_final":
         return None
-    signed = ROOT / f"build/signoff/{level}/parasitics"
-    for path in [signed / "slow_1p08V_125C.spef", signed / "slow.spef", odb.parent / "6_final_slow.spef",
-                 odb.parent / "6_final.spef"]:
+    for path in candidates + [odb.parent / "6_final_slow.spef", odb.parent / "6_final.spef"]:
         if path.exists():
             return path
     return None
 
 
-def export(level, odb, work, timeout):
+def export(level, odb, work, timeout, signoff):
     """The level's netlist, and its parasitics: extracted when routed, else estimated from placement."""
     netlist = work / f"{level}.v"
-    spef = extracted_spef(level, odb)
+    spef = extracted_spef(level, odb, signoff)
     lines = [f"read_liberty {library}" for library in LIBRARIES]
     lines.append(f"read_db {odb}")
     lines.append(f"write_verilog {netlist}")
@@ -132,6 +141,8 @@ def main():
     parser.add_argument("--partition-odb", help="the partition's database, else its 6_final.odb or 4_cts.odb")
     parser.add_argument("--partition-only", action="store_true",
                         help="measure the partition's own tree alone, which is a test and not the check")
+    parser.add_argument("--top-signoff", default="verifier",
+                        help="sign-off run of the top under build/signoff, whose parasitics must then exist")
     parser.add_argument("--work", default="build/checks/clock_tree")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     args = parser.parse_args()
@@ -148,7 +159,7 @@ def main():
     work.mkdir(parents=True)
 
     partition_odb = database("head_group", args.partition_odb)
-    partition_netlist, partition_spef = export("head_group", partition_odb, work, args.timeout)
+    partition_netlist, partition_spef = export("head_group", partition_odb, work, args.timeout, "head_group")
     if args.partition_only:
         clocks = PARTITION_CLOCKS
         top = "head_group"
@@ -156,7 +167,7 @@ def main():
         sources = f"{partition_odb} alone, with {partition_spef}"
     else:
         top_odb = database("verifier", args.top_odb)
-        top_netlist, top_spef = export("verifier", top_odb, work, args.timeout)
+        top_netlist, top_spef = export("verifier", top_odb, work, args.timeout, args.top_signoff)
         clocks = {name: name for name in CLOCKS}
         top = "verifier"
         script = measure_script(work, [partition_netlist, top_netlist], [top_spef, partition_spef], "verifier",

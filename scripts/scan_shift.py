@@ -2,6 +2,7 @@
 """Scan chains of a stitched netlist: trace each from scan_in to scan_out, then flush a pattern through in Icarus."""
 
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -248,10 +249,16 @@ def describe(members, chain):
     return f"{len(members)} elements (last {members[-1][0]})"
 
 
-def check_structure(netlist, chains, clocks, level):
+def check_structure(netlist, chains, clocks, level, unscanned=()):
     problems = []
     flops = [name for name, master in netlist.masters.items() if kind(master) == "scan_flop"]
     plain = [name for name, master in netlist.masters.items() if kind(master) == "plain_sequential"]
+    # registers that a level keeps off its chains on purpose, each pattern matching at least one of them
+    for pattern in unscanned:
+        matched = [name for name in plain if fnmatch.fnmatchcase(name.lstrip("\\"), pattern)]
+        if not matched:
+            problems.append(f"no plain sequential cell matches the unscanned pattern {pattern}")
+        plain = [name for name in plain if name not in matched]
     on_chain = {member for chain in chains for member, _ in chain}
     missing = [name for name in flops if name not in on_chain]
     if plain:
@@ -448,6 +455,8 @@ def main():
     parser.add_argument("--work", default="build/checks/scan")
     parser.add_argument("--trace-only", action="store_true", help="trace the chains and skip the simulation")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="pattern of registers left off the chains on purpose, each of which must match")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     args = parser.parse_args()
 
@@ -477,7 +486,7 @@ def main():
         chains = trace(netlist, chain_count, partition_chains)
     except ChainError as error:
         fail(str(error))
-    problems = check_structure(netlist, chains, level["clocks"], args.level)
+    problems = check_structure(netlist, chains, level["clocks"], args.level, args.unscanned)
     for chain, members in enumerate(chains):
         partitions = [f"{member[0]} chain {member[1]}" for member, _ in members if isinstance(member, tuple)]
         flops = len(members) - len(partitions)

@@ -40,11 +40,18 @@ def run(command, log, timeout, cwd=ROOT):
         fail(f"{command[0]} exited with {result.returncode} (log {log})")
 
 
-def elaborate_rtl(work, timeout):
+def elaborate_rtl(design_file, work, timeout):
     # Icarus 13 cannot parse the RTL's unpacked-array assignments and arrays of enums, so yosys-slang elaborates it
     # first. Only proc runs, which keeps the RTL's X semantics apart from turning if-else into muxes (pessimistic).
-    design = json.loads((ROOT / "design.json").read_text())
-    files = [str(ROOT / name) for name in design["files"]]
+    try:
+        design = json.loads(design_file.read_text())
+        files = [ROOT / name for name in design["files"]]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"the design file {design_file} could not be read: {error}")
+    for path in files:
+        if not path.exists():
+            fail(f"{path}, listed in {design_file}, does not exist")
+    files = [str(path) for path in files]
     output = work / "verifier_rtl.v"
     script = work / "elaborate.ys"
     lines = [f"read_liberty -lib {KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
@@ -105,7 +112,7 @@ def cell_models(work):
     return files
 
 
-def judge(log):
+def judge(log, expected_reads):
     text = log.read_text(errors="replace")
     summary = None
     errors = []
@@ -131,13 +138,16 @@ def judge(log):
     print(f"xprop: {checks} output samples, {verdicts} verdicts, {replays} replays, {reads} register reads")
     if error_count or errors:
         fail(f"{max(error_count, len(errors))} unknown values on outputs (log {log})")
-    if verdicts < EXPECTED_VERDICTS or replays < EXPECTED_REPLAYS or reads < EXPECTED_READS:
+    if verdicts < EXPECTED_VERDICTS or replays < EXPECTED_REPLAYS or reads < expected_reads:
         fail(f"too little traffic to check the data outputs: {verdicts} verdicts, {replays} replays, {reads} reads")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", nargs="*", default=[], help="synthesized netlists, else the RTL")
+    parser.add_argument("--design", default="design.json", help="design file whose RTL is checked")
+    parser.add_argument("--bench", default="tb", help="folder that holds xprop_tb.sv")
+    parser.add_argument("--reads", type=int, default=EXPECTED_READS, help="register reads that the bench must make")
     parser.add_argument("--work", default="build/checks/xprop")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     args = parser.parse_args()
@@ -152,16 +162,18 @@ def main():
         shutil.rmtree(work)
     work.mkdir(parents=True)
 
-    design = netlist_files(args.netlist) if args.netlist else elaborate_rtl(work, args.timeout)
-    bench = ROOT / "tb/xprop_tb.sv"
+    bench = ROOT / args.bench / "xprop_tb.sv"
     if not bench.exists():
         fail(f"{bench} does not exist")
+    design = netlist_files(args.netlist) if args.netlist else elaborate_rtl(ROOT / args.design, work, args.timeout)
     image = work / "xprop.vvp"
     sources = [str(path) for path in design + cell_models(work) + [bench]]
     run(["iverilog", "-g2012", "-s", "xprop_tb", "-o", str(image)] + sources, work / "compile.log", args.timeout)
     run(["vvp", "-n", str(image)], work / "simulation.log", args.timeout)
-    judge(work / "simulation.log")
-    print(f"xprop: PASS ({level}: " + ", ".join(os.path.relpath(path, ROOT) for path in design) + ")")
+    judge(work / "simulation.log", args.reads)
+    source = "netlist" if args.netlist else f"rtl of {args.design}"
+    print(f"xprop: PASS ({source}: " + ", ".join(os.path.relpath(path, ROOT) for path in design)
+          + f"; bench {os.path.relpath(bench, ROOT)})")
 
 
 if __name__ == "__main__":

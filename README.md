@@ -120,6 +120,16 @@ build/source_stamps.json), so a fresh checkout of the same sources redoes no sta
 redoes only the stages behind it. The flow's own finish step is run only when a level's GDS is missing or older than
 its route, since that step always merges the GDS again and a new GDS would send every later stage round again.
 
+Release 1.1's top (flow variant `func_eco1`, eco/eco1.mk) is checked with the same lists by `make checks-layout-eco1`
+and `make checks-signed-eco1` (`make checks-eco1` runs both), in build/checks_eco1, so that they can run beside release
+1.0's checks. They read the patched RTL and bench under build/eco1, the ECO's synthesized netlist, the variant
+`func_eco1` with release 1.0's partition, and sign-off's run build/signoff/verifier_eco1 (`TOP_SIGNOFF`, which is
+`verifier` for release 1.0). A check whose ECO input is missing fails and never reads release 1.0's file instead. The
+channel and floorplan checks read the ECO's final database, since the ECO has no placed stage, and the floorplan check
+leaves out the fill cells of the route stage. The ECO's xprop bench (eco/xprop_tb.patch) also reads count log entries
+before the first verdict and after the last, and their data must be known, which release 1.0's RTL fails
+(runs/checks_eco1_1.rst).
+
 Other targets: `make bench`, `make model` (the Murphi models,
 outside CI, needs the Debian package rumur), `make cases`, `make eco-head_group`, `make eco-verifier`, `make checks`,
 `make views`, `make image-verifier-routed`.
