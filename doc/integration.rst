@@ -99,6 +99,16 @@ so valid never depends on ready in the same cycle.
 With every pair of all 32 tracks failing, the replay link is busy for about 2,100 of the 2,886 cycles of a pair time at
 20 MHz, so the rewrite scheduler must accept replay words at close to one a cycle.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on release 1.0's signed-off top: a LOG read of
+an entry not yet written since the core reset returns 0 instead of the SRAM's uninitialized word, so a chip-level
+simulation no longer sees an unknown on ``hrdata`` (the interface specification gives the rule, and how a read that
+meets a log write resolves). No port, no pin, no other register, no clock and neither partition changes. The top's
+outline, pins, placement and clock tree are release 1.0's, with 68 cells added in the east strip. Every hand-off view
+must be taken again from release 1.1's, since the netlist, the parasitics, the timing and the GDS all change.
+
 AHB
 ---
 
@@ -114,6 +124,13 @@ The block has 14 scan chains on ``scan_in[13:0]`` and ``scan_out[13:0]``, each i
 Chain 0 is the top's core_clk chain, chain 1 its hclk chain, and chain 2 + 3g + c is chain c of group g (0 core_clk,
 1 rd_clk, 2 wr_clk). In test mode the reset synchronizers pass their pins through, so the chip's test controller drives
 the resets directly.
+
+Release 1.1 adds two registers to the count log, ``u_count_log.wrapped_q`` and ``u_count_log.unwritten_q``, that are
+on no scan chain, so the chains and their lengths are those of release 1.0. Both take the core reset, which test mode
+passes through from ``core_rst_n`` like every other core register, so they hold 0 through a scan test as long as the
+core reset is asserted during shift and capture. If it is not, they capture whatever the scan pattern leaves on their
+inputs. An ATPG tool must treat them as non-scan registers, so the compare in front of them and the clearing gates
+behind them are covered only through functional patterns.
 
 Pins
 ----
@@ -155,6 +172,26 @@ the clock edge has reached that pin (a minimum input delay of 0 at the pin), and
 the pin under those two figures. On the east links and AHB the budgets above hold from the mean
 clock arrival at the port registers. The block's clock insertion is at most 5.1 ns on core_clk, 2.7 ns on each rd_clk,
 4.6 ns on wr_clk and 2.0 ns on hclk, and the Liberty views give the actual values.
+
+Scan enable
+-----------
+
+``scan_en`` drives the scan-enable pin of every scan flop and the test enable of every clock gate in the block, 32,579
+flops and 248 gates over both levels. Both sign-off modes hold it by case analysis, so ``make check-scan-enable-slow``
+and ``check-scan-enable-fast`` time it on its own, with both levels flat in shift mode and scan_en released. The chip
+must bring scan_en to the pin by 20.0 ns after the shift clock's mean arrival at the block's core_clk registers (half
+the 40 ns shift period, as for scan_in), and must not change it before that arrival. From the pin to the scan-enable
+pins the block takes 0.934 to 12.362 ns at the slow corner and 0.327 to 4.550 ns at the fast corner, which leaves
+6.547 ns of setup slack at slow and 0.598 ns of hold slack at fast (run scan_enable_1). A change of scan_en therefore
+need not wait a whole shift cycle before the capture edge, because a change launched on the last shift edge and at the
+pin within the budget is settled at every flop by the capture edge.
+
+====== ============================== ================ ===============
+Corner Pin to scan-enable pins (ns)   Setup slack (ns) Hold slack (ns)
+====== ============================== ================ ===============
+slow   0.934 to 12.362                6.547            1.406
+fast   0.327 to 4.550                 14.715           0.598
+====== ============================== ================ ===============
 
 Power
 -----

@@ -129,3 +129,4 @@ clock_6,2026-12-22,both,clock,,,,,,,"clock-tree check in make_signoff_6: core_cl
 ci_2d3613c,2026-12-22,both,ci,,,,,,,"CI (.ci/run) on a clean clone of 2d3613c with an empty HOME on the replaced machine: 9 passed, 0 failed, 16:40:01 to 16:59:32"
 views_5,2026-12-22,verifier,views,,,,,,,"make -j4 views on make_signoff_6 (empty build/views), 17:23:20 to 17:26:43, exit 0: 24 files, 392036257 bytes (views_4: 391768385; the LEF now carries antenna values: 665 gate, 154 diffusion, 817 partial metal and cut areas, 129 by layer); GDS check, SDC read-back (0.000 ps) and inputs pass"
 checks_eco1_1,2026-12-22,verifier,checks,,,,,,,"make checks-layout-eco1 and checks-signed-eco1 before the ECO's top exists: every top check fails on its missing func_eco1 or verifier_eco1 input, xprop passes on the ECO's RTL and netlist (10 reads, the ECO bench fails on 1.0's RTL with 4 unknown LOG reads); the same targets on eco3 with TOP_SIGNOFF=verifier give make_signoff_6's figures (runs/checks_eco1_1.rst)"
+scan_enable_1,2026-12-22,both,scan_enable,6.547,,0.598,,,,"make check-scan-enable-slow and -fast on the sign-off exports of a make signoff of 00489a8 (top eco3): PASS at both; 32579 scan flops and 248 clock gates timed from scan_en with a 20 ns budget; pin to scan-enable pins 0.934 to 12.362 ns (slow), 0.327 to 4.550 ns (fast); setup slack at slow, hold at fast; seen to fail on a tied SCE, an 8 ns shift period and a missing SPEF (runs/scan_enable_1.rst)"

@@ -11,7 +11,7 @@ TOP_SIGNOFF ?= verifier
 TOP_SYNTH_NETLIST ?= build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v
 TOP_CHECK_ODB ?=
 
-.PHONY: xprop scan-shift flat-timing reset-table stop-restart-table clock-tree channels utilization antenna antenna-self-test checks
+.PHONY: xprop scan-shift flat-timing scan-enable reset-table stop-restart-table clock-tree channels utilization antenna antenna-self-test checks
 
 # four-state reset check on the RTL of XPROP_DESIGN, or on NETLIST (the top's; the partition's netlist is added to
 # it), with the bench in XPROP_BENCH, which must make at least XPROP_READS register reads when that is set
@@ -64,6 +64,48 @@ flat-timing:
 	  FLAT_WORK=$(FLAT_RUN_WORK) timeout $(CHECK_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl 2>&1 \
 	  | tee $(FLAT_WORK)/flat_timing_$(CORNER)$(if $(filter kit,$(LIBERTY_SOURCE)),_kit).log; \
 	  exit $${PIPESTATUS[0]}
+
+# scan_en into every scan-enable pin of both levels, in shift mode with scan_en released and given the chip's budget.
+# The netlists are found as for flat timing. TOP_SIGNOFF (or SCAN_ENABLE_TOP_SIGNOFF) and VERIFIER_VARIANT take the
+# top's files from another sign-off run and flow variant (SCAN_ENABLE_PARTITION_SIGNOFF and HEAD_GROUP_VARIANT the partition's), and
+# SCAN_ENABLE_LEVEL=head_group times the partition alone with its own shift SDC.
+SCAN_ENABLE_LEVEL ?= verifier
+SCAN_ENABLE_PARTITION_SIGNOFF ?= build/signoff/head_group
+SCAN_ENABLE_TOP_SIGNOFF ?= build/signoff/$(TOP_SIGNOFF)
+SCAN_ENABLE_WORK = $(CHECKS_WORK)/scan_enable
+SCAN_ENABLE_RUN = $(SCAN_ENABLE_LEVEL)_$(CORNER)$(if $(filter kit,$(LIBERTY_SOURCE)),_kit)
+SCAN_ENABLE_RUN_WORK = $(SCAN_ENABLE_WORK)/$(SCAN_ENABLE_RUN)
+SCAN_ENABLE_LOG = $(SCAN_ENABLE_WORK)/scan_enable_$(SCAN_ENABLE_RUN).log
+scan-enable:
+	mkdir -p $(SCAN_ENABLE_RUN_WORK)
+	@for level in head_group $(filter verifier,$(SCAN_ENABLE_LEVEL)); do \
+	  if [ $$level = head_group ]; then \
+	    variant=$(HEAD_GROUP_VARIANT); signoff=$(SCAN_ENABLE_PARTITION_SIGNOFF); \
+	  else \
+	    variant=$(VERIFIER_VARIANT); signoff=$(SCAN_ENABLE_TOP_SIGNOFF); \
+	  fi; \
+	  results=build/$$level/results/ihp-sg13g2/$$level/$$variant; \
+	  netlist=$(SCAN_ENABLE_RUN_WORK)/$$level.v; \
+	  rm -f $$netlist; \
+	  if [ -f $$signoff/layout/final.v ]; then \
+	    cp $$signoff/layout/final.v $$netlist; \
+	  elif [ -f $$results/6_final.v ]; then \
+	    cp $$results/6_final.v $$netlist; \
+	  elif [ -f $$results/6_final.odb ]; then \
+	    printf 'read_db %s\nwrite_verilog %s\n' $$results/6_final.odb $$netlist >$(SCAN_ENABLE_RUN_WORK)/write_$$level.tcl; \
+	    timeout $(CHECK_TIMEOUT) openroad -no_init -threads 1 -exit $(SCAN_ENABLE_RUN_WORK)/write_$$level.tcl \
+	      >$(SCAN_ENABLE_RUN_WORK)/write_$$level.log 2>&1 || { echo "scan-enable: FAIL: no netlist from $$results/6_final.odb"; exit 1; }; \
+	  fi; \
+	done
+	set -o pipefail; status=0; \
+	PARTITION_NETLIST=$(SCAN_ENABLE_RUN_WORK)/head_group.v TOP_NETLIST=$(SCAN_ENABLE_RUN_WORK)/verifier.v \
+	  PARTITION_SIGNOFF=$(SCAN_ENABLE_PARTITION_SIGNOFF) TOP_SIGNOFF=$(SCAN_ENABLE_TOP_SIGNOFF) \
+	  SCAN_ENABLE_LEVEL=$(SCAN_ENABLE_LEVEL) CORNER=$(CORNER) FLOW_HOME=$(FLOW_HOME) LIBERTY_SOURCE=$(LIBERTY_SOURCE) \
+	  $(if $(SCAN_ENABLE_SDC),SHIFT_SDC=$(SCAN_ENABLE_SDC)) SCAN_ENABLE_WORK=$(SCAN_ENABLE_RUN_WORK) \
+	  timeout $(CHECK_TIMEOUT) sta -no_init -exit scripts/scan_enable_timing.tcl 2>&1 | tee $(SCAN_ENABLE_LOG) || status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^scan-enable: PASS' $(SCAN_ENABLE_LOG); then exit 0; fi; \
+	grep -q '^scan-enable: FAIL' $(SCAN_ENABLE_LOG) || echo "scan-enable: FAIL: sta ended with exit status $$status and no verdict"; \
+	exit 1
 
 # doc/reset_timing.rst from both corners' flat-timing logs in FLAT_LOGS, naming the run RUN that wrote them
 FLAT_LOGS ?= $(FLAT_WORK)
@@ -122,7 +164,8 @@ antenna-self-test:
 CHECK_JOBS ?= 4
 LAYOUT_CHECKS = check-xprop-rtl check-xprop-netlist check-scan-head_group check-scan-verifier check-channels \
   check-floorplan-top check-utilization check-antenna
-SIGNED_CHECKS = check-flat-slow check-flat-fast check-flat-slow-kit check-flat-fast-kit check-clock-tree
+SIGNED_CHECKS = check-flat-slow check-flat-fast check-flat-slow-kit check-flat-fast-kit check-clock-tree \
+  check-scan-enable-slow check-scan-enable-fast
 .PHONY: checks-layout checks-signed $(LAYOUT_CHECKS) $(SIGNED_CHECKS)
 check-xprop-rtl:
 	$(MAKE) --no-print-directory xprop
@@ -151,6 +194,10 @@ check-flat-fast-kit:
 	$(MAKE) --no-print-directory flat-timing CORNER=fast LIBERTY_SOURCE=kit
 check-clock-tree:
 	$(MAKE) --no-print-directory clock-tree
+check-scan-enable-slow:
+	$(MAKE) --no-print-directory scan-enable CORNER=slow
+check-scan-enable-fast:
+	$(MAKE) --no-print-directory scan-enable CORNER=fast
 
 checks-layout:
 	$(MAKE) -k -j$(CHECK_JOBS) -Otarget --no-print-directory $(LAYOUT_CHECKS)

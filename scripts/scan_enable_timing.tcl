@@ -1,0 +1,501 @@
+# scan_en into the scan-enable pins of both levels in shift mode, one corner a session (sta)
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set level [expr {[info exists ::env(SCAN_ENABLE_LEVEL)] ? $::env(SCAN_ENABLE_LEVEL) : "verifier"}]
+set dry_run [expr {[info exists ::env(ALLOW_MISSING_SPEF)] && $::env(ALLOW_MISSING_SPEF) eq "1"}]
+set work [expr {[info exists ::env(SCAN_ENABLE_WORK)] ? $::env(SCAN_ENABLE_WORK) : "$root/build/checks/scan_enable"}]
+file mkdir $work
+set missing {}
+set failures {}
+
+proc input_file {name path} {
+  global missing
+  if {$path eq "" || ![file exists $path]} {
+    lappend missing "$name ($path)"
+    return ""
+  }
+  return $path
+}
+
+proc finish {status message} {
+  puts "scan-enable: $message"
+  exit $status
+}
+
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+
+if {$level ni {verifier head_group}} {
+  finish 1 "FAIL: unknown SCAN_ENABLE_LEVEL '$level', use verifier (both levels flat) or head_group"
+}
+
+# libraries of the corner
+switch $corner {
+  slow {
+    set cell_corner slow_1p08V_125C
+    set sram_corner slow_1p08V_125C
+  }
+  fast {
+    set cell_corner fast_1p32V_m40C
+    set sram_corner fast_1p32V_m55C
+  }
+  default {
+    finish 1 "FAIL: unknown corner '$corner', use slow or fast"
+  }
+}
+# These are the libraries that flat timing and sign-off read (scripts/flat_timing.tcl gives the reason).
+foreach name {PDK_ROOT FLOW_HOME} {
+  if {![info exists ::env($name)]} {
+    finish 1 "FAIL: $name is not set"
+  }
+}
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set liberty_source [setting LIBERTY_SOURCE platform]
+switch $liberty_source {
+  platform {
+    set libraries [list [input_file "standard cells" $platform_lib/sg13g2_stdcell_$cell_corner.lib] \
+                        [input_file "partition SRAM" $platform_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib]]
+  }
+  kit {
+    set libraries [list [input_file "standard cells" $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib] \
+                        [input_file "partition SRAM" $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib]]
+  }
+  default {
+    finish 1 "FAIL: unknown LIBERTY_SOURCE '$liberty_source', use platform or kit"
+  }
+}
+if {$level eq "verifier"} {
+  lappend libraries [input_file "top SRAM" $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib]
+}
+puts "scan-enable: libraries from the $liberty_source: [join $libraries {, }]"
+
+# netlists and parasitics
+# A level's flow variant comes from HEAD_GROUP_VARIANT or VERIFIER_VARIANT, else from flow/flow.mk as make would take
+# it. Its SPEF is the one from its sign-off folder at this corner when that exists, else the flow's own.
+proc flow_variant {name} {
+  global root
+  set variable [string toupper $name]_VARIANT
+  set variant [setting $variable ""]
+  if {$variant eq "" && [file exists $root/flow/flow.mk]} {
+    set handle [open $root/flow/flow.mk r]
+    foreach line [split [read $handle] "\n"] {
+      regexp "^\\s*$variable\\s*\\?=\\s*(\\S+)\\s*\$" $line -> variant
+    }
+    close $handle
+  }
+  if {$variant eq ""} {
+    finish 1 "FAIL: no $variable in the environment or in flow/flow.mk"
+  }
+  return $variant
+}
+
+set levels [expr {$level eq "verifier" ? {head_group verifier} : {head_group}}]
+foreach name $levels {
+  set variable [dict get {head_group PARTITION verifier TOP} $name]
+  set variant [flow_variant $name]
+  set results $root/build/$name/results/ihp-sg13g2/$name/$variant
+  set signoff [setting ${variable}_SIGNOFF $root/build/signoff/$name]
+  set netlists($name) [input_file "$name netlist" [setting ${variable}_NETLIST $results/6_final.v]]
+  set spef ""
+  foreach candidate [list $signoff/parasitics/$cell_corner.spef $results/6_final_$corner.spef $results/6_final.spef] {
+    if {[file exists $candidate]} {
+      set spef $candidate
+      break
+    }
+  }
+  set spef [setting ${variable}_SPEF $spef]
+  if {$spef eq "" && $dry_run} {
+    puts "scan-enable: WARNING: no SPEF for $name at $corner, so its wires have no parasitics"
+  } elseif {$spef eq ""} {
+    lappend missing "$name SPEF at $corner ($signoff/parasitics/$cell_corner.spef or the flow's 6_final.spef)"
+  } else {
+    set spefs($name) [input_file "$name SPEF at $corner" $spef]
+  }
+  puts "scan-enable: $name netlist $netlists($name)[expr {[info exists spefs($name)] ? ", SPEF $spefs($name)" : ""}]"
+}
+set sdc [input_file "shift SDC" [setting SHIFT_SDC $root/constraints/${level}_shift.sdc]]
+if {[llength $missing]} {
+  foreach item $missing {
+    puts "scan-enable: missing $item"
+  }
+  finish 1 "FAIL: [llength $missing] inputs are missing"
+}
+
+# read and link
+if {[catch {
+  foreach library $libraries {
+    read_liberty $library
+  }
+  foreach name $levels {
+    read_verilog $netlists($name)
+  }
+  link_design $level
+} error]} {
+  finish 1 "FAIL: reading or linking stopped: $error"
+}
+
+# scan flops and clock gates of the libraries
+# A scan flop has both SCD and SCE. The clock gates (sg13g2_slgcp_1) have SCE alone, which the RTL ties to scan_en
+# as well, so their pins are timed and counted beside the flops.
+set flop_cells {}
+set gate_cells {}
+foreach cell [get_lib_cells */*] {
+  set name [get_name $cell]
+  if {[llength [get_lib_pins -quiet [get_full_name $cell]/SCE]] == 0} {
+    continue
+  }
+  if {[llength [get_lib_pins -quiet [get_full_name $cell]/SCD]]} {
+    dict set flop_cells $name 1
+  } else {
+    dict set gate_cells $name 1
+  }
+}
+if {[dict size $flop_cells] == 0} {
+  finish 1 "FAIL: the libraries hold no scan flop (a cell with SCD and SCE)"
+}
+
+# scan flops and clock gates in the netlist files, apart from the linked design
+# Each module's own instances are counted, then every instance of a module adds that module's total.
+proc count_instances {path} {
+  global flop_cells gate_cells module_flops module_gates module_children
+  set handle [open $path r]
+  set module ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*module\s+(\\\S+|[\w$]+)} $line -> name]} {
+      set module $name
+      set module_flops($module) 0
+      set module_gates($module) 0
+      set module_children($module) {}
+      continue
+    }
+    if {$module eq "" || ![regexp {^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(} $line -> master]} {
+      continue
+    }
+    if {[dict exists $flop_cells $master]} {
+      incr module_flops($module)
+    } elseif {[dict exists $gate_cells $master]} {
+      incr module_gates($module)
+    } elseif {$master ni {input output inout wire assign module endmodule supply0 supply1}} {
+      lappend module_children($module) $master
+    }
+  }
+  close $handle
+}
+
+proc module_total {array_name module} {
+  global module_children
+  upvar #0 $array_name own
+  set total $own($module)
+  foreach child $module_children($module) {
+    if {[info exists own($child)]} {
+      incr total [module_total $array_name $child]
+    }
+  }
+  return $total
+}
+
+foreach name $levels {
+  count_instances $netlists($name)
+}
+if {![info exists module_flops($level)]} {
+  finish 1 "FAIL: no module $level in the netlists"
+}
+set netlist_flops [module_total module_flops $level]
+set netlist_gates [module_total module_gates $level]
+set copies [expr {$level eq "verifier" ? [llength [lsearch -all $module_children(verifier) head_group]] : 0}]
+if {$level eq "verifier"} {
+  puts "scan-enable: netlists hold $module_flops(verifier) scan flops in the top and $module_flops(head_group) in each of\
+    $copies partitions, $netlist_flops in all, and $netlist_gates clock gates"
+} else {
+  puts "scan-enable: the netlist holds $netlist_flops scan flops and $netlist_gates clock gates"
+}
+
+# partition copies, each read with its own parasitics
+set groups {}
+if {$level eq "verifier"} {
+  foreach cell [get_cells -quiet *] {
+    if {[get_property $cell ref_name] eq "head_group"} {
+      lappend groups [get_full_name $cell]
+    }
+  }
+  set groups [lsort $groups]
+  if {[llength $groups] != $copies || $copies == 0} {
+    finish 1 "FAIL: the top's netlist names $copies head_group instances, the linked design holds [llength $groups]"
+  }
+  foreach group $groups {
+    if {[llength [get_cells -quiet $group/*]] == 0} {
+      finish 1 "FAIL: $group is not linked to the partition's netlist"
+    }
+  }
+  puts "scan-enable: partitions [join $groups {, }]"
+}
+
+# A SPEF that names a net or pin that the netlist lacks was extracted from another layout, so any warning of
+# read_spef fails the check, and the warnings are kept beside the log. The output is captured around read_spef itself
+# because with_output_to_variable would hide an error.
+set spef_reads {}
+if {$level eq "verifier"} {
+  if {[info exists spefs(verifier)]} {
+    lappend spef_reads [list {} $spefs(verifier)]
+  }
+  if {[info exists spefs(head_group)]} {
+    foreach group $groups {
+      lappend spef_reads [list $group $spefs(head_group)]
+    }
+  }
+} elseif {[info exists spefs(head_group)]} {
+  lappend spef_reads [list {} $spefs(head_group)]
+}
+set spef_warnings 0
+set handle [open $work/spef_warnings_$corner.txt w]
+foreach read $spef_reads {
+  lassign $read path file
+  sta::redirect_string_begin
+  set status [catch {
+    if {$path eq ""} {
+      read_spef $file
+    } else {
+      read_spef -path $path $file
+    }
+  } error]
+  set messages [sta::redirect_string_end]
+  if {$status} {
+    close $handle
+    finish 1 "FAIL: reading $file stopped: $error"
+  }
+  foreach line [split $messages "\n"] {
+    if {[string match "Warning*" $line] || [string match "Error*" $line]} {
+      puts $handle $line
+      incr spef_warnings
+    }
+  }
+}
+close $handle
+if {[llength $spef_reads]} {
+  puts "scan-enable: reading the SPEF gave $spef_warnings warnings (listed in $work/spef_warnings_$corner.txt)"
+}
+if {$spef_warnings > 0 && !$dry_run} {
+  lappend failures "the SPEF does not match the netlist ($spef_warnings warnings)"
+}
+
+# Every driver with loads must carry parasitics. Unannotated and partly annotated drivers go to a file beside the log,
+# and those of the scan_en tree are checked again once its paths are known.
+set unannotated_names {}
+if {[array size spefs]} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set handle [open $work/unannotated_$corner.txt w]
+  puts $handle $annotation
+  close $handle
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    finish 1 "FAIL: the parasitic annotation report could not be read"
+  }
+  # The report lists each driver on a line with one leading space, and under a partly annotated driver its loads
+  # without parasitics with two. A driver whose net has no load, such as a tree's dummy load or an unread input, has
+  # no wire to annotate. Names come escaped, as in u_sram\/read_data\[5\].
+  set loaded 0
+  set partly 0
+  foreach line [split $annotation "\n"] {
+    if {[string match "Found *" [string trim $line]]} {
+      set partly [string match "*partially*" $line]
+      continue
+    }
+    if {![regexp {^ (\S.*)$} $line -> name]} {
+      continue
+    }
+    set name [string map {"\\" ""} [string trim $name]]
+    dict set unannotated_names $name 1
+    if {$partly} {
+      incr loaded
+      continue
+    }
+    set ports [get_ports -quiet $name]
+    set net [expr {[llength $ports] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins -quiet $name]]}]
+    if {[llength $net] == 0 || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+      incr loaded
+    }
+  }
+  puts "scan-enable: $unannotated drivers without parasitics and $partial with some, $loaded of all these with loads\
+    (listed in $work/unannotated_$corner.txt)"
+  if {$loaded > 0 && !$dry_run} {
+    lappend failures "$loaded drivers with loads lack parasitics"
+  }
+}
+
+# shift mode with scan_en released
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} error]} {
+  finish 1 "FAIL: reading $sdc stopped: $error"
+}
+set_propagated_clock [all_clocks]
+if {[catch {unset_case_analysis [get_ports scan_en]} error]} {
+  finish 1 "FAIL: scan_en could not be released from case analysis: $error"
+}
+
+# scan_en budget
+# The chip brings scan_en to the pin by half the shift period after the shift clock's mean arrival at the block's
+# core_clk registers, as for scan_in, and never changes it before that arrival. It is launched from a virtual clock
+# at the shift period, at that mean arrival, so that the shift SDC's core_clk and hclk crossing bounds (functional
+# handshakes) do not apply to it. Every capture clock then sees it as an ordinary single-cycle path.
+set shift_period [get_property [get_clocks core_clk] period]
+set budget [expr {0.5 * $shift_period}]
+set mean [mean_clock_arrival core_clk]
+create_clock -name scan_enable_clk -period $shift_period
+set_input_delay -clock scan_enable_clk -max [expr {$mean + $budget}] [get_ports scan_en]
+set_input_delay -clock scan_enable_clk -min $mean [get_ports scan_en]
+puts [format "scan-enable: shift period %.3f ns, scan_en by %.3f ns (max) and from 0 ns (min) after the core_clk mean\
+  arrival of %.3f ns" $shift_period $budget $mean]
+
+# every endpoint of scan_en, worst path each, read at once (a later search frees the path objects)
+set scan_en_port [get_ports scan_en]
+set tree_drivers {}
+foreach side {max min} {
+  foreach path_end [find_timing_paths -from $scan_en_port -path_delay $side -group_path_count 100000000 \
+                      -endpoint_path_count 1] {
+    set pin [get_full_name [$path_end pin]]
+    set path [$path_end path]
+    if {!([$path_end is_check] || [$path_end is_gated_clock])} {
+      continue
+    }
+    set slack($side,$pin) [$path_end slack]
+    set insertion($side,$pin) [expr {[$path arrival] - [[$path start_path] arrival]}]
+    set capture($side,$pin) [get_name [$path_end target_clk]]
+    foreach step [$path pins] {
+      if {[$step is_driver]} {
+        dict set tree_drivers [get_full_name $step] 1
+      }
+    }
+  }
+}
+
+# scan-enable pins of the linked design
+set flop_pins {}
+set gate_pins {}
+foreach pin [get_pins -hierarchical -quiet */SCE] {
+  set instance [$pin instance]
+  set cell [$instance liberty_cell]
+  if {$cell eq "NULL"} {
+    continue
+  }
+  set master [get_name $cell]
+  if {[dict exists $flop_cells $master]} {
+    lappend flop_pins [get_full_name $pin]
+  } elseif {[dict exists $gate_cells $master]} {
+    lappend gate_pins [get_full_name $pin]
+  }
+}
+
+proc untimed_pins {pins} {
+  global slack
+  set found {}
+  foreach pin $pins {
+    if {![info exists slack(max,$pin)] || ![info exists slack(min,$pin)]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+set flops_untimed [untimed_pins $flop_pins]
+set gates_untimed [untimed_pins $gate_pins]
+
+# the worst of each kind over every timed endpoint
+set endpoints 0
+foreach key [array names slack max,*] {
+  set pin [string range $key 4 end]
+  incr endpoints
+  if {![info exists worst_setup] || $slack($key) < $slack(max,$worst_setup)} {
+    set worst_setup $pin
+  }
+  if {![info exists latest] || $insertion($key) > $insertion(max,$latest)} {
+    set latest $pin
+  }
+}
+foreach key [array names slack min,*] {
+  set pin [string range $key 4 end]
+  if {![info exists worst_hold] || $slack($key) < $slack(min,$worst_hold)} {
+    set worst_hold $pin
+  }
+  if {![info exists earliest] || $insertion($key) < $insertion(min,$earliest)} {
+    set earliest $pin
+  }
+}
+set flops_timed [expr {[llength $flop_pins] - [llength $flops_untimed]}]
+set gates_timed [expr {[llength $gate_pins] - [llength $gates_untimed]}]
+
+puts ""
+puts "Scan enable of $level at $corner"
+puts [format "%-22s %8s %8s %8s" "scan-enable pins" found netlist timed]
+puts [format "%-22s %8d %8d %8d" "scan flops" [llength $flop_pins] $netlist_flops $flops_timed]
+puts [format "%-22s %8d %8d %8d" "clock gates" [llength $gate_pins] $netlist_gates $gates_timed]
+puts [format "%-22s %8s %8s %8d" "other endpoints" - - [expr {$endpoints - $flops_timed - $gates_timed}]]
+if {$endpoints == 0} {
+  finish 1 "FAIL at $corner: scan_en reaches no timed endpoint"
+}
+puts [format "latest arrival    %8.3f ns after scan_en at %s" [expr {$insertion(max,$latest) * 1e9}] $latest]
+puts [format "earliest arrival  %8.3f ns after scan_en at %s" [expr {$insertion(min,$earliest) * 1e9}] $earliest]
+puts [format "setup slack       %8.3f ns at %s (%s)" [expr {$slack(max,$worst_setup) * 1e9}] $worst_setup \
+        $capture(max,$worst_setup)]
+puts [format "hold slack        %8.3f ns at %s (%s)" [expr {$slack(min,$worst_hold) * 1e9}] $worst_hold \
+        $capture(min,$worst_hold)]
+puts ""
+
+# verdict
+if {[llength $flop_pins] != $netlist_flops} {
+  lappend failures "[llength $flop_pins] scan-enable pins of scan flops in the design against $netlist_flops scan flops\
+    in the netlists"
+}
+if {[llength $gate_pins] != $netlist_gates} {
+  lappend failures "[llength $gate_pins] scan-enable pins of clock gates in the design against $netlist_gates in the\
+    netlists"
+}
+set listed 0
+foreach pin [concat $flops_untimed $gates_untimed] {
+  if {[incr listed] <= 20} {
+    set reached [llength [find_timing_paths -from $scan_en_port -to [get_pins $pin] -unconstrained]]
+    puts "scan-enable: $pin has no setup and hold check from scan_en\
+      ([expr {$reached ? "unconstrained" : "not reached from scan_en"}])"
+  }
+}
+if {[llength $flops_untimed] + [llength $gates_untimed]} {
+  lappend failures "[expr {[llength $flops_untimed] + [llength $gates_untimed]}] scan-enable pins are not timed from\
+    scan_en"
+}
+if {$slack(max,$worst_setup) < 0.0} {
+  lappend failures "negative setup slack"
+}
+if {$slack(min,$worst_hold) < 0.0} {
+  lappend failures "negative hold slack"
+}
+set tree_unannotated 0
+foreach driver [dict keys $tree_drivers] {
+  if {[dict exists $unannotated_names $driver]} {
+    if {[incr tree_unannotated] <= 20} {
+      puts "scan-enable: $driver drives the scan_en tree without full parasitics"
+    }
+  }
+}
+puts "scan-enable: the scan_en tree has [dict size $tree_drivers] drivers, $tree_unannotated without full parasitics"
+if {$tree_unannotated > 0 && !$dry_run} {
+  lappend failures "$tree_unannotated drivers of the scan_en tree lack parasitics"
+}
+
+# worst paths, for the reader
+report_checks -from $scan_en_port -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap} \
+  -digits 3 > $work/setup_$corner.rpt
+report_checks -from $scan_en_port -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap} \
+  -digits 3 > $work/hold_$corner.rpt
+
+if {$dry_run} {
+  lappend failures "dry run without parasitics, not a sign-off result"
+}
+if {[llength $failures]} {
+  finish 1 "FAIL at $corner: [join $failures {; }]"
+}
+finish 0 "PASS at $corner"

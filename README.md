@@ -140,14 +140,16 @@ Icarus Verilog, KLayout, OpenSTA and Python 3.
 
 Where `signoff` does not measure a target, a script of the project's own does, and each fails when it cannot run:
 `scripts/xprop_check.py` (no control output unknown after reset, Icarus, on the RTL and the synthesized netlists),
-`scripts/scan_shift.py` (a shift through every chain of the final netlists), `scripts/flat_timing.tcl` (both levels
-flat in sta, with recovery and removal by reset source), `scripts/clock_tree_check.py` (insertion and skew across the
-levels), `scripts/utilization.py` (routed standard-cell utilization and the die that 54% would need),
-`scripts/channel_check.py`, `scripts/antenna_check.py` (antennas in the top's GDS by a stricter reading of the kit's
-deck, since sign-off's antenna check reads the routed database and the partition's abstract carries no antenna
-values; it fails on a cumulative metal ratio over 220, which sign-off's notes on the kit let stand for this reading
-(signoff help closing, ihp-sg13g2), lists every gate over the kit's 200, and fails on any other marker; its self-test,
-in CI, must fail a gate at 768, list one at 210 and find nothing with a diode) and `scripts/check_floorplan.py` (floorplan and scan targets, in CI).
+`scripts/scan_shift.py` (a shift through every chain of the final netlists), `scripts/flat_timing.tcl` (both levels flat
+in sta, with recovery and removal by reset source), `scripts/scan_enable_timing.tcl` (scan_en to the scan-enable pin of
+every scan flop and clock gate of both levels flat, in shift mode with scan_en released from case analysis),
+`scripts/clock_tree_check.py` (insertion and skew across the levels), `scripts/utilization.py` (routed standard-cell
+utilization and the die that 54% would need), `scripts/channel_check.py`, `scripts/antenna_check.py` (antennas in the
+top's GDS by a stricter reading of the kit's deck, since sign-off's antenna check reads the routed database and the
+partition's abstract carries no antenna values; it fails on a cumulative metal ratio over 220, which sign-off's notes on
+the kit let stand for this reading (signoff help closing, ihp-sg13g2), lists every gate over the kit's 200, and fails on
+any other marker; its self-test, in CI, must fail a gate at 768, list one at 210 and find nothing with a diode) and
+`scripts/check_floorplan.py` (floorplan and scan targets, in CI).
 
 Flat timing reads the libraries that the flow and sign-off read, the flow platform's standard-cell Liberty among
 them, and `make signoff` also runs it with the kit's own later revision of that Liberty (0.1.4 against 0.1.3, about
