@@ -141,32 +141,11 @@ if {[catch {
 }
 # Every driver must carry parasitics, or its delays are guesses. The list goes to a file beside the log.
 if {[array size spefs]} {
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  set handle [open $work/unannotated_$corner.txt w]
-  puts $handle $annotation
-  close $handle
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    finish 1 "FAIL: the parasitic annotation report could not be read"
+  source $root/scripts/parasitic_annotation.tcl
+  if {[catch {loaded_unannotated_drivers $work/unannotated_$corner.txt} loaded]} {
+    finish 1 "FAIL: $loaded"
   }
-  # A driver whose net has no load, such as a tree's dummy load or an unread input, has no wire to annotate.
-  set loaded 0
-  foreach name [lrange [split [string trim $annotation] "\n"] 1 end] {
-    set name [string trim $name]
-    if {$name eq "" || [string match "Found *" $name]} {
-      continue
-    }
-    set ports [get_ports -quiet $name]
-    set net [expr {[llength $ports] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins -quiet $name]]}]
-    if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-                           || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
-      incr loaded
-    }
-  }
-  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    finish 1 "FAIL: the parasitic annotation report could not be read"
-  }
-  puts "flat-timing: $unannotated drivers without parasitics and $partial with some, $loaded of all these with loads\
-    (listed in $work/unannotated_$corner.txt)"
+  puts "flat-timing: $loaded drivers with loads lack parasitics (the report is in $work/unannotated_$corner.txt)"
   if {$loaded > 0 && !$dry_run} {
     set annotation_failed 1
   }
