@@ -7,7 +7,10 @@ a failing case. The plan was then fixed, and the specification (Specification of
 Cases R1 to R12 come from that review and S1 to S6 from a second review of the amended plan. Cases T1 to T5 come from a
 review of the floorplan of the new outline (partition 2,400.00 um by 1,050.84 um, top 2,827.68 um by 4,278.96 um), read
 against the requirements and the specification, with the partition placed and its clock tree built. It was made while
-the partition's first run on that outline was at its clock tree, so T5 changed that run.
+the partition's first run on that outline was at its clock tree, so T5 changed that run. Cases E1 to E5 come from a
+review of the plan for release 1.1, the ECO that makes a LOG read of an unwritten entry return 0, read against the
+built design's register port, count log and sign-off configuration. E5 was found afterwards by reading release 1.0's
+flat timing against the fix of E1.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +185,50 @@ the partition's first run on that outline was at its clock tree, so T5 changed t
      - low
      - The diodes go in before the first legalization (the detailed placement's PRE hook), while those rows are free.
      - diode distances on the new global-route database, and make antenna on the top
+   * - E1
+     - The only existing registers whose next state changes are the register file's 32 read-data flops, whose fan-in
+       cones hold the whole read multiplexer. Copying those cones from a new netlist and sweeping the old ones removes
+       hundreds of placed release 1.0 cells, so the frozen placement check fails, and keeping them leaves hundreds of
+       dead cells.
+     - high
+     - The patch adds only new cells (two registers, the compare, the clearing gates after the bank select, and
+       buffers) and removes or moves no cell of release 1.0.
+     - eco1_signoff_1: frozen check with 68 cells added and none removed, resized or moved, and equivalence with
+       the resynthesized patched RTL
+   * - E2
+     - The read goes to the SRAM in cycle T and the register file takes its data at T+2. With one added register the
+       compare is made late on the live pointer: with the pointer at 6, LOG6 goes to the SRAM at T, verdict 6 is logged
+       at T+1, and at T+2 the entry counts as written, so the old word is returned.
+     - high
+     - Two added registers, the wrap register and the compare result, loaded in the cycle the read goes to the SRAM and
+       held until its data is taken. The frozen clock-tree exception names both.
+     - the ahb run of the ECO's bench (eco/verifier_tb.patch): reads that reach the SRAM one cycle before the log
+       write of their entry must read 0, and after a second core reset entry 511 so; passes in eco1_signoff_1 on the
+       RTL and both netlists, fails on release 1.0's RTL and netlists (eco1_on_1_0_1)
+   * - E3
+     - A copy of the top's sign-off configuration reads design.json, which lists release 1.0's RTL and bench, so the rtl
+       check compares the ECO's netlist with 1.0's RTL and fails, and the new bench case is never run by sign-off,
+       coverage or mutants.
+     - high
+     - The ECO's configuration (verifier_eco1) names its own design file, which lists the patched RTL and bench under
+       build/eco1.
+     - eco1_signoff_1: rtl, bench, gate-level runs, coverage and mutants on the patched design
+   * - E4
+     - A compare taken in the request cycle returns 0 for an entry written just before its read: verdict 6 is logged at
+       T and the LOG6 request also comes at T, so the write goes first and the read at T+1 must return verdict 6, but
+       the compare made at T says not written. The same happens at the wrap with entry 511.
+     - medium
+     - The compare uses the pointer and wrap register of the cycle in which the read goes to the SRAM, after any write
+       it waited for. The register table gives 0 for an unwritten entry, and "Where requests meet" has a row for a read
+       that meets a log write.
+     - the same sweeps: reads whose request meets the log write of their entry in the same cycle must return the
+       new verdict, and in the first wrap entry 511 so (eco1_signoff_1, eco1_on_1_0_1)
+   * - E5
+     - In release 1.0 at slow the top's worst setup path runs from the AHB slave's address through the register decode
+       into the read-data flops (+0.210 ns, the next at +0.389 ns). A clearing gate at those flops' inputs lies on that
+       path and takes about 0.1 to 0.2 ns of it.
+     - medium
+     - The word is cleared on the count log's leg of the read multiplexer, after the bank select. The leg starts at
+       the SRAM wrapper's read-data registers, so it has most of the period to spare.
+     - eco1_paths_1: no gate on the address decode, whose worst setup slack at slow is +0.277 ns against
+       +0.210 ns; the leg into the read-data flops +5.967 ns against +6.142 ns. flat_eco1_1 at both corners

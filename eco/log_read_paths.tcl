@@ -12,26 +12,14 @@ proc finish {status message} {
   exit $status
 }
 
-switch $corner {
-  slow {
-    set cell_corner slow_1p08V_125C
-    set sram_corner slow_1p08V_125C
-  }
-  fast {
-    set cell_corner fast_1p32V_m40C
-    set sram_corner fast_1p32V_m55C
-  }
-  default {
-    finish 1 "FAIL: unknown corner '$corner', use slow or fast"
-  }
-}
-
 # inputs
-set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set kit_sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+source $root/scripts/timing_libraries.tcl
+if {[catch {corner_libraries $corner platform} corner_files]} {
+  finish 1 "FAIL: $corner_files"
+}
+set cell_corner [dict get $corner_files cell_corner]
 set partition_views $root/build/head_group/results/ihp-sg13g2/head_group/eco
-set inputs [list $platform_lib/sg13g2_stdcell_$cell_corner.lib \
-  $kit_sram/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib \
+set inputs [list [dict get $corner_files cells] [dict get $corner_files top_sram] \
   $partition_views/head_group_$corner.lib \
   $root/build/signoff/$run/layout/final.v \
   $root/build/signoff/$run/parasitics/$cell_corner.spef \
@@ -58,11 +46,15 @@ if {[catch {
 }
 
 # Every loaded net must carry sign-off's parasitics, or the slacks below are guesses.
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  finish 1 "FAIL: the parasitic annotation report could not be read"
+source $root/scripts/parasitic_annotation.tcl
+file mkdir $root/build/eco1/paths
+if {[catch {loaded_unannotated_drivers $root/build/eco1/paths/unannotated_$run.txt} loaded]} {
+  finish 1 "FAIL: $loaded"
 }
-puts "log-read-paths: $run at $corner, $unannotated drivers without parasitics (tree dummies and unread nets among them)"
+if {$loaded > 0} {
+  finish 1 "FAIL: $loaded drivers with loads lack parasitics"
+}
+puts "log-read-paths: $run at $corner, every driver with loads has parasitics"
 
 # path groups
 # Each group is a start and an end collection (any: from every start). The registers that only release 1.1 has are

@@ -130,3 +130,17 @@ ci_2d3613c,2026-12-22,both,ci,,,,,,,"CI (.ci/run) on a clean clone of 2d3613c wi
 views_5,2026-12-22,verifier,views,,,,,,,"make -j4 views on make_signoff_6 (empty build/views), 17:23:20 to 17:26:43, exit 0: 24 files, 392036257 bytes (views_4: 391768385; the LEF now carries antenna values: 665 gate, 154 diffusion, 817 partial metal and cut areas, 129 by layer); GDS check, SDC read-back (0.000 ps) and inputs pass"
 checks_eco1_1,2026-12-22,verifier,checks,,,,,,,"make checks-layout-eco1 and checks-signed-eco1 before the ECO's top exists: every top check fails on its missing func_eco1 or verifier_eco1 input, xprop passes on the ECO's RTL and netlist (10 reads, the ECO bench fails on 1.0's RTL with 4 unknown LOG reads); the same targets on eco3 with TOP_SIGNOFF=verifier give make_signoff_6's figures (runs/checks_eco1_1.rst)"
 scan_enable_1,2026-12-22,both,scan_enable,6.547,,0.598,,,,"make check-scan-enable-slow and -fast on the sign-off exports of a make signoff of 00489a8 (top eco3): PASS at both; 32579 scan flops and 248 clock gates timed from scan_en with a 20 ns budget; pin to scan-enable pins 0.934 to 12.362 ns (slow), 0.327 to 4.550 ns (fast); setup slack at slow, hold at fast; seen to fail on a tied SCE, an 8 ns shift period and a missing SPEF (runs/scan_enable_1.rst)"
+make_signoff_7,2026-12-22,both,signoff,0.210,0,0.044,,0,,"make signoff NUM_CORES=8 from a clean clone of 00489a8 with an empty build folder, 21:13:27 to 23:59:16, exit 0: every figure equal to make_signoff_6's (runs/make_signoff_7.rst)"
+hg_signoff_10,2026-12-22,head_group,signoff,0.180,0,0.040,,0,,"in make_signoff_7: SIGNOFF PASS head_group, 30 passed; 42.97 mW; RTL simulation 17.7 s; DRC with the kit's extra rules 4389 s"
+verifier_signoff_8,2026-12-22,verifier,signoff,0.210,0,0.044,,0,,"in make_signoff_7: SIGNOFF PASS verifier, 31 passed; 196.38 mW; 12996 synthesized cells; RTL simulation 19.1 s"
+flat_8,2026-12-22,both,flat,0.056,0,0.015,,,,"flat timing in make_signoff_7: platform slow +0.210/+0.141, fast +2.619/+0.044; kit Liberty slow +0.056/+0.103, fast +2.537/+0.015; recovery +3.092, removal +0.618 ns at slow; as flat_7"
+clock_7,2026-12-22,both,clock,,,,,,,"clock-tree check in make_signoff_7: core_clk 2.856 to 3.546 ns (skew 0.690), wr_clk 0.119, rd_clk 0.087 to 0.088, hclk 0.011; pass, as clock_6"
+antenna_verifier_8,2026-12-22,verifier,antenna,,,,,,,"strict antenna reading in make_signoff_7: pass at 220, three gates over 200 (201.67, 200.85, 200.10), as antenna_verifier_7"
+bench_triggers_1,2026-12-22,both,bench,,,,,,,"readback-clock waits name their clock by a constant: callgrind 87.26 G to 81.12 G instructions over the top's twelve runs (-7.0%), output unchanged line for line; coverage and mutants unchanged; top bench 17.68 to 15.23 s back to back"
+eco1_flow_1,2026-12-22,verifier,eco,0.157,0,0.041,,0,,"first LOG read ECO on make_signoff_7's eco3: 60 cells, 114 nets rerouted, clean; sign-off without decks (eco1_probe_1) passed 27 checks but the address decode lost 53 ps (+0.210 to +0.157 ns) to the compare's taps on the address nets"
+eco1_flow_2,2026-12-22,verifier,eco,0.277,0,0.043,,0,,"LOG read ECO with the entry bits behind new scan buffers: 68 cells, 122 nets lose their wires, 3 antenna diodes, 0 DRC and antenna violations, 7 min; 0 STA-1648 warnings, every loaded net annotated (runs/eco1.rst)"
+eco1_signoff_1,2026-12-23,verifier,signoff,0.277,0,0.043,,0,280648,"signoff run signoff/verifier_eco1.toml --record on eco1_flow_2: SIGNOFF PASS verifier_eco1, 31 passed; frozen 68 added, 0 removed, resized or moved, 209 nets rerouted; equivalence 2261 registers; 196.40 mW; coverage 99.69/97.30%; mutants 30/30, 19/20; RTL simulation 24.8 s"
+eco1_paths_1,2026-12-23,verifier,paths,,,,,,,"eco/log_read_paths.tcl at slow on verifier_signoff_8 and eco1_signoff_1: address decode +0.210 to +0.277 ns, count log leg +6.142 to +5.967, SRAM into wrapper +1.718 to +1.716, wrap register +4.919, held compare +4.475"
+eco1_on_1_0_1,2026-12-23,verifier,bench,,,,,,,"make eco1-bench-on-1.0: the ECO's bench on release 1.0's RTL and netlists fails exactly in the ahb run (928 mismatches on RTL; synthesized and final netlists from every start), as it must"
+eco1_bench_1,2026-12-22,verifier,bench,,,,,,,"signoff --only lock,design,bench on the ECO's copy: 21 of 21, RTL simulation 20.0 s; with a 13th run the design check failed (at most 12 runs), so the LOG reads joined the ahb run"
+ci_ffff7bc,2026-12-23,both,ci,,,,,,,"CI (.ci/run) on a clean clone of ffff7bc with an empty HOME: 13 passed, 0 failed, 00:07 to 00:22"

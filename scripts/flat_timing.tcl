@@ -23,44 +23,17 @@ proc finish {status message} {
   exit $status
 }
 
-# libraries of the corner
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-switch $corner {
-  slow {
-    set cell_corner slow_1p08V_125C
-    set sram_corner slow_1p08V_125C
-  }
-  fast {
-    set cell_corner fast_1p32V_m40C
-    set sram_corner fast_1p32V_m55C
-  }
-  default {
-    finish 1 "FAIL: unknown corner '$corner', use slow or fast"
-  }
-}
-# The libraries are the ones that the flow closed each level with and that sign-off times it with: the standard cells
-# and the partition's SRAM from the flow's platform, the top's SRAM, which the platform lacks, from the kit. The kit's
-# own standard-cell Liberty is a later revision (0.1.4 against the platform's 0.1.3) and about 2.4% slower on the
-# partition's worst path; LIBERTY_SOURCE=kit times with it instead, for comparison.
-if {![info exists ::env(FLOW_HOME)]} {
-  finish 1 "FAIL: FLOW_HOME is not set"
-}
-set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# libraries of the corner, those that the flow closed each level with and sign-off times it with (LIBERTY_SOURCE=kit
+# takes the kit's later standard-cell revision instead, for comparison)
+source $root/scripts/timing_libraries.tcl
 set liberty_source [expr {[info exists ::env(LIBERTY_SOURCE)] ? $::env(LIBERTY_SOURCE) : "platform"}]
-switch $liberty_source {
-  platform {
-    set libraries [list [input_file "standard cells" $platform_lib/sg13g2_stdcell_$cell_corner.lib] \
-                        [input_file "partition SRAM" $platform_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib]]
-  }
-  kit {
-    set libraries [list [input_file "standard cells" $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib] \
-                        [input_file "partition SRAM" $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib]]
-  }
-  default {
-    finish 1 "FAIL: unknown LIBERTY_SOURCE '$liberty_source', use platform or kit"
-  }
+if {[catch {corner_libraries $corner $liberty_source} corner_files]} {
+  finish 1 "FAIL: $corner_files"
 }
-lappend libraries [input_file "top SRAM" $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib]
+set cell_corner [dict get $corner_files cell_corner]
+set libraries [list [input_file "standard cells" [dict get $corner_files cells]] \
+  [input_file "partition SRAM" [dict get $corner_files partition_sram]] \
+  [input_file "top SRAM" [dict get $corner_files top_sram]]]
 puts "flat-timing: libraries from the $liberty_source: [join $libraries {, }]"
 
 # netlists and parasitics of both levels

@@ -4,8 +4,12 @@
 # without parasitics with two. A partly annotated driver always counts. A driver whose net has no load, such as a
 # tree's dummy load or an unread input, has no wire to annotate and is left out. Names come escaped, as in
 # u_sram\/read_data\[5\]. Returns the count and writes the whole report to report_file; an unreadable report or a
-# driver name that matches no object is an error.
-proc loaded_unannotated_drivers {report_file} {
+# driver name that matches no object is an error. names_variable, if given, names a dict in the caller that gets every
+# listed driver as a key.
+proc loaded_unannotated_drivers {report_file {names_variable ""}} {
+  if {$names_variable ne ""} {
+    upvar 1 $names_variable names
+  }
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   set handle [open $report_file w]
   puts $handle $annotation
@@ -24,11 +28,14 @@ proc loaded_unannotated_drivers {report_file} {
     if {![regexp {^ (\S.*)$} $line -> name]} {
       continue
     }
+    set name [string map {"\\" ""} [string trim $name]]
+    if {$names_variable ne ""} {
+      dict set names $name 1
+    }
     if {$partly} {
       incr loaded
       continue
     }
-    set name [string map {"\\" ""} [string trim $name]]
     set ports [get_ports -quiet $name]
     set pins [get_pins -quiet $name]
     if {[llength $ports] == 0 && [llength $pins] == 0} {

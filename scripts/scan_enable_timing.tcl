@@ -31,44 +31,17 @@ if {$level ni {verifier head_group}} {
   finish 1 "FAIL: unknown SCAN_ENABLE_LEVEL '$level', use verifier (both levels flat) or head_group"
 }
 
-# libraries of the corner
-switch $corner {
-  slow {
-    set cell_corner slow_1p08V_125C
-    set sram_corner slow_1p08V_125C
-  }
-  fast {
-    set cell_corner fast_1p32V_m40C
-    set sram_corner fast_1p32V_m55C
-  }
-  default {
-    finish 1 "FAIL: unknown corner '$corner', use slow or fast"
-  }
-}
-# These are the libraries that flat timing and sign-off read (scripts/flat_timing.tcl gives the reason).
-foreach name {PDK_ROOT FLOW_HOME} {
-  if {![info exists ::env($name)]} {
-    finish 1 "FAIL: $name is not set"
-  }
-}
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# libraries of the corner, as flat timing reads them
+source $root/scripts/timing_libraries.tcl
 set liberty_source [setting LIBERTY_SOURCE platform]
-switch $liberty_source {
-  platform {
-    set libraries [list [input_file "standard cells" $platform_lib/sg13g2_stdcell_$cell_corner.lib] \
-                        [input_file "partition SRAM" $platform_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib]]
-  }
-  kit {
-    set libraries [list [input_file "standard cells" $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib] \
-                        [input_file "partition SRAM" $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib]]
-  }
-  default {
-    finish 1 "FAIL: unknown LIBERTY_SOURCE '$liberty_source', use platform or kit"
-  }
+if {[catch {corner_libraries $corner $liberty_source} corner_files]} {
+  finish 1 "FAIL: $corner_files"
 }
+set cell_corner [dict get $corner_files cell_corner]
+set libraries [list [input_file "standard cells" [dict get $corner_files cells]] \
+  [input_file "partition SRAM" [dict get $corner_files partition_sram]]]
 if {$level eq "verifier"} {
-  lappend libraries [input_file "top SRAM" $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib]
+  lappend libraries [input_file "top SRAM" [dict get $corner_files top_sram]]
 }
 puts "scan-enable: libraries from the $liberty_source: [join $libraries {, }]"
 
@@ -285,44 +258,11 @@ if {$spef_warnings > 0 && !$dry_run} {
 # and those of the scan_en tree are checked again once its paths are known.
 set unannotated_names {}
 if {[array size spefs]} {
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  set handle [open $work/unannotated_$corner.txt w]
-  puts $handle $annotation
-  close $handle
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    finish 1 "FAIL: the parasitic annotation report could not be read"
+  source $root/scripts/parasitic_annotation.tcl
+  if {[catch {loaded_unannotated_drivers $work/unannotated_$corner.txt unannotated_names} loaded]} {
+    finish 1 "FAIL: $loaded"
   }
-  # The report lists each driver on a line with one leading space, and under a partly annotated driver its loads
-  # without parasitics with two. A driver whose net has no load, such as a tree's dummy load or an unread input, has
-  # no wire to annotate. Names come escaped, as in u_sram\/read_data\[5\].
-  set loaded 0
-  set partly 0
-  foreach line [split $annotation "\n"] {
-    if {[string match "Found *" [string trim $line]]} {
-      set partly [string match "*partially*" $line]
-      continue
-    }
-    if {![regexp {^ (\S.*)$} $line -> name]} {
-      continue
-    }
-    set name [string map {"\\" ""} [string trim $name]]
-    dict set unannotated_names $name 1
-    if {$partly} {
-      incr loaded
-      continue
-    }
-    set ports [get_ports -quiet $name]
-    set net [expr {[llength $ports] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins -quiet $name]]}]
-    if {[llength $net] == 0 || $net eq "NULL"} {
-      continue
-    }
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-      incr loaded
-    }
-  }
-  puts "scan-enable: $unannotated drivers without parasitics and $partial with some, $loaded of all these with loads\
+  puts "scan-enable: [dict size $unannotated_names] drivers without full parasitics, $loaded of them with loads\
     (listed in $work/unannotated_$corner.txt)"
   if {$loaded > 0 && !$dry_run} {
     lappend failures "$loaded drivers with loads lack parasitics"

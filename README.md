@@ -14,17 +14,19 @@ The routed top of the new outline, drawn from its GDS with the four partitions a
 make_signoff_3 and signed off in make_signoff_4, after the top's three ECO rounds; runs/verifier_routed.png is the
 full-size picture). Group 0 is at the north, the east strip with the two turned log SRAMs on the right.
 
-**Status: signed off, every project check passing, rebuilt from an empty build folder.** `make signoff NUM_CORES=8`
-from a clean checkout of a39e97d with an empty build folder, on a new machine (make_signoff_6,
-runs/make_signoff_6.rst), built both levels from synthesis and ended with exit status 0 after 5 h 40 min: SIGNOFF PASS
-at both levels (hg_signoff_9, 30 passed; verifier_signoff_7, 31 passed), every project check passing, and every figure
-equal to release 1.0's. make_signoff_5 (a827eaa, on release 1.0's build folder) had given the same. The strict
-antenna reading of the top's GDS passes at the ratio of 220 that sign-off's notes on the kit let stand for it, and
-lists three gates over the kit's 200 (201.67, 200.85 and 200.10); they stay in `signoff/pending` as antenna_strict,
-whose reason starts with 'tool:', because sign-off's own antenna check, which passes, cannot see behind the
-partition's abstract. The partition is 2,400.00 um by 1,050.84 um and routes at 54.04% of its placeable area; four of
-them stack with the east strip into a top of 2,827.68 um by 4,278.96 um (12.10 mm2, width over height 0.661). RTL
-freeze is declared below.
+**Status: release 1.0 signed off and rebuilt; release 1.1 signed off as an ECO on it, not yet released.** Release
+1.1 makes a LOG read of an entry not yet written since the core reset return 0 (section "Release 1.1" below). On this
+machine `make signoff NUM_CORES=8` rebuilt release 1.0 from an empty build folder (make_signoff_7, 2 h 46 min, exit
+status 0) with every figure equal to release 1.0's, and the ECO was then made by `make eco1` on that build: 68 cells
+added and none of release 1.0's removed, resized or moved. Sign-off of the ECO's top with release 1.0's partition gives
+SIGNOFF PASS (eco1_signoff_1, 31 passed), and the project's checks on it are recorded in runs/eco1_checks.rst. What
+is still open for release 1.1 is a whole `make signoff` from a clean checkout that includes the ECO, then
+`signoff run --release` for head_group and verifier_eco1 and `make views-eco1`. The strict antenna reading of the top's
+GDS passes at the ratio of 220 that sign-off's notes on the kit let stand for it, and lists three gates over the kit's
+200 (201.67, 200.85 and 200.10); they stay in `signoff/pending` as antenna_strict, whose reason starts with 'tool:',
+because sign-off's own antenna check, which passes, cannot see behind the partition's abstract. The partition is
+2,400.00 um by 1,050.84 um and routes at 54.04% of its placeable area; four of them stack with the east strip into a
+top of 2,827.68 um by 4,278.96 um (12.10 mm2, width over height 0.661). RTL freeze is declared below.
 
 ## Targets and results
 
@@ -80,6 +82,38 @@ kept one open miss: the strict antenna reading, which then failed at the kit's r
 From a827eaa that reading fails only above 220, the bar that sign-off's notes on the kit let stand for it, and on the
 same GDS it passes (make_signoff_5 above); the release's databases are unchanged.
 
+## Release 1.1
+
+Release 1.1 changes one behaviour of release 1.0: a LOG read of an entry not yet written since the core reset returns
+0 instead of the SRAM's uninitialized word, which a chip-level simulation saw as an unknown on `hrdata`. The interface
+specification gives the rule and how a read that meets a log write resolves, and the specification's section on
+release 1.1 gives the patch and its cell budget. It is made as an ECO on release 1.0's signed-off top, so release
+1.0's RTL, bench and flow are unchanged and still rebuild release 1.0 exactly (make_signoff_7). The RTL and bench
+changes are patches in eco/ that make applies to a copy under build/eco1 (`make eco1-sources`). The patched top is
+synthesized again for equivalence, and `eco/log_read_edits.tcl` adds the new cells to release 1.0's final top as flow
+variant `func_eco1` (`make eco1`). Its sign-off configuration is signoff/verifier_eco1.toml, with the top's limits, its
+own design file (eco/verifier_eco1.json), a `[frozen]` table on release 1.0's final top and goals on the frozen
+figures. The partition is not touched, so its release 1.0 sign-off and views stand.
+
+| Figure | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|
+| Cells added, removed, resized, moved | | 68, 0, 0, 0 (and 3 antenna diodes) | eco1_signoff_1 |
+| Nets rerouted | | 209 (goal at most 250; 122 with changed pins) | eco1_signoff_1, eco1_flow_2 |
+| Top setup, slow | +0.210 ns | +0.277 ns | verifier_signoff_8, eco1_signoff_1 |
+| Top hold, fast | +0.044 ns | +0.043 ns | same |
+| Address decode into read data, slow | +0.210 ns | +0.277 ns, no gate added | eco1_paths_1 |
+| Count log leg into read data, slow | +6.142 ns | +5.967 ns | eco1_paths_1 |
+| Power | 196.38 mW | 196.40 mW | verifier_signoff_8, eco1_signoff_1 |
+| Synthesized cells | 12,996 | 13,295 | same |
+| Coverage, lines and branches | 99.68%, 97.24% | 99.69%, 97.30% | same |
+| Mutants, all and control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | same |
+| RTL simulation of the bench | 19.1 s | 24.8 s | same |
+| Bench with the LOG reads on release 1.0 | | fails in the ahb run on RTL and both netlists, as it must | eco1_on_1_0_1 |
+
+runs/eco1.rst records the ECO's runs, with a first try whose taps on the address nets cost the top's worst path 53 ps,
+and runs/eco1_checks.rst the project's checks on the ECO's top. runs/verifier_eco1_region.png shows the region of the
+east strip that the patch changed, with the added cells in red.
+
 ## RTL freeze
 
 The RTL is frozen at commit 5845e50 ("Register the stream flushes"), the RTL of both routed levels. From there on an
@@ -96,9 +130,21 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the
-partition's flow through global placement with the flow's own checks (no unconstrained endpoint, no unmatched
-constraint, legal macros, connected supplies), the floorplan and scan check, and `signoff run --early` on both levels.
+It runs the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` at both levels and
+on release 1.1's top (signoff/verifier_eco1.toml, on the patched copy that `make eco1-sources` makes), the partition's
+flow through global placement with the flow's own checks (no unconstrained endpoint, no unmatched constraint, legal
+macros, connected supplies), the floorplan and scan check, and `signoff run --early` on both levels and on release
+1.1's synthesized top.
+
+Sign-off asks that the runs of each level's bench take under 40 s of RTL simulation together. It adds up wall times,
+so the figure rises with the load on the machine: the top's twelve runs took 42.6 s in verifier_signoff_7, beside
+other jobs, and 19.1 s in verifier_signoff_8. No case was dropped to keep them under it. The runs have almost no idle
+time and spend nearly all of it evaluating the design at clock edges, so the bench's own work in each time step is
+kept small. Every wait on a group's readback clock names that clock by a constant, because an event control on
+rd_clk[g] becomes a trigger of its own in each inlined copy of a task, and every trigger is evaluated in every time
+step. That took 7.0% of the instructions out of the twelve runs with their output unchanged line for line
+(bench_triggers_1). Release 1.1's bench adds its LOG reads to the ahb run, since sign-off allows twelve runs, and took
+24.8 s in eco1_signoff_1.
 
 `make signoff NUM_CORES=8` builds both levels from a clean checkout and judges them (4 h 46 min on 15 cores in make_signoff_1,
 NUM_CORES being each tool's threads). The partition is synthesized, placed, given its clock tree and routed, extracted
@@ -111,8 +157,11 @@ nets that a round adds are timed without wires, and the third only edits by the 
 net whose other inputs are over 1.9 ns. Once the top's flow has ended, the project's checks that read
 only flow results run beside the partition's sign-off. The top's whole sign-off run follows the partition's, since it
 reads that report, and the checks that read sign-off's netlists and parasitics come last. Within each group the checks
-run four at a time (`CHECK_JOBS`), each in a work folder of its own (`make checks` runs both groups). `make release` runs `make signoff`, then both levels against
-the release bars (`signoff run --release`) side by side, then `make views`.
+run four at a time (`CHECK_JOBS`), each in a work folder of its own (`make checks` runs both groups). Release 1.1's
+ECO (`make eco1`) runs beside release 1.0's layout checks once the top's flow has ended, and is followed by the same
+layout checks on the ECO's top. Both tops are then signed off side by side, and the checks on sign-off's outputs run
+for both. `make release` runs `make signoff`, then the partition and release 1.1's top against the release bars
+(`signoff run --release`) side by side, then the hand-off views of release 1.1's top (`make views-eco1`).
 
 A build folder outlives its checkout. `make signoff` first gives every tracked file whose content the build folder has
 already built the time it had then (`scripts/source_stamps.py`, which records content and time in
