@@ -144,3 +144,8 @@ eco1_paths_1,2026-12-23,verifier,paths,,,,,,,"eco/log_read_paths.tcl at slow on 
 eco1_on_1_0_1,2026-12-23,verifier,bench,,,,,,,"make eco1-bench-on-1.0: the ECO's bench on release 1.0's RTL and netlists fails exactly in the ahb run (928 mismatches on RTL; synthesized and final netlists from every start), as it must"
 eco1_bench_1,2026-12-22,verifier,bench,,,,,,,"signoff --only lock,design,bench on the ECO's copy: 21 of 21, RTL simulation 20.0 s; with a 13th run the design check failed (at most 12 runs), so the LOG reads joined the ahb run"
 ci_ffff7bc,2026-12-23,both,ci,,,,,,,"CI (.ci/run) on a clean clone of ffff7bc with an empty HOME: 13 passed, 0 failed, 00:07 to 00:22"
+checks_eco1_2,2026-12-23,verifier,checks,0.277,,0.043,,,,"make checks-layout-eco1 and checks-signed-eco1 on eco1_flow_2 and eco1_signoff_1: all pass, exit 0 (runs/eco1_checks.rst)"
+flat_eco1_1,2026-12-23,both,flat,0.138,0,0.015,,,,"flat timing of release 1.1's top with release 1.0's partition: platform slow +0.277/+0.137, fast +2.621/+0.043; kit slow +0.138/+0.098, fast +2.537/+0.015; recovery +3.092, removal +0.618 ns at slow"
+clock_eco1_1,2026-12-23,both,clock,,,,,,,"clock-tree check of release 1.1's top: core_clk 2.856 to 3.546 ns (skew 0.690) over 27494 flops, wr_clk 0.119, rd_clk 0.087 to 0.088, hclk 0.008; pass"
+scan_enable_eco1_1,2026-12-23,both,scan_enable,6.547,,0.598,,,,"scan-enable timing of release 1.1's top: 32579 scan-enable pins and 248 clock gates, slow 0.934 to 12.362 ns, setup +6.547 ns, fast hold +0.598 ns; pass at both corners"
+antenna_eco1_1,2026-12-23,verifier,antenna,,,,,,,"strict antenna reading of release 1.1's GDS: pass at 220, the same three gates over 200 (201.67, 200.85, 200.10)"

@@ -42,7 +42,10 @@ proc loaded_unannotated_drivers {report_file {names_variable ""}} {
       error "the parasitic annotation report names $name, which is neither a port nor a pin"
     }
     set net [expr {[llength $ports] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pins]}]
-    if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    if {[llength $net] == 0 || $net eq "NULL"} {
+      continue
+    }
+    if {([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
                            || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
       incr loaded
     }
