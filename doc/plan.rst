@@ -841,8 +841,9 @@ Total                        68
 ============================ ===== ==================================================================================
 
 The entry bits are the AHB slave's address registers, whose nets start the top's worst setup path. A load and a wire
-added to those nets cost that path 53 ps in a first try. So each address register's scan input (SCD, the next flop of
-its chain) moves behind a new buffer placed beside it, and the compare reads the buffer's net. The address nets keep
+added to those nets cost that path 53 ps in a first try. So the scan input that each address register drives (the
+SCD pin of the next flop of its chain) moves behind a new buffer placed beside that pin, and the compare reads the
+buffer's net. The address nets keep
 their loads and nearly their wires, and only the shift path gains a buffer.
 
 The patch changes the pins of 122 nets. The new cells other than the clearing gates drive 36 new nets. The o21ai of

@@ -1,5 +1,5 @@
 Release 1.0 rebuilt from an empty build folder before the ECO (make_signoff_7)
-=============================================================================
+==============================================================================
 
 Release 1.1 is an ECO on release 1.0's final top, so release 1.0's databases were built again first, on this
 machine, from committed files. ``make signoff NUM_CORES=8`` ran from a fresh clone of 00489a8 with build/ a link to

@@ -19,7 +19,7 @@ full-size picture). Group 0 is at the north, the east strip with the two turned 
 machine `make signoff NUM_CORES=8` rebuilt release 1.0 from an empty build folder (make_signoff_7, 2 h 46 min, exit
 status 0) with every figure equal to release 1.0's, and the ECO was then made by `make eco1` on that build: 68 cells
 added and none of release 1.0's removed, resized or moved. Sign-off of the ECO's top with release 1.0's partition gives
-SIGNOFF PASS (eco1_signoff_1, 31 passed), and the project's checks on it are recorded in runs/eco1_checks.rst. What
+SIGNOFF PASS (eco1_signoff_1, 31 passed), and every project check passes on it (checks_eco1_2, runs/eco1_checks.rst). What
 is still open for release 1.1 is a whole `make signoff` from a clean checkout that includes the ECO, then
 `signoff run --release` for head_group and verifier_eco1 and `make views-eco1`. The strict antenna reading of the top's
 GDS passes at the ratio of 220 that sign-off's notes on the kit let stand for it, and lists three gates over the kit's
@@ -181,7 +181,8 @@ before the first verdict and after the last, and their data must be known, which
 
 Other targets: `make bench`, `make model` (the Murphi models,
 outside CI, needs the Debian package rumur), `make cases`, `make eco-head_group`, `make eco-verifier`, `make checks`,
-`make views`, `make image-verifier-routed`.
+`make views`, `make image-verifier-routed`, and for release 1.1 `make eco1`, `make eco1-paths`,
+`make eco1-bench-on-1.0`, `make checks-eco1`, `make views-eco1` and `make image-eco1-region`.
 
 Tools the project needs: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys, the IHP SG13G2 PDK at `$PDK_ROOT`, Verilator,
@@ -241,5 +242,6 @@ The partition's own whole run passes them on the same GDS, so only the top's own
 | flow/ | ORFS configurations and Tcl hooks by level |
 | scripts/ | floorplan sizing, own sign-off checks, cell counts, hand-off views, CI |
 | signoff/ | sign-off configurations, locked limits, pending list |
+| eco/ | release 1.1: RTL and bench patches, the database patch, its make rules, design file and path report |
 | doc/ | specification (plan.rst), interface, design review, integration notes, stop-restart results |
 | runs/ | run table (runs.csv), run records and layout pictures |
