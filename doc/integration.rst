@@ -108,6 +108,8 @@ simulation no longer sees an unknown on ``hrdata`` (the interface specification 
 meets a log write resolves). No port, no pin, no other register, no clock and neither partition changes. The top's
 outline, pins, placement and clock tree are release 1.0's, with 68 cells added in the east strip. Every hand-off view
 must be taken again from release 1.1's, since the netlist, the parasitics, the timing and the GDS all change.
+``make -j4 views-eco1`` writes them into build/views_eco1, the same 24 files as release 1.0's with the same checks
+(views_eco1_1: the GDS check passes, and each SDC read back gives sign-off's worst slacks within 0.000 ps).
 
 AHB
 ---

@@ -122,11 +122,22 @@ On the RTL the run reports 928 mismatches, the first of them::
     MISMATCH 139311.300 ns: LOG0 reads 0018009a right after the core reset (LOG_POINTER 0, wrap count 0), expected
     00000000, not written since the core reset
 
+Hand-off views (views_eco1_1)
+-----------------------------
+
+``make -j4 views-eco1`` wrote the hand-off views of the ECO's top into build/views_eco1 in 6 minutes: 24 files,
+392,399,398 bytes. The GDS check passed (each partition and SRAM holds its own GDS's geometry), and every hand-off
+SDC read back in sta gave sign-off's worst slacks exactly::
+
+    func  slow_1p08V_125C    0.277412   0.277412    0.000    0.136706   0.136706    0.000
+    views-sdc-readback: PASS: largest difference 0.000 ps, allowed 1.000 ps
+
 Open
 ----
 
 * The bench sees the core's cycles only through the ports. Its sweeps prove that the outcome of a read of the entry
   at the pointer changes once, between two requests less than a core period apart, but not which two core cycles
   those are. A design that judged the pointer one cycle late would pass it.
-* The ECO's stage is not yet part of a whole ``make signoff`` from a clean checkout, and release 1.1 has not been
-  through ``signoff run --release`` or ``make views-eco1``.
+* The ECO's stage has not yet run inside a whole ``make signoff`` from a clean checkout of a release commit, with
+  ``signoff run --release`` and ``make views-eco1`` after it. The runs above were started one by one on the build
+  folder of make_signoff_7.

@@ -149,3 +149,4 @@ flat_eco1_1,2026-12-23,both,flat,0.138,0,0.015,,,,"flat timing of release 1.1's 
 clock_eco1_1,2026-12-23,both,clock,,,,,,,"clock-tree check of release 1.1's top: core_clk 2.856 to 3.546 ns (skew 0.690) over 27494 flops, wr_clk 0.119, rd_clk 0.087 to 0.088, hclk 0.008; pass"
 scan_enable_eco1_1,2026-12-23,both,scan_enable,6.547,,0.598,,,,"scan-enable timing of release 1.1's top: 32579 scan-enable pins and 248 clock gates, slow 0.934 to 12.362 ns, setup +6.547 ns, fast hold +0.598 ns; pass at both corners"
 antenna_eco1_1,2026-12-23,verifier,antenna,,,,,,,"strict antenna reading of release 1.1's GDS: pass at 220, the same three gates over 200 (201.67, 200.85, 200.10)"
+views_eco1_1,2026-12-23,verifier,views,,,,,,,"make -j4 views-eco1 on eco1_signoff_1 (build/views_eco1, make_signoff_7's build folder), 00:38:31 to 00:44:28, exit 0: 24 files, 392399398 bytes; GDS check pass (head_group 4 times, 2 log SRAMs, 16 partition SRAMs), SDC read-back pass (largest difference 0.000 ps), inputs pass"
