@@ -426,6 +426,57 @@ if {$tree_unannotated > 0 && !$dry_run} {
   lappend failures "$tree_unannotated drivers of the scan_en tree lack parasitics"
 }
 
+# slew and capacitance on the scan_en tree
+# Sign-off's electrical check sees the tree only with scan_en held constant, so its slews and loads are judged here
+# against the Liberty and SDC limits: the drivers that the paths above pass through and every input on their nets.
+# Names are escaped before they are looked up, since a bracket in a pattern is a wildcard.
+set tree_pins {}
+set lost_drivers 0
+foreach driver [concat scan_en [dict keys $tree_drivers]] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $driver]]
+  if {$driver eq "scan_en"} {
+    set pin $scan_en_port
+  } elseif {[llength $pin] != 1} {
+    incr lost_drivers
+    continue
+  } else {
+    dict set tree_pins $driver $pin
+  }
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    dict set tree_pins [get_full_name $load] $load
+  }
+}
+set worst_slew 0.0
+set worst_slew_pin ""
+dict for {name pin} $tree_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin $name
+  }
+}
+with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
+set tree_violations 0
+foreach line [split $violations "\n"] {
+  if {![string match "*VIOLATED*" $line]} {
+    continue
+  }
+  set name [string map {"\\" ""} [lindex [string trim $line] 0]]
+  if {[dict exists $tree_pins $name]} {
+    if {[incr tree_violations] <= 20} {
+      puts "scan-enable: $line"
+    }
+  }
+}
+puts [format "scan-enable: the scan_en tree has %d pins, the worst slew %.3f ns at %s, %d over a slew or capacitance\
+  limit" [dict size $tree_pins] $worst_slew $worst_slew_pin $tree_violations]
+if {[dict size $tree_pins] == 0 || $lost_drivers > 0} {
+  lappend failures "$lost_drivers drivers of the scan_en tree could not be found again by name"
+}
+if {$tree_violations > 0} {
+  lappend failures "$tree_violations pins of the scan_en tree over a slew or capacitance limit"
+}
+
 # worst paths, for the reader
 report_checks -from $scan_en_port -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap} \
   -digits 3 > $work/setup_$corner.rpt
