@@ -122,6 +122,14 @@ On the RTL the run reports 928 mismatches, the first of them::
     MISMATCH 139311.300 ns: LOG0 reads 0018009a right after the core reset (LOG_POINTER 0, wrap count 0), expected
     00000000, not written since the core reset
 
+Release bars (release_verifier_eco1_1, release_hg_2)
+----------------------------------------------------
+
+Both levels were then run against the release bars on the same build folder, side by side, 00:39 to 01:07:
+``signoff run signoff/verifier_eco1.toml --release`` gave SIGNOFF PASS verifier_eco1 with 32 checks passing (its
+record check compared 22 figures with runs/signoff.csv), and ``signoff run signoff/head_group.toml --release``
+SIGNOFF PASS head_group with 30.
+
 Hand-off views (views_eco1_1)
 -----------------------------
 
@@ -138,6 +146,6 @@ Open
 * The bench sees the core's cycles only through the ports. Its sweeps prove that the outcome of a read of the entry
   at the pointer changes once, between two requests less than a core period apart, but not which two core cycles
   those are. A design that judged the pointer one cycle late would pass it.
-* The ECO's stage has not yet run inside a whole ``make signoff`` from a clean checkout of a release commit, with
-  ``signoff run --release`` and ``make views-eco1`` after it. The runs above were started one by one on the build
-  folder of make_signoff_7.
+* The ECO's stage has not yet run inside a whole ``make release`` (``make signoff``, the release bars and the views)
+  from a clean checkout of a release commit. The runs above were started one by one on the build folder of
+  make_signoff_7, from commits of the ECO's work.

@@ -150,3 +150,6 @@ clock_eco1_1,2026-12-23,both,clock,,,,,,,"clock-tree check of release 1.1's top:
 scan_enable_eco1_1,2026-12-23,both,scan_enable,6.547,,0.598,,,,"scan-enable timing of release 1.1's top: 32579 scan-enable pins and 248 clock gates, slow 0.934 to 12.362 ns, setup +6.547 ns, fast hold +0.598 ns; pass at both corners"
 antenna_eco1_1,2026-12-23,verifier,antenna,,,,,,,"strict antenna reading of release 1.1's GDS: pass at 220, the same three gates over 200 (201.67, 200.85, 200.10)"
 views_eco1_1,2026-12-23,verifier,views,,,,,,,"make -j4 views-eco1 on eco1_signoff_1 (build/views_eco1, make_signoff_7's build folder), 00:38:31 to 00:44:28, exit 0: 24 files, 392399398 bytes; GDS check pass (head_group 4 times, 2 log SRAMs, 16 partition SRAMs), SDC read-back pass (largest difference 0.000 ps), inputs pass"
+release_verifier_eco1_1,2026-12-23,verifier,release,0.277,0,0.043,,0,,"signoff run signoff/verifier_eco1.toml --release on eco1_flow_2 (make_signoff_7's build folder), 00:39 to 01:07: SIGNOFF PASS verifier_eco1, 32 passed (record 22 of 22 against runs/signoff.csv); mutants 30/30 and 19/20, coverage 99.69/97.30%"
+release_hg_2,2026-12-23,head_group,release,0.180,0,0.040,,0,,"signoff run signoff/head_group.toml --release on make_signoff_7's partition, 00:39 to 01:01: SIGNOFF PASS head_group, 30 passed; mutants 29/30 and 18/20, coverage 99.59/97.40%; RTL simulation 19.0 s"
+ci_9574757,2026-12-23,both,ci,,,,,,,"CI (.ci/run) on a clean clone of 9574757 with an empty HOME: 13 passed, 0 failed, 00:39 to 01:01, beside both release runs"

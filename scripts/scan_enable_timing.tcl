@@ -435,14 +435,15 @@ set lost_drivers 0
 foreach driver [concat scan_en [dict keys $tree_drivers]] {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $driver]]
   if {$driver eq "scan_en"} {
-    set pin $scan_en_port
+    set net [get_nets scan_en]
   } elseif {[llength $pin] != 1} {
     incr lost_drivers
     continue
   } else {
     dict set tree_pins $driver $pin
+    set net [get_nets -of_objects $pin]
   }
-  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
     dict set tree_pins [get_full_name $load] $load
   }
 }

@@ -19,9 +19,10 @@ full-size picture). Group 0 is at the north, the east strip with the two turned 
 machine `make signoff NUM_CORES=8` rebuilt release 1.0 from an empty build folder (make_signoff_7, 2 h 46 min, exit
 status 0) with every figure equal to release 1.0's, and the ECO was then made by `make eco1` on that build: 68 cells
 added and none of release 1.0's removed, resized or moved. Sign-off of the ECO's top with release 1.0's partition gives
-SIGNOFF PASS (eco1_signoff_1, 31 passed), and every project check passes on it (checks_eco1_2, runs/eco1_checks.rst). What
-is still open for release 1.1 is a whole `make signoff` from a clean checkout that includes the ECO, then
-`signoff run --release` for head_group and verifier_eco1 and `make views-eco1`. The strict antenna reading of the top's
+SIGNOFF PASS (eco1_signoff_1, 31 passed), and every project check passes on it (checks_eco1_2, runs/eco1_checks.rst).
+On the same build both levels pass the release bars (release_verifier_eco1_1, 32 passed; release_hg_2, 30 passed), and
+`make views-eco1` writes the ECO's hand-off views (views_eco1_1). What is still open for release 1.1 is one whole
+`make release` from a clean checkout of the release commit, so that one run supports every figure. The strict antenna reading of the top's
 GDS passes at the ratio of 220 that sign-off's notes on the kit let stand for it, and lists three gates over the kit's
 200 (201.67, 200.85 and 200.10); they stay in `signoff/pending` as antenna_strict, whose reason starts with 'tool:',
 because sign-off's own antenna check, which passes, cannot see behind the partition's abstract. The partition is
@@ -109,6 +110,8 @@ figures. The partition is not touched, so its release 1.0 sign-off and views sta
 | Mutants, all and control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | same |
 | RTL simulation of the bench | 19.1 s | 24.8 s | same |
 | Bench with the LOG reads on release 1.0 | | fails in the ahb run on RTL and both netlists, as it must | eco1_on_1_0_1 |
+| Release bars | release_verifier_1 | SIGNOFF PASS verifier_eco1, 32 passed; head_group 30 passed | release_verifier_eco1_1, release_hg_2 |
+| Hand-off views | views_4 | 24 files, GDS check and SDC read-back pass (0.000 ps) | views_eco1_1 |
 
 runs/eco1.rst records the ECO's runs, with a first try whose taps on the address nets cost the top's worst path 53 ps,
 and runs/eco1_checks.rst the project's checks on the ECO's top. runs/verifier_eco1_region.png shows the region of the
