@@ -92,9 +92,26 @@ What went unchecked
 -------------------
 
 * The typical corner and the kit's later standard-cell Liberty (``LIBERTY_SOURCE=kit``) were not run.
-* Slew and capacitance on the scan_en tree are not checked here. The slow report shows up to 1.154 ns of slew on
-  ``u_group0/place18516/X``.
+* Slew and capacitance on the scan_en tree were not checked in this run (the slow report showed up to 1.154 ns on
+  ``u_group0/place18516/X``). The check has judged them since scan_enable_2, below.
 * The flow's own 6_final.v leaves the antenna diodes out, so a run without sign-off's export fails on partly
   annotated drivers (34 in the partition's base variant).
 * Every shift clock is taken to be one tester clock in phase at the block's pins. A tester that skews the clocks
   against one another takes that skew from the setup and hold slacks above.
+
+Slew and capacitance on the tree (scan_enable_2)
+------------------------------------------------
+
+Sign-off's electrical check sees the scan_en tree only with scan_en held constant, so the check now also takes every
+pin of the tree (the drivers on the paths from scan_en and every input on their nets, 43,500 pins) and fails on any of
+them over a slew or capacitance limit of the Liberty or the SDC. Run on release 1.0's top and on release 1.1's (make
+scan-enable on make_signoff_7's and eco1_signoff_1's exports, 01:23 to 01:33 on 2026-12-23), each passed at both corners
+with the figures above and no pin over a limit::
+
+    scan-enable: the scan_en tree has 43500 pins, the worst slew 1.511 ns at u_group0/u_write_fifo/u_read_gate.u_cell/SCE, 0 over a slew or capacitance limit
+
+The worst slew is 1.511 ns at slow and 0.543 ns at fast, against the cells' 2.507 ns. With an SDC that adds
+``set_max_transition 0.3`` to the design the same run fails::
+
+    scan-enable: FAIL at slow: 27540 pins of the scan_en tree over a slew or capacitance limit
+
