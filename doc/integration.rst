@@ -187,8 +187,8 @@ pins the block takes 0.934 to 12.362 ns at the slow corner and 0.327 to 4.550 ns
 6.547 ns of setup slack at slow and 0.598 ns of hold slack at fast (run scan_enable_1). A change of scan_en therefore
 need not wait a whole shift cycle before the capture edge, because a change launched on the last shift edge and at the
 pin within the budget is settled at every flop by the capture edge. The block's scan_en tree meets every slew and
-capacitance limit, the worst slew being 1.511 ns at slow
-against 2.507 ns (scan_enable_2). Release 1.1 leaves all of this unchanged (scan_enable_eco1_1).
+capacitance limit, the worst slew being 1.511 ns at slow against 2.507 ns (scan_enable_2). Release 1.1 leaves all of
+this unchanged (scan_enable_eco1_1).
 
 ====== ============================== ================ ===============
 Corner Pin to scan-enable pins (ns)   Setup slack (ns) Hold slack (ns)
