@@ -154,3 +154,4 @@ release_verifier_eco1_1,2026-12-23,verifier,release,0.277,0,0.043,,0,,"signoff r
 release_hg_2,2026-12-23,head_group,release,0.180,0,0.040,,0,,"signoff run signoff/head_group.toml --release on make_signoff_7's partition, 00:39 to 01:01: SIGNOFF PASS head_group, 30 passed; mutants 29/30 and 18/20, coverage 99.59/97.40%; RTL simulation 19.0 s"
 ci_9574757,2026-12-23,both,ci,,,,,,,"CI (.ci/run) on a clean clone of 9574757 with an empty HOME: 13 passed, 0 failed, 00:39 to 01:01, beside both release runs"
 scan_enable_2,2026-12-23,both,scan_enable,6.547,,0.598,,,,"scan-enable timing with slew and capacitance on the scan_en tree, on release 1.0's and release 1.1's tops: PASS at both corners, 43500 tree pins, worst slew 1.511 ns slow and 0.543 ns fast, none over a limit; fails with set_max_transition 0.3 (27540 pins)"
+ci_3130d0c,2026-12-23,both,ci,,,,,,,"CI (.ci/run) on a clean clone of 3130d0c with an empty HOME: 13 passed, 0 failed, 01:36 to 01:48"
