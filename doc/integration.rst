@@ -109,7 +109,9 @@ meets a log write resolves). No port, no pin, no other register, no clock and ne
 outline, pins, placement and clock tree are release 1.0's, with 68 cells added in the east strip. Every hand-off view
 must be taken again from release 1.1's, since the netlist, the parasitics, the timing and the GDS all change.
 ``make -j4 views-eco1`` writes them into build/views_eco1, the same 24 files as release 1.0's with the same checks
-(views_eco1_1: the GDS check passes, and each SDC read back gives sign-off's worst slacks within 0.000 ps).
+(views_eco1_3, written afresh from a clean checkout of the release commit: the GDS check passes, and each SDC read back
+gives sign-off's worst slacks within 0.000 ps). Release 1.1 is commit cc93a88, released with the run make_release_1;
+the README lists its figures beside release 1.0's.
 
 AHB
 ---

@@ -146,6 +146,7 @@ Open
 * The bench sees the core's cycles only through the ports. Its sweeps prove that the outcome of a read of the entry
   at the pointer changes once, between two requests less than a core period apart, but not which two core cycles
   those are. A design that judged the pointer one cycle late would pass it.
-* The ECO's stage has not yet run inside a whole ``make release`` (``make signoff``, the release bars and the views)
-  from a clean checkout of a release commit. The runs above were started one by one on the build folder of
-  make_signoff_7, from commits of the ECO's work.
+* The runs above were started one by one on the build folder of make_signoff_7, from commits of the ECO's work. The
+  whole ``make release`` (``make signoff``, the release bars and the views) later ran from a clean checkout of the
+  release commit, and the ECO's stage was rebuilt from a second one with the same database byte for byte
+  (make_release_1 and eco1_rebuild_1, runs/make_release_1.rst).

@@ -155,3 +155,23 @@ release_hg_2,2026-12-23,head_group,release,0.180,0,0.040,,0,,"signoff run signof
 ci_9574757,2026-12-23,both,ci,,,,,,,"CI (.ci/run) on a clean clone of 9574757 with an empty HOME: 13 passed, 0 failed, 00:39 to 01:01, beside both release runs"
 scan_enable_2,2026-12-23,both,scan_enable,6.547,,0.598,,,,"scan-enable timing with slew and capacitance on the scan_en tree, on release 1.0's and release 1.1's tops: PASS at both corners, 43500 tree pins, worst slew 1.511 ns slow and 0.543 ns fast, none over a limit; fails with set_max_transition 0.3 (27540 pins)"
 ci_3130d0c,2026-12-23,both,ci,,,,,,,"CI (.ci/run) on a clean clone of 3130d0c with an empty HOME: 13 passed, 0 failed, 01:36 to 01:48"
+make_release_1,2026-12-23,both,release,0.277,0,0.043,,0,,"make release NUM_CORES=8 from a clean clone of cc93a88 (release 1.1) on a copy of make_signoff_7's build folder, 02:11:51 to 04:16:24, exit 0: make signoff, release bars of head_group and verifier_eco1, views-eco1; SIGNOFF PASS everywhere, every project check passes on both tops, every figure equal to the earlier runs (runs/make_release_1.rst)"
+hg_signoff_11,2026-12-23,head_group,signoff,0.180,0,0.040,,0,,"in make_release_1: SIGNOFF PASS head_group, 30 passed; 42.97 mW; mutants 29/30 and 18/20; RTL simulation 24.4 s"
+verifier_signoff_9,2026-12-23,verifier,signoff,0.210,0,0.044,,0,,"in make_release_1: SIGNOFF PASS verifier, 31 passed; 196.38 mW; 12996 synthesized cells; RTL simulation 16.2 s"
+eco1_signoff_2,2026-12-23,verifier,signoff,0.277,0,0.043,,0,280648,"in make_release_1: SIGNOFF PASS verifier_eco1, 32 passed; frozen 68 added, 0 removed, resized or moved, 209 nets rerouted; 196.40 mW; 13295 synthesized cells; mutants 30/30, 19/20; RTL simulation 18.3 s"
+checks_eco1_3,2026-12-23,verifier,checks,0.277,,0.043,,,,"in make_release_1: layout checks and checks on sign-off's outputs on release 1.0's and release 1.1's tops (build/checks, build/checks_eco1): all pass"
+flat_9,2026-12-23,both,flat,0.056,0,0.015,,,,"flat timing of release 1.0's top in make_release_1: platform slow +0.210/+0.141, fast +2.619/+0.044; kit slow +0.056/+0.103, fast +2.537/+0.015; recovery +3.092, removal +0.618 ns at slow; as flat_8"
+flat_eco1_2,2026-12-23,both,flat,0.138,0,0.015,,,,"flat timing of release 1.1's top in make_release_1: platform slow +0.277/+0.137, fast +2.621/+0.043; kit slow +0.138/+0.098, fast +2.537/+0.015; recovery +3.092, removal +0.618 ns at slow; as flat_eco1_1"
+clock_8,2026-12-23,both,clock,,,,,,,"clock-tree check of release 1.0's top in make_release_1: core_clk 2.856 to 3.546 ns (skew 0.690), wr_clk 0.119, rd_clk 0.087 to 0.088, hclk 0.011; pass, as clock_7"
+clock_eco1_2,2026-12-23,both,clock,,,,,,,"clock-tree check of release 1.1's top in make_release_1: core_clk 2.856 to 3.546 ns (skew 0.690) over 27494 flops, wr_clk 0.119, rd_clk 0.087 to 0.088, hclk 0.008; pass, as clock_eco1_1"
+scan_enable_3,2026-12-23,both,scan_enable,6.547,,0.598,,,,"scan-enable timing of release 1.0's top in make_release_1: 32579 pins and 248 clock gates, setup +6.547 ns slow, hold +0.598 ns fast; 43500 tree pins, worst slew 1.511 ns slow; pass"
+scan_enable_eco1_2,2026-12-23,both,scan_enable,6.547,,0.598,,,,"scan-enable timing of release 1.1's top in make_release_1: as scan_enable_3; pass at both corners"
+antenna_verifier_9,2026-12-23,verifier,antenna,,,,,,,"strict antenna reading of release 1.0's GDS in make_release_1: pass at 220, three gates over 200 (201.67, 200.85, 200.10), as antenna_verifier_8"
+antenna_eco1_2,2026-12-23,verifier,antenna,,,,,,,"strict antenna reading of release 1.1's GDS in make_release_1: pass at 220, the same three gates over 200, as antenna_eco1_1"
+release_hg_3,2026-12-23,head_group,release,0.180,0,0.040,,0,,"in make_release_1, 03:51 to 04:06: signoff run signoff/head_group.toml --release: SIGNOFF PASS head_group, 30 passed"
+release_verifier_eco1_2,2026-12-23,verifier,release,0.277,0,0.043,,0,,"in make_release_1, 03:51 to 04:14: signoff run signoff/verifier_eco1.toml --release: SIGNOFF PASS verifier_eco1, 32 passed (record 22 of 22)"
+views_eco1_2,2026-12-23,verifier,views,,,,,,,"make -j4 views-eco1 in make_release_1, 04:14 to 04:16: 24 files, 392399410 bytes (views_eco1_1's but the SPEF date lines); SDC read-back 0.000 ps, inputs pass; GDS, LEF and GDS check up to date from views_eco1_1"
+eco1_paths_2,2026-12-23,verifier,paths,,,,,,,"make eco1-paths after make_release_1 on verifier_signoff_9 and eco1_signoff_2: address decode +0.210 to +0.277 ns, count log leg +6.142 to +5.967; as eco1_paths_1"
+eco1_rebuild_1,2026-12-23,verifier,eco,,,,,0,,"second clean clone of cc93a88 on a copy of make_release_1's build folder without the ECO's results: make eco1 NUM_CORES=8 04:19 to 04:27; 6_final.odb and 6_final.def equal to make_release_1's byte for byte, GDS equal but its record dates"
+eco1_signoff_3,2026-12-23,verifier,signoff,0.277,0,0.043,,0,280648,"signoff run signoff/verifier_eco1.toml on eco1_rebuild_1, to 04:45: SIGNOFF PASS verifier_eco1, 32 passed; every figure equal to eco1_signoff_2's but the RTL simulation's wall time (26.3 s)"
+views_eco1_3,2026-12-23,verifier,views,,,,,,,"make -j4 views-eco1 on eco1_signoff_3 with no earlier views, 04:51 to 04:53: every views check passes (GDS check, SDC read-back 0.000 ps, inputs); 24 files, 392399410 bytes"

@@ -14,15 +14,15 @@ The routed top of the new outline, drawn from its GDS with the four partitions a
 make_signoff_3 and signed off in make_signoff_4, after the top's three ECO rounds; runs/verifier_routed.png is the
 full-size picture). Group 0 is at the north, the east strip with the two turned log SRAMs on the right.
 
-**Status: release 1.0 signed off and rebuilt; release 1.1 signed off as an ECO on it, not yet released.** Release
-1.1 makes a LOG read of an entry not yet written since the core reset return 0 (section "Release 1.1" below). On this
+**Status: release 1.0 signed off and rebuilt; release 1.1 released** (commit cc93a88, run make_release_1; section
+"Release 1.1" below). Release 1.1 makes a LOG read of an entry not yet written since the core reset return 0, as an
+ECO on release 1.0's signed-off top: 68 cells added and none of release 1.0's removed, resized or moved. On this
 machine `make signoff NUM_CORES=8` rebuilt release 1.0 from an empty build folder (make_signoff_7, 2 h 46 min, exit
-status 0) with every figure equal to release 1.0's, and the ECO was then made by `make eco1` on that build: 68 cells
-added and none of release 1.0's removed, resized or moved. Sign-off of the ECO's top with release 1.0's partition gives
-SIGNOFF PASS (eco1_signoff_1, 31 passed), and every project check passes on it (checks_eco1_2, runs/eco1_checks.rst).
-On the same build both levels pass the release bars (release_verifier_eco1_1, 32 passed; release_hg_2, 30 passed), and
-`make views-eco1` writes the ECO's hand-off views (views_eco1_1). What is still open for release 1.1 is one whole
-`make release` from a clean checkout of the release commit, so that one run supports every figure. The strict antenna reading of the top's
+status 0) with every figure equal to release 1.0's. `make release NUM_CORES=8` from a clean checkout of cc93a88
+(make_release_1, 2 h 04 min on make_signoff_7's build folder, exit status 0) then gave SIGNOFF PASS for the partition,
+both tops and both release bars (head_group 30 passed, verifier_eco1 32 passed), every project check passing on
+release 1.0's and release 1.1's tops, and the ECO's hand-off views; a second clean checkout rebuilt the ECO's database
+byte for byte from the committed files (eco1_rebuild_1). The strict antenna reading of the top's
 GDS passes at the ratio of 220 that sign-off's notes on the kit let stand for it, and lists three gates over the kit's
 200 (201.67, 200.85 and 200.10); they stay in `signoff/pending` as antenna_strict, whose reason starts with 'tool:',
 because sign-off's own antenna check, which passes, cannot see behind the partition's abstract. The partition is
@@ -85,6 +85,25 @@ same GDS it passes (make_signoff_5 above); the release's databases are unchanged
 
 ## Release 1.1
 
+Release 1.1 is commit cc93a88, with the run make_release_1 (runs/make_release_1.rst): `make release NUM_CORES=8` from
+a clean checkout of that commit, which runs `make signoff` (release 1.0's two levels, the ECO and its sign-off, and
+the project's checks on both tops), then `signoff run --release` for head_group and verifier_eco1, then
+`make -j4 views-eco1`. The build folder was make_signoff_7's, in which release 1.0's databases had been rebuilt from
+an empty folder; make kept every layout stage whose inputs had not changed by content, and ran every sign-off and
+check in full. eco1_rebuild_1 then rebuilt the ECO's stage, its sign-off and its views from a second clean checkout
+of the same commit, with the same database byte for byte.
+
+| Step | Run | Result |
+|---|---|---|
+| Partition sign-off | hg_signoff_11 | SIGNOFF PASS head_group, 30 passed |
+| Release 1.0's top, sign-off | verifier_signoff_9 | SIGNOFF PASS verifier, 31 passed |
+| Release 1.1's top, sign-off | eco1_signoff_2 | SIGNOFF PASS verifier_eco1, 32 passed |
+| Partition release bars | release_hg_3 | SIGNOFF PASS head_group, 30 passed |
+| Release 1.1's release bars | release_verifier_eco1_2 | SIGNOFF PASS verifier_eco1, 32 passed (record 22 of 22) |
+| Project checks, both tops | flat_9, flat_eco1_2, clock_8, clock_eco1_2, scan_enable_3, scan_enable_eco1_2, antenna_verifier_9, antenna_eco1_2 | all pass: xprop, scan shift, channels, floorplan, utilization, strict antenna reading, flat timing at both corners with both Liberty revisions, clock tree, scan enable |
+| Hand-off views of release 1.1's top | views_eco1_2, views_eco1_3 | 24 files, 392,399,410 bytes; GDS check, SDC read-back (0.000 ps) and inputs pass |
+| ECO stage rebuilt from the commit | eco1_rebuild_1, eco1_signoff_3 | 6_final.odb and 6_final.def equal to make_release_1's byte for byte; SIGNOFF PASS verifier_eco1, 32 passed |
+
 Release 1.1 changes one behaviour of release 1.0: a LOG read of an entry not yet written since the core reset returns
 0 instead of the SRAM's uninitialized word, which a chip-level simulation saw as an unknown on `hrdata`. The interface
 specification gives the rule and how a read that meets a log write resolves, and the specification's section on
@@ -94,28 +113,46 @@ changes are patches in eco/ that make applies to a copy under build/eco1 (`make 
 synthesized again for equivalence, and `eco/log_read_edits.tcl` adds the new cells to release 1.0's final top as flow
 variant `func_eco1` (`make eco1`). Its sign-off configuration is signoff/verifier_eco1.toml, with the top's limits, its
 own design file (eco/verifier_eco1.json), a `[frozen]` table on release 1.0's final top and goals on the frozen
-figures. The partition is not touched, so its release 1.0 sign-off and views stand.
+figures. The partition is not touched, so its release 1.0 sign-off and views stand. The integration notes describe
+the change, the two registers that stay off the scan chains and what the chip must give `scan_en`.
 
 | Figure | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|
-| Cells added, removed, resized, moved | | 68, 0, 0, 0 (and 3 antenna diodes) | eco1_signoff_1 |
-| Nets rerouted | | 209 (goal at most 250; 122 with changed pins) | eco1_signoff_1, eco1_flow_2 |
-| Top setup, slow | +0.210 ns | +0.277 ns | verifier_signoff_8, eco1_signoff_1 |
+| Cells added, removed, resized, moved | | 68, 0, 0, 0 (and 3 antenna diodes) | eco1_signoff_2, eco1_flow_2 |
+| Nets rerouted | | 209 (goal at most 250; 122 with changed pins) | eco1_signoff_2, eco1_flow_2 |
+| Top setup, slow | +0.210 ns | +0.277 ns | verifier_signoff_9, eco1_signoff_2 |
 | Top hold, fast | +0.044 ns | +0.043 ns | same |
-| Address decode into read data, slow | +0.210 ns | +0.277 ns, no gate added | eco1_paths_1 |
-| Count log leg into read data, slow | +6.142 ns | +5.967 ns | eco1_paths_1 |
-| Power | 196.38 mW | 196.40 mW | verifier_signoff_8, eco1_signoff_1 |
+| Address decode into read data, slow | +0.210 ns | +0.277 ns, no gate added | eco1_paths_2 |
+| Count log leg into read data, slow | +6.142 ns | +5.967 ns | eco1_paths_2 |
+| Flat setup and hold, platform Liberty | slow +0.210 and +0.141 ns, fast +2.619 and +0.044 ns | slow +0.277 and +0.137 ns, fast +2.621 and +0.043 ns | flat_9, flat_eco1_2 |
+| Flat setup and hold, kit Liberty 0.1.4 | slow +0.056 and +0.103 ns, fast +2.537 and +0.015 ns | slow +0.138 and +0.098 ns, fast +2.537 and +0.015 ns | same |
+| core_clk insertion and skew | 2.856 to 3.546 ns, 0.690 ns | the same, with the ECO's two registers | clock_8, clock_eco1_2 |
+| scan_en at the scan-enable pins | slow setup +6.547 ns, fast hold +0.598 ns | the same | scan_enable_3, scan_enable_eco1_2 |
+| Power | 196.38 mW | 196.40 mW | verifier_signoff_9, eco1_signoff_2 |
 | Synthesized cells | 12,996 | 13,295 | same |
 | Coverage, lines and branches | 99.68%, 97.24% | 99.69%, 97.30% | same |
 | Mutants, all and control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | same |
-| RTL simulation of the bench | 19.1 s | 24.8 s | same |
+| RTL simulation of the bench (wall time) | 16.2 s | 18.3 s; 26.3 s in eco1_signoff_3 | same, eco1_signoff_3 |
 | Bench with the LOG reads on release 1.0 | | fails in the ahb run on RTL and both netlists, as it must | eco1_on_1_0_1 |
-| Release bars | release_verifier_1 | SIGNOFF PASS verifier_eco1, 32 passed; head_group 30 passed | release_verifier_eco1_1, release_hg_2 |
-| Hand-off views | views_4 | 24 files, GDS check and SDC read-back pass (0.000 ps) | views_eco1_1 |
+| Release bars | release_verifier_1 | SIGNOFF PASS verifier_eco1, 32 passed; head_group 30 passed | release_verifier_eco1_2, release_hg_3 |
+| Hand-off views | views_4 | 24 files, GDS check and SDC read-back pass (0.000 ps) | views_eco1_2 |
 
 runs/eco1.rst records the ECO's runs, with a first try whose taps on the address nets cost the top's worst path 53 ps,
 and runs/eco1_checks.rst the project's checks on the ECO's top. runs/verifier_eco1_region.png shows the region of the
-east strip that the patch changed, with the added cells in red.
+east strip that the patch changed, with the added cells in red, drawn from make_release_1's database.
+
+Closed for release 1.1: the change in the specification, the RTL and bench patches, the ECO's stage, its sign-off
+with the frozen table and its goals, every project check on its top, scan-enable timing across both levels, the
+release bars and the hand-off views. Open:
+
+* antenna_strict stays in `signoff/pending` ('tool:'): sign-off's antenna check cannot see behind the partition's
+  abstract, and the project's strict reading of the GDS stands in for it (three gates over 200, none over 220, on
+  both tops).
+* The bench proves that a LOG read of the entry at the pointer changes its outcome once, between two adjacent request
+  cycles, but not which two core cycles those are (runs/eco1.rst).
+* With `TOP_SIGNOFF=verifier`, release 1.0's flat timing takes the flow's netlist where sign-off's export is missing,
+  without failing; the ECO's checks fail instead. In make_release_1 both levels' netlists were sign-off's exports
+  (compared byte for byte).
 
 ## RTL freeze
 
@@ -147,7 +184,8 @@ kept small. Every wait on a group's readback clock names that clock by a constan
 rd_clk[g] becomes a trigger of its own in each inlined copy of a task, and every trigger is evaluated in every time
 step. That took 7.0% of the instructions out of the twelve runs with their output unchanged line for line
 (bench_triggers_1). Release 1.1's bench adds its LOG reads to the ahb run, since sign-off allows twelve runs, and took
-24.8 s in eco1_signoff_1.
+24.8 s in eco1_signoff_1, 18.3 s in eco1_signoff_2 and 26.3 s in eco1_signoff_3 (wall time, which moves with the
+load on the machine).
 
 `make signoff NUM_CORES=8` builds both levels from a clean checkout and judges them (4 h 46 min on 15 cores in make_signoff_1,
 NUM_CORES being each tool's threads). The partition is synthesized, placed, given its clock tree and routed, extracted
@@ -164,7 +202,8 @@ run four at a time (`CHECK_JOBS`), each in a work folder of its own (`make check
 ECO (`make eco1`) runs beside release 1.0's layout checks once the top's flow has ended, and is followed by the same
 layout checks on the ECO's top. Both tops are then signed off side by side, and the checks on sign-off's outputs run
 for both. `make release` runs `make signoff`, then the partition and release 1.1's top against the release bars
-(`signoff run --release`) side by side, then the hand-off views of release 1.1's top (`make views-eco1`).
+(`signoff run --release`) side by side, then the hand-off views of release 1.1's top (`make views-eco1`). On make_signoff_7's build folder, where only
+the patched top's synthesis and the judging were left to do, it took 2 h 04 min (make_release_1).
 
 A build folder outlives its checkout. `make signoff` first gives every tracked file whose content the build folder has
 already built the time it had then (`scripts/source_stamps.py`, which records content and time in
