@@ -175,3 +175,4 @@ eco1_paths_2,2026-12-23,verifier,paths,,,,,,,"make eco1-paths after make_release
 eco1_rebuild_1,2026-12-23,verifier,eco,,,,,0,,"second clean clone of cc93a88 on a copy of make_release_1's build folder without the ECO's results: make eco1 NUM_CORES=8 04:19 to 04:27; 6_final.odb and 6_final.def equal to make_release_1's byte for byte, GDS equal but its record dates"
 eco1_signoff_3,2026-12-23,verifier,signoff,0.277,0,0.043,,0,280648,"signoff run signoff/verifier_eco1.toml on eco1_rebuild_1, to 04:45: SIGNOFF PASS verifier_eco1, 32 passed; every figure equal to eco1_signoff_2's but the RTL simulation's wall time (26.3 s)"
 views_eco1_3,2026-12-23,verifier,views,,,,,,,"make -j4 views-eco1 on eco1_signoff_3 with no earlier views, 04:51 to 04:53: every views check passes (GDS check, SDC read-back 0.000 ps, inputs); 24 files, 392399410 bytes"
+ci_1716492,2026-12-23,both,ci,,,,,,,"CI (.ci/run) on a clean clone of 1716492 with an empty HOME: 13 passed, 0 failed, 05:04:52 to 05:14:19"
