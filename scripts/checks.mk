@@ -27,10 +27,10 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py --level $(LEVEL) --timeout $(CHECK_TIMEOUT) --work $(CHECKS_WORK)/scan \
 	  $(foreach pattern,$(UNSCANNED),--unscanned '$(pattern)')
 
-# Flat timing reads both levels' final netlists: sign-off's own export, whose names match its SPEF (the flow's
-# 6_final.v leaves the antenna diodes out), else the flow's, written from 6_final.odb where it left no 6_final.v.
-# The top's comes from the sign-off run TOP_SIGNOFF. A run other than build/signoff/verifier (the ECO's top) must
-# give its own netlist and SPEF, since the flow's files would be timed in their place without a word.
+# Flat timing reads both levels' final netlists from sign-off's own export, whose names match its SPEF (the flow's
+# 6_final.v leaves the antenna diodes out), the top's from the sign-off run TOP_SIGNOFF. A missing export fails, since
+# the flow's files would be timed in its place without a word. Earlier stages (DRY_RUN) take the flow's netlist,
+# written from the stage's database where the flow left none.
 # DRY_RUN=1 reads the placed databases without parasitics or a clock tree, which tests the reading and linking
 # only and is never a sign-off result.
 FLAT_STAGE ?= $(if $(filter 1,$(DRY_RUN)),3_place,6_final)
@@ -47,10 +47,9 @@ flat-timing:
 	  signoff=build/signoff/$$([ $$level = head_group ] && echo head_group || echo $(TOP_SIGNOFF)); \
 	  netlist=$(FLAT_RUN_WORK)/$${level}_$(FLAT_STAGE).v; \
 	  rm -f $$netlist; \
-	  if [ "$(FLAT_STAGE)" = 6_final -a -f $$signoff/layout/final.v ]; then \
+	  if [ "$(FLAT_STAGE)" = 6_final ]; then \
+	    [ -f $$signoff/layout/final.v ] || { echo "flat-timing: FAIL: $$signoff/layout/final.v does not exist"; exit 1; }; \
 	    cp $$signoff/layout/final.v $$netlist; \
-	  elif [ $$signoff != build/signoff/$$level ]; then \
-	    echo "flat-timing: FAIL: $$signoff/layout/final.v does not exist"; exit 1; \
 	  elif [ -f $$results/$(FLAT_STAGE).v ]; then \
 	    cp $$results/$(FLAT_STAGE).v $$netlist; \
 	  elif [ -f $$results/$(FLAT_STAGE).odb ]; then \
@@ -66,9 +65,9 @@ flat-timing:
 	  exit $${PIPESTATUS[0]}
 
 # scan_en into every scan-enable pin of both levels, in shift mode with scan_en released and given the chip's budget.
-# The netlists are found as for flat timing. TOP_SIGNOFF (or SCAN_ENABLE_TOP_SIGNOFF) and VERIFIER_VARIANT take the
-# top's files from another sign-off run and flow variant (SCAN_ENABLE_PARTITION_SIGNOFF and HEAD_GROUP_VARIANT the partition's), and
-# SCAN_ENABLE_LEVEL=head_group times the partition alone with its own shift SDC.
+# The netlists are sign-off's exports, as for flat timing. TOP_SIGNOFF (or SCAN_ENABLE_TOP_SIGNOFF) takes the top's
+# files from another sign-off run (SCAN_ENABLE_PARTITION_SIGNOFF the partition's), and SCAN_ENABLE_LEVEL=head_group
+# times the partition alone with its own shift SDC.
 SCAN_ENABLE_LEVEL ?= verifier
 SCAN_ENABLE_PARTITION_SIGNOFF ?= build/signoff/head_group
 SCAN_ENABLE_TOP_SIGNOFF ?= build/signoff/$(TOP_SIGNOFF)
@@ -79,23 +78,11 @@ SCAN_ENABLE_LOG = $(SCAN_ENABLE_WORK)/scan_enable_$(SCAN_ENABLE_RUN).log
 scan-enable:
 	mkdir -p $(SCAN_ENABLE_RUN_WORK)
 	@for level in head_group $(filter verifier,$(SCAN_ENABLE_LEVEL)); do \
-	  if [ $$level = head_group ]; then \
-	    variant=$(HEAD_GROUP_VARIANT); signoff=$(SCAN_ENABLE_PARTITION_SIGNOFF); \
-	  else \
-	    variant=$(VERIFIER_VARIANT); signoff=$(SCAN_ENABLE_TOP_SIGNOFF); \
-	  fi; \
-	  results=build/$$level/results/ihp-sg13g2/$$level/$$variant; \
+	  signoff=$$([ $$level = head_group ] && echo $(SCAN_ENABLE_PARTITION_SIGNOFF) || echo $(SCAN_ENABLE_TOP_SIGNOFF)); \
 	  netlist=$(SCAN_ENABLE_RUN_WORK)/$$level.v; \
 	  rm -f $$netlist; \
-	  if [ -f $$signoff/layout/final.v ]; then \
-	    cp $$signoff/layout/final.v $$netlist; \
-	  elif [ -f $$results/6_final.v ]; then \
-	    cp $$results/6_final.v $$netlist; \
-	  elif [ -f $$results/6_final.odb ]; then \
-	    printf 'read_db %s\nwrite_verilog %s\n' $$results/6_final.odb $$netlist >$(SCAN_ENABLE_RUN_WORK)/write_$$level.tcl; \
-	    timeout $(CHECK_TIMEOUT) openroad -no_init -threads 1 -exit $(SCAN_ENABLE_RUN_WORK)/write_$$level.tcl \
-	      >$(SCAN_ENABLE_RUN_WORK)/write_$$level.log 2>&1 || { echo "scan-enable: FAIL: no netlist from $$results/6_final.odb"; exit 1; }; \
-	  fi; \
+	  [ -f $$signoff/layout/final.v ] || { echo "scan-enable: FAIL: $$signoff/layout/final.v does not exist"; exit 1; }; \
+	  cp $$signoff/layout/final.v $$netlist; \
 	done
 	set -o pipefail; status=0; \
 	PARTITION_NETLIST=$(SCAN_ENABLE_RUN_WORK)/head_group.v TOP_NETLIST=$(SCAN_ENABLE_RUN_WORK)/verifier.v \

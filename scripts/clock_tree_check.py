@@ -66,24 +66,19 @@ def database(level, given):
 
 
 def extracted_spef(level, odb, signoff):
-    """Sign-off's or the flow's extraction of a routed database, if there is one."""
+    """Sign-off's extraction of a final database; None before routing, where placement gives an estimate."""
     signed = ROOT / f"build/signoff/{signoff}/parasitics"
     candidates = [signed / "slow_1p08V_125C.spef", signed / "slow.spef"]
-    # Another sign-off run than the level's own (the ECO's top) must give the parasitics itself, because the flow's
-    # or estimated ones would pass in their place.
-    if signoff != level:
-        if odb.stem != "6_final":
-            fail(f"the parasitics of sign-off run {signoff} belong to a final database, not to {odb}")
-        for path in candidates:
-            if path.exists():
-                return path
-        fail(f"{level} has no slow parasitics in {signed} (sign-off run {signoff})")
+    # Another sign-off run than the level's own (the ECO's top) belongs to a final database only.
+    if signoff != level and odb.stem != "6_final":
+        fail(f"the parasitics of sign-off run {signoff} belong to a final database, not to {odb}")
     if odb.stem != "6_final":
         return None
-    for path in candidates + [odb.parent / "6_final_slow.spef", odb.parent / "6_final.spef"]:
+    # A final database must have sign-off's parasitics, because the flow's would pass in their place.
+    for path in candidates:
         if path.exists():
             return path
-    return None
+    fail(f"{level} has no slow parasitics in {signed} (sign-off run {signoff})")
 
 
 def export(level, odb, work, timeout, signoff):

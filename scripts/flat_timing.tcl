@@ -37,20 +37,15 @@ set libraries [list [input_file "standard cells" [dict get $corner_files cells]]
 puts "flat-timing: libraries from the $liberty_source: [join $libraries {, }]"
 
 # netlists and parasitics of both levels
-# A level's SPEF is sign-off's extraction of the corner when it exists, else the flow's own. PARTITION_SIGNOFF and
-# TOP_SIGNOFF name another sign-off run than the level's own (build/signoff/verifier_eco1 for the ECO's top), and
-# then only that run's SPEF is read, so that a missing extraction fails instead of timing the flow's.
+# A level's SPEF is sign-off's extraction of the corner, from the level's own sign-off run or from the one that
+# PARTITION_SIGNOFF or TOP_SIGNOFF names (build/signoff/verifier_eco1 for the ECO's top). A missing extraction fails,
+# since the flow's own would otherwise be timed in its place. A dry run reads the placed netlists and no SPEF.
 foreach level {head_group verifier} variable {PARTITION TOP} {
-  set variant_name [string toupper $level]_VARIANT
-  set variant [expr {[info exists ::env($variant_name)] ? $::env($variant_name) : "eco"}]
-  set results $root/build/$level/results/ihp-sg13g2/$level/$variant
-  set netlist [expr {[info exists ::env(${variable}_NETLIST)] ? $::env(${variable}_NETLIST) : "$results/6_final.v"}]
-  set netlists($level) [input_file "$level netlist" $netlist]
   set signoff [expr {[info exists ::env(${variable}_SIGNOFF)] ? $::env(${variable}_SIGNOFF) : $level}]
-  set candidates [list $root/build/signoff/$signoff/parasitics/$cell_corner.spef]
-  if {$signoff eq $level} {
-    lappend candidates $results/6_final_$corner.spef $results/6_final.spef
-  }
+  set netlist [expr {[info exists ::env(${variable}_NETLIST)] ? $::env(${variable}_NETLIST) \
+    : "$root/build/signoff/$signoff/layout/final.v"}]
+  set netlists($level) [input_file "$level netlist" $netlist]
+  set candidates [expr {$dry_run ? {} : [list $root/build/signoff/$signoff/parasitics/$cell_corner.spef]}]
   set spef ""
   foreach candidate $candidates {
     if {[file exists $candidate]} {
@@ -63,10 +58,8 @@ foreach level {head_group verifier} variable {PARTITION TOP} {
   }
   if {$spef eq "" && $dry_run} {
     puts "flat-timing: WARNING: no SPEF for $level at $corner, so its wires have no parasitics"
-  } elseif {$spef eq "" && $signoff ne $level} {
-    lappend missing "$level SPEF at $corner (build/signoff/$signoff/parasitics/$cell_corner.spef)"
   } elseif {$spef eq ""} {
-    lappend missing "$level SPEF at $corner (build/signoff/$level/parasitics/$cell_corner.spef or the flow's 6_final.spef)"
+    lappend missing "$level SPEF at $corner (build/signoff/$signoff/parasitics/$cell_corner.spef)"
   } else {
     set spefs($level) [input_file "$level SPEF at $corner" $spef]
   }

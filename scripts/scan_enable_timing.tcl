@@ -46,34 +46,15 @@ if {$level eq "verifier"} {
 puts "scan-enable: libraries from the $liberty_source: [join $libraries {, }]"
 
 # netlists and parasitics
-# A level's flow variant comes from HEAD_GROUP_VARIANT or VERIFIER_VARIANT, else from flow/flow.mk as make would take
-# it. Its SPEF is the one from its sign-off folder at this corner when that exists, else the flow's own.
-proc flow_variant {name} {
-  global root
-  set variable [string toupper $name]_VARIANT
-  set variant [setting $variable ""]
-  if {$variant eq "" && [file exists $root/flow/flow.mk]} {
-    set handle [open $root/flow/flow.mk r]
-    foreach line [split [read $handle] "\n"] {
-      regexp "^\\s*$variable\\s*\\?=\\s*(\\S+)\\s*\$" $line -> variant
-    }
-    close $handle
-  }
-  if {$variant eq ""} {
-    finish 1 "FAIL: no $variable in the environment or in flow/flow.mk"
-  }
-  return $variant
-}
-
+# A level's netlist is sign-off's export and its SPEF sign-off's extraction at this corner, both from its sign-off
+# folder (PARTITION_SIGNOFF, TOP_SIGNOFF); a missing one fails, since the flow's own would otherwise be timed in place.
 set levels [expr {$level eq "verifier" ? {head_group verifier} : {head_group}}]
 foreach name $levels {
   set variable [dict get {head_group PARTITION verifier TOP} $name]
-  set variant [flow_variant $name]
-  set results $root/build/$name/results/ihp-sg13g2/$name/$variant
   set signoff [setting ${variable}_SIGNOFF $root/build/signoff/$name]
-  set netlists($name) [input_file "$name netlist" [setting ${variable}_NETLIST $results/6_final.v]]
+  set netlists($name) [input_file "$name netlist" [setting ${variable}_NETLIST $signoff/layout/final.v]]
   set spef ""
-  foreach candidate [list $signoff/parasitics/$cell_corner.spef $results/6_final_$corner.spef $results/6_final.spef] {
+  foreach candidate [list $signoff/parasitics/$cell_corner.spef] {
     if {[file exists $candidate]} {
       set spef $candidate
       break
@@ -83,7 +64,7 @@ foreach name $levels {
   if {$spef eq "" && $dry_run} {
     puts "scan-enable: WARNING: no SPEF for $name at $corner, so its wires have no parasitics"
   } elseif {$spef eq ""} {
-    lappend missing "$name SPEF at $corner ($signoff/parasitics/$cell_corner.spef or the flow's 6_final.spef)"
+    lappend missing "$name SPEF at $corner ($signoff/parasitics/$cell_corner.spef)"
   } else {
     set spefs($name) [input_file "$name SPEF at $corner" $spef]
   }
