@@ -111,7 +111,9 @@ must be taken again from release 1.1's, since the netlist, the parasitics, the t
 ``make -j4 views-eco1`` writes them into build/views_eco1, the same 24 files as release 1.0's with the same checks
 (views_eco1_3, written afresh from a clean checkout of the release commit: the GDS check passes, and each SDC read back
 gives sign-off's worst slacks within 0.000 ps). Release 1.1 is commit cc93a88, released with the run make_release_1;
-the README lists its figures beside release 1.0's.
+the README lists its figures beside release 1.0's. runs/views_eco1_manifest.txt is the views' MANIFEST (size and
+SHA-256 of each file) as make_release_2 wrote it from an empty build folder: a rebuild gives the same files but for
+the SPEF's ``*DATE`` lines and the GDS's record dates.
 
 AHB
 ---

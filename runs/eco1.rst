@@ -149,4 +149,5 @@ Open
 * The runs above were started one by one on the build folder of make_signoff_7, from commits of the ECO's work. The
   whole ``make release`` (``make signoff``, the release bars and the views) later ran from a clean checkout of the
   release commit, and the ECO's stage was rebuilt from a second one with the same database byte for byte
-  (make_release_1 and eco1_rebuild_1, runs/make_release_1.rst).
+  (make_release_1 and eco1_rebuild_1, runs/make_release_1.rst), and at 2e30006 the whole target rebuilt both releases
+  from an empty build folder on a replacement machine with the same figures (make_release_2, runs/make_release_2.rst).

@@ -176,3 +176,21 @@ eco1_rebuild_1,2026-12-23,verifier,eco,,,,,0,,"second clean clone of cc93a88 on 
 eco1_signoff_3,2026-12-23,verifier,signoff,0.277,0,0.043,,0,280648,"signoff run signoff/verifier_eco1.toml on eco1_rebuild_1, to 04:45: SIGNOFF PASS verifier_eco1, 32 passed; every figure equal to eco1_signoff_2's but the RTL simulation's wall time (26.3 s)"
 views_eco1_3,2026-12-23,verifier,views,,,,,,,"make -j4 views-eco1 on eco1_signoff_3 with no earlier views, 04:51 to 04:53: every views check passes (GDS check, SDC read-back 0.000 ps, inputs); 24 files, 392399410 bytes"
 ci_1716492,2026-12-23,both,ci,,,,,,,"CI (.ci/run) on a clean clone of 1716492 with an empty HOME: 13 passed, 0 failed, 05:04:52 to 05:14:19"
+make_release_2,2026-12-23,both,release,0.277,0,0.043,,0,,"make release NUM_CORES=8 from a clean clone of 2e30006 with an empty build folder on a replacement machine, 05:37:06 to 07:37:31, exit 0: both levels of release 1.0 from synthesis, the top's ECO rounds, release 1.1's ECO, every sign-off, the release bars and views-eco1; SIGNOFF PASS everywhere, every project check passes on both tops, every figure equal to make_release_1's (runs/make_release_2.rst)"
+hg_signoff_12,2026-12-23,head_group,signoff,0.180,0,0.040,,0,,"in make_release_2: SIGNOFF PASS head_group, 30 passed; 42.97 mW; mutants 29/30 and 18/20; RTL simulation 9.5 s"
+verifier_signoff_10,2026-12-23,verifier,signoff,0.210,0,0.044,,0,,"in make_release_2: SIGNOFF PASS verifier, 31 passed; 196.38 mW; 12996 synthesized cells; RTL simulation 10.4 s; antenna note on the partition's inputs unchanged"
+eco1_signoff_4,2026-12-23,verifier,signoff,0.277,0,0.043,,0,280648,"in make_release_2: SIGNOFF PASS verifier_eco1, 32 passed; frozen 68 added, 0 removed, resized or moved, 209 nets rerouted; 196.40 mW; 13295 synthesized cells; mutants 30/30, 19/20; RTL simulation 12.5 s"
+flat_10,2026-12-23,both,flat,0.056,0,0.015,,,,"flat timing of release 1.0's top in make_release_2, on sign-off's netlists and SPEF only: platform slow +0.210/+0.141, fast +2.619/+0.044; kit slow +0.056/+0.103, fast +2.537/+0.015; recovery +3.092, removal +0.618 ns at slow; as flat_9"
+flat_eco1_3,2026-12-23,both,flat,0.138,0,0.015,,,,"flat timing of release 1.1's top in make_release_2: platform slow +0.277/+0.137, fast +2.621/+0.043; kit slow +0.138/+0.098, fast +2.537/+0.015; as flat_eco1_2"
+clock_9,2026-12-23,both,clock,,,,,,,"clock-tree check of release 1.0's top in make_release_2, on sign-off's slow SPEF: core_clk 2.856 to 3.546 ns (skew 0.690), wr_clk 0.119, rd_clk 0.087 to 0.088, hclk 0.011; pass, as clock_8"
+clock_eco1_3,2026-12-23,both,clock,,,,,,,"clock-tree check of release 1.1's top in make_release_2: core_clk 2.856 to 3.546 ns (skew 0.690) over 27494 flops, hclk 0.008; pass, as clock_eco1_2"
+scan_enable_4,2026-12-23,both,scan_enable,6.547,,0.598,,,,"scan-enable timing of release 1.0's top in make_release_2: 32579 pins and 248 clock gates, setup +6.547 ns slow, hold +0.598 ns fast; 43500 tree pins, worst slew 1.511 ns slow; pass, as scan_enable_3"
+scan_enable_eco1_3,2026-12-23,both,scan_enable,6.547,,0.598,,,,"scan-enable timing of release 1.1's top in make_release_2: as scan_enable_4; pass at both corners"
+antenna_verifier_10,2026-12-23,verifier,antenna,,,,,,,"strict antenna reading of release 1.0's GDS in make_release_2: pass at 220, three gates over 200 (201.67, 200.85, 200.10), as antenna_verifier_9"
+antenna_eco1_3,2026-12-23,verifier,antenna,,,,,,,"strict antenna reading of release 1.1's GDS in make_release_2: pass at 220, the same three gates over 200, as antenna_eco1_2"
+release_hg_4,2026-12-23,head_group,release,0.180,0,0.040,,0,,"in make_release_2, to 07:32: signoff run signoff/head_group.toml --release: SIGNOFF PASS head_group, 30 passed"
+release_verifier_eco1_3,2026-12-23,verifier,release,0.277,0,0.043,,0,,"in make_release_2, to 07:36: signoff run signoff/verifier_eco1.toml --release: SIGNOFF PASS verifier_eco1, 32 passed; record equal to runs/signoff.csv"
+views_eco1_4,2026-12-23,verifier,views,,,,,,,"make -j4 views-eco1 in make_release_2, all written afresh, to 07:37: 24 files, 392399410 bytes; GDS check, SDC read-back 0.000 ps, inputs pass; MANIFEST copied to runs/views_eco1_manifest.txt"
+eco1_paths_3,2026-12-23,verifier,paths,,,,,,,"make eco1-paths after make_release_2: address decode +0.210 (1.0) and +0.277 ns (1.1), count log leg +6.142 and +5.967 ns; as eco1_paths_2"
+signed_inputs_negative_1,2026-12-23,both,checks,,,,,,,"scripts/signed_inputs_negative.sh on make_release_2's build folder: 10 of 10 cases (the top's or the partition's export or SPEF missing) fail flat-timing, scan-enable and clock-tree with the file named; with release 1.1's versions of the three checks it exits 1 with 3 of 10: four cases pass on the flow's SPEF and three fail on the flow's netlist against sign-off's SPEF (runs/make_release_2.rst)"
+signed_inputs_negative_2,2026-12-23,both,checks,,,,,,,"scripts/signed_inputs_negative.sh again on make_release_2's build folder with the committed checks put back: 10 of 10; partition's sign-off files unchanged by SHA-256"

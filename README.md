@@ -22,7 +22,10 @@ status 0) with every figure equal to release 1.0's. `make release NUM_CORES=8` f
 (make_release_1, 2 h 04 min on make_signoff_7's build folder, exit status 0) then gave SIGNOFF PASS for the partition,
 both tops and both release bars (head_group 30 passed, verifier_eco1 32 passed), every project check passing on
 release 1.0's and release 1.1's tops, and the ECO's hand-off views; a second clean checkout rebuilt the ECO's database
-byte for byte from the committed files (eco1_rebuild_1). The strict antenna reading of the top's
+byte for byte from the committed files (eco1_rebuild_1). On a replacement machine with no build folder,
+`make release NUM_CORES=8` from a clean checkout of 2e30006 (release 1.1 with three checks made stricter, below)
+rebuilt both releases from nothing and gave every one of those verdicts and figures again (make_release_2, 2 h 00 min,
+exit status 0). The strict antenna reading of the top's
 GDS passes at the ratio of 220 that sign-off's notes on the kit let stand for it, and lists three gates over the kit's
 200 (201.67, 200.85 and 200.10); they stay in `signoff/pending` as antenna_strict, whose reason starts with 'tool:',
 because sign-off's own antenna check, which passes, cannot see behind the partition's abstract. The partition is
@@ -103,6 +106,7 @@ of the same commit, with the same database byte for byte.
 | Project checks, both tops | flat_9, flat_eco1_2, clock_8, clock_eco1_2, scan_enable_3, scan_enable_eco1_2, antenna_verifier_9, antenna_eco1_2 | all pass: xprop, scan shift, channels, floorplan, utilization, strict antenna reading, flat timing at both corners with both Liberty revisions, clock tree, scan enable |
 | Hand-off views of release 1.1's top | views_eco1_2, views_eco1_3 | 24 files, 392,399,410 bytes; GDS check, SDC read-back (0.000 ps) and inputs pass |
 | ECO stage rebuilt from the commit | eco1_rebuild_1, eco1_signoff_3 | 6_final.odb and 6_final.def equal to make_release_1's byte for byte; SIGNOFF PASS verifier_eco1, 32 passed |
+| Both releases rebuilt from an empty build folder, at 2e30006 | make_release_2 (runs/make_release_2.rst) | `make release NUM_CORES=8`, 2 h 00 min, exit status 0: SIGNOFF PASS head_group 30, verifier 31, verifier_eco1 32 and both release bars; every project check passes on both tops; every figure equal to make_release_1's |
 
 Release 1.1 changes one behaviour of release 1.0: a LOG read of an entry not yet written since the core reset returns
 0 instead of the SRAM's uninitialized word, which a chip-level simulation saw as an unknown on `hrdata`. The interface
@@ -150,9 +154,11 @@ release bars and the hand-off views. Open:
   both tops).
 * The bench proves that a LOG read of the entry at the pointer changes its outcome once, between two adjacent request
   cycles, but not which two core cycles those are (runs/eco1.rst).
-* With `TOP_SIGNOFF=verifier`, release 1.0's flat timing takes the flow's netlist where sign-off's export is missing,
-  without failing; the ECO's checks fail instead. In make_release_1 both levels' netlists were sign-off's exports
-  (compared byte for byte).
+* Closed after the release, at 2e30006: up to release 1.1, flat timing, scan-enable timing and the clock-tree check of
+  release 1.0's top took the flow's netlist or SPEF where sign-off's was missing, without failing (the scan-enable
+  check passed on the flow's SPEF in a test of release 1.1's scripts). They now read sign-off's files only and fail
+  where one is missing, 10 of 10 cases in scripts/signed_inputs_negative.sh (signed_inputs_negative_1). In
+  make_release_1 and make_release_2 every one of their runs read sign-off's files.
 
 ## RTL freeze
 
@@ -235,7 +241,9 @@ Where `signoff` does not measure a target, a script of the project's own does, a
 `scripts/scan_shift.py` (a shift through every chain of the final netlists), `scripts/flat_timing.tcl` (both levels flat
 in sta, with recovery and removal by reset source), `scripts/scan_enable_timing.tcl` (scan_en to the scan-enable pin of
 every scan flop and clock gate of both levels flat, in shift mode with scan_en released from case analysis),
-`scripts/clock_tree_check.py` (insertion and skew across the levels), `scripts/utilization.py` (routed standard-cell
+`scripts/clock_tree_check.py` (insertion and skew across the levels; these three read a final database's netlist and
+parasitics from sign-off's export and extraction only, and fail where one is missing, which
+`scripts/signed_inputs_negative.sh` shows on a finished build folder), `scripts/utilization.py` (routed standard-cell
 utilization and the die that 54% would need), `scripts/channel_check.py`, `scripts/antenna_check.py` (antennas in the
 top's GDS by a stricter reading of the kit's deck, since sign-off's antenna check reads the routed database and the
 partition's abstract carries no antenna values; it fails on a cumulative metal ratio over 220, which sign-off's notes on
