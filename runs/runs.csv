@@ -194,3 +194,4 @@ views_eco1_4,2026-12-23,verifier,views,,,,,,,"make -j4 views-eco1 in make_releas
 eco1_paths_3,2026-12-23,verifier,paths,,,,,,,"make eco1-paths after make_release_2: address decode +0.210 (1.0) and +0.277 ns (1.1), count log leg +6.142 and +5.967 ns; as eco1_paths_2"
 signed_inputs_negative_1,2026-12-23,both,checks,,,,,,,"scripts/signed_inputs_negative.sh on make_release_2's build folder: 10 of 10 cases (the top's or the partition's export or SPEF missing) fail flat-timing, scan-enable and clock-tree with the file named; with release 1.1's versions of the three checks it exits 1 with 3 of 10: four cases pass on the flow's SPEF and three fail on the flow's netlist against sign-off's SPEF (runs/make_release_2.rst)"
 signed_inputs_negative_2,2026-12-23,both,checks,,,,,,,"scripts/signed_inputs_negative.sh again on make_release_2's build folder with the committed checks put back: 10 of 10; partition's sign-off files unchanged by SHA-256"
+ci_16c6aa5,2026-12-23,both,ci,,,,,,,"CI (.ci/run) on a clean clone of 16c6aa5 with an empty HOME: 13 passed, 0 failed, 08:15:50 to 08:22:45"
