@@ -66,11 +66,20 @@ $(eval $(call eco_round,verifier,VERIFIER_FLOW,eco,eco2))
 $(eval $(call eco_round,verifier,VERIFIER_FLOW,eco2,eco3))
 
 # one timing view per corner, each in a session of its own
-$(head_group_eco_RESULTS)/head_group_fast.lib: $(head_group_eco_RESULTS)/6_final.gds
+# The abstract that the top's flow and sign-off read is then written again by scripts/views_lef.tcl, as the hand-off
+# abstract is, with each pin's antenna areas from the routed partition, so that the top's antenna repair and check
+# count the gates and drivers behind the partition's pins.
+$(head_group_eco_RESULTS)/head_group_fast.lib: $(head_group_eco_RESULTS)/6_final.gds scripts/views_lef.tcl
 	for corner in slow typ fast; do \
 	  $(head_group_eco_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; \
 	  sed -i "s/^library (head_group)/library (head_group_$$corner)/" $(head_group_eco_RESULTS)/head_group_$$corner.lib; \
 	done
+	rm -f $(head_group_eco_RESULTS)/head_group.lef.partial
+	VIEWS_ODB=$(head_group_eco_RESULTS)/6_final.odb VIEWS_OUTPUT=$(head_group_eco_RESULTS)/head_group.lef.partial \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/views_lef.tcl \
+	  | tee build/head_group/logs/ihp-sg13g2/head_group/eco/abstract_antenna.log
+	grep -q "^views-lef: head_group," build/head_group/logs/ihp-sg13g2/head_group/eco/abstract_antenna.log
+	mv $(head_group_eco_RESULTS)/head_group.lef.partial $(head_group_eco_RESULTS)/head_group.lef
 
 .PHONY: eco-head_group eco-verifier
 eco-head_group: $(head_group_eco_RESULTS)/head_group_fast.lib

@@ -1,6 +1,5 @@
-# Antenna repair with a margin
-# The flow's repair after global route and detailed route holds each gate to the ratio itself, and detailed routes
-# come out longer than their guides. A gate at 200.3 was found in the top's GDS, so diodes go in here down to
-# 10% under the limit.
+# Antenna repair after global route
+# The margin acts only on the partial ratios, which the kit leaves at 0 on the metals, so this repair holds each gate
+# to the kit's cumulative ratio of 200 itself. The margin on the cumulative ratio comes with the last repair of
+# detailed routing (flow/common/antenna_final.tcl).
 repair_antennas -iterations 5 -ratio_margin 10
-check_placement -verbose

@@ -192,6 +192,9 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route {*}$route_arguments
   incr rounds
 }
+# The round ends as detailed routing does, with a repair below the kit's ratio and another route.
+set ::antenna_route_arguments $route_arguments
+source $::env(ANTENNA_FINAL_TCL)
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # fill and write

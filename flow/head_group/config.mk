@@ -58,6 +58,12 @@ export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = flow/head_group/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = core_clk rd_clk wr_clk
+# Spare cells (flow/common/spares.tcl), after global placement: 36 clusters, 9 columns by 4 rows. The first column's
+# four clusters take the stream clocks, wr_clk in its lower two beside the written stream's FIFO and rd_clk in its
+# upper two beside the readback's; every other spare flop takes the ungated core_clk.
+export POST_GLOBAL_PLACE_TCL = flow/common/spares.tcl
+export SPARE_GRID = 9 4
+export SPARE_CLOCKS = 0 0 wr_clk 0 1 wr_clk 0 2 rd_clk 0 3 rd_clk
 export PRE_DETAIL_PLACE_TCL = flow/head_group/port_diodes.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
 
@@ -80,5 +86,10 @@ export POST_GLOBAL_ROUTE_TCL = flow/common/antenna_margin.tcl
 export GRT_HOLD_SLACK_MARGIN = 0.08
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# The last antenna step of detailed routing repairs every gate over 95% of the kit's cumulative ratio, whatever the
+# flow's own repairs found, and routes again (flow/common/antenna_final.tcl); the ECO rounds end the same way.
+export ANTENNA_FINAL_TCL = flow/common/antenna_final.tcl
+export POST_DETAIL_ROUTE_TCL = $(ANTENNA_FINAL_TCL)
+export ANTENNA_FINAL_MARGIN = 5
 # Plain fill only, since the decap cells break M1.b next to some cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

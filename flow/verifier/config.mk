@@ -71,6 +71,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = flow/verifier/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = core_clk hclk
+# Spare cells (flow/common/spares.tcl), after global placement: 12 clusters up the east strip, one every 355 um of
+# its height, their flops on the ungated core_clk.
+export POST_GLOBAL_PLACE_TCL = flow/common/spares.tcl
+export SPARE_GRID = 1 12
+export SPARE_EAST_OF = head_group
 export PRE_DETAIL_PLACE_TCL = flow/verifier/strip_cells.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
 
@@ -90,4 +95,7 @@ export PRE_GLOBAL_ROUTE_TCL = flow/verifier/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/antenna_margin.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export ANTENNA_FINAL_TCL = flow/common/antenna_final.tcl
+export POST_DETAIL_ROUTE_TCL = $(ANTENNA_FINAL_TCL)
+export ANTENNA_FINAL_MARGIN = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
