@@ -124,7 +124,7 @@ Offset          Name                     Access Reset       Meaning
 + 0x14          CLOCK_STOPS{g}           RW     0           times the group stopped (rd_clk{g} or wr_clk, overlapping stops once)
 + 0x18          DROPPED_HEADERS{g}       RW     0           readback headers that matched no written pair
 0x200 + 4n      THRESHOLD{n}             RW     3           bits 2:0, rewrite threshold of track n = 8g + t
-0x800 + 4e      LOG{e}                   RO     0           count log entry e, 0 to 511 (release 1.0: unknown)
+0x800 + 4e      LOG{e}                   RO     0           count log entry e, 0 to 511
 =============== ======================== ====== =========== ================================================
 
 The counters count up and wrap at 2^32. A write of any value clears a counter. A counter event in the same cycle as the
@@ -140,7 +140,7 @@ the core reset reads as 0: until LOG_POINTER first wraps from 511 to 0, a read o
 or above LOG_POINTER, and every entry reads as written once it has wrapped. A read is judged against LOG_POINTER as it
 stands when the read reaches the log SRAM, after any log write that the read waited for (see "Where requests meet"),
 so an entry written in the same core_clk cycle as the read's request is returned, and one written in any later cycle is
-not. Release 1.0 returns the SRAM's uninitialized contents for such an entry, which a simulation sees as unknown.
+not. Releases before 1.1 returned the SRAM's uninitialized contents for an entry not yet written.
 
 Access timing
 -------------
@@ -172,9 +172,10 @@ Log write and AHB read of one log SRAM           The log write goes first, and t
 Log write and AHB read of different SRAMs        Both go in the same cycle.
 AHB read of LOG{e} at LOG_POINTER before the     A log write to entry e in the cycle of the read's request goes first,
 first wrap, and a log write to entry e           and the read returns that entry. A log write to e in any later cycle
-                                                 comes after the read, which returns 0 (release 1.0: the SRAM's
-                                                 uninitialized word). After the first wrap the read returns the
-                                                 entry of the previous lap instead of 0.
+                                                 comes after the read, which returns 0. After the first wrap the
+                                                 read returns the entry of the previous lap instead of 0.
+AHB read of LOG_POINTER and a log write          A log write in the cycle of the read's request is not yet counted.
+                                                 One in any earlier cycle is.
 Counter event and clearing write                 The counter reads 1 afterwards.
 A stop or reset while a pair is graded           The pair keeps its place and leaves with ``lost`` set. It gets
                                                  one verdict.

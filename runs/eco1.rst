@@ -145,7 +145,9 @@ Open
 
 * The bench sees the core's cycles only through the ports. Its sweeps prove that the outcome of a read of the entry
   at the pointer changes once, between two requests less than a core period apart, but not which two core cycles
-  those are. A design that judged the pointer one cycle late would pass it.
+  those are. A design that judged the pointer one cycle late would pass it. This is now closed by reads of LOG_POINTER
+  placed against the same log writes, which put the change at a request in the cycle of the write (bench_1), and
+  designs that take the read one cycle late or early fail them (faults_2).
 * The runs above were started one by one on the build folder of make_signoff_7, from commits of the ECO's work. The
   whole ``make release`` (``make signoff``, the release bars and the views) later ran from a clean checkout of the
   release commit, and the ECO's stage was rebuilt from a second one with the same database byte for byte

@@ -17,10 +17,11 @@ SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 MESSAGE_KINDS = {"ERROR", "VERDICT", "REPLAY", "READ", "SUMMARY"}
 SUMMARY = re.compile(r"XPROP SUMMARY errors (\d+) checks (\d+) verdicts (\d+) replay_words (\d+) replays (\d+) reads (\d+)$")
 
-# the bench's traffic: two groups of eight pairs, two of them replayed, and five register reads
+# the bench's traffic: two groups of eight pairs, two of them replayed, and ten register reads, five of them of
+# count log entries
 EXPECTED_VERDICTS = 16
 EXPECTED_REPLAYS = 2
-EXPECTED_READS = 5
+EXPECTED_READS = 10
 
 
 def fail(message):

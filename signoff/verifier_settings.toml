@@ -1,4 +1,4 @@
-# Modes, macros and timing settings of the top, shared by release 1.0 (verifier) and its ECO (verifier_eco1)
+# Modes, macros, timing settings and planted faults of the top
 
 [[mode]]
 name = "func"
@@ -98,3 +98,14 @@ name = ["verdict_*", "replay_*"]
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# Each fault moves the cycle in which a LOG read goes to the SRAM, and so the LOG_POINTER it is judged on, by one
+# cycle (late, and early by taking the SRAM ahead of the log write). The LOG sweeps alone pass both, so the run that
+# holds the LOG reads must fail on its reads placed against LOG_POINTER.
+[[fault]]
+patch = "tests/faults/log_read_late.patch"
+fails = "bench:run/test=ahb"
+
+[[fault]]
+patch = "tests/faults/log_read_early.patch"
+fails = "bench:run/test=ahb"

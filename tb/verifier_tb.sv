@@ -6,7 +6,7 @@ module verifier_tb;
 
   import rwv_pkg::*;
 
-  localparam int MAX_PAIRS = 2048;
+  localparam int MAX_PAIRS = 4096;
   localparam int MAX_SEGMENTS = 4096;
   localparam int QUEUE_DEPTH = 16;
   localparam int RECORD_BYTES = 1024;
@@ -3813,6 +3813,9 @@ module verifier_tb;
     expect_reg(REG_CONTROL, 32'hF, 32'hFFFF_FFFF, "CONTROL after core reset");
     expect_reg(REG_LOG_POINTER, 32'h0, 32'h00FF_01FF, "LOG_POINTER after core reset");
     expect_reg(REG_THRESHOLD + 12'h8, 32'h3, 32'h7, "THRESHOLD2 after core reset");
+
+    // count log entries not yet written
+    run_log_unwritten();
   endtask
 
   task automatic run_stop_readback();
@@ -4169,6 +4172,496 @@ module verifier_tb;
     end
     $display("NOTE slow readbacks ended at written bytes %0d to %0d of the third later pair, %0d aged while reading",
              ended_first, ended_last, aged);
+  endtask
+
+  // Count log against the core reset. The log is first filled, so that every SRAM word holds a verdict that the core
+  // reset must hide. Every entry is then read right after the reset, part-way through the first lap and past the
+  // first wrap, and reads of LOG_POINTER and of the entry at LOG_POINTER are placed against the log write of that
+  // entry.
+  localparam int LOG_SWEEP_POINTS = 40;
+  localparam int LOG_SWEEP_MOST = 64;
+  localparam int LOG_SWEEP_HELD = 2;
+  localparam real LOG_SWEEP_FIRST_NS = -40.0;
+  localparam real LOG_SWEEP_LEAD_NS = 100.0;
+  localparam int LOG_SLOT_FIRST = -4;
+  localparam int LOG_SLOT_LAST = 3;
+  localparam int LOG_SLOTS = LOG_SLOT_LAST - LOG_SLOT_FIRST + 1;
+
+  // Lanes 0 to verdicts % 32 - 1 take one pair more than the others. Each pair is cut by the next header of its lane,
+  // the last of each lane by a written-stream reset, so that each gets a lost verdict without replay.
+  task automatic log_burst(int verdicts);
+    bit busy;
+    burst_gap = 6;
+    burst_last_none = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int t = 0; t < TRACKS; t++) begin
+        burst_slot[g][t] = w_slot[g] + 1;
+        burst_left[g][t] = verdicts / (GROUPS * TRACKS) + ((g * TRACKS + t) < verdicts % (GROUPS * TRACKS) ? 1 : 0);
+      end
+    end
+    do begin
+      @(posedge wr_clk);
+      busy = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int t = 0; t < TRACKS; t++) begin
+          busy |= burst_left[g][t] != 0;
+        end
+      end
+    end while (busy);
+    repeat (4) @(posedge wr_clk);
+    written_reset(400.0);
+  endtask
+
+  task automatic log_core_reset();
+    @(posedge core_clk);
+    #(1.7);
+    core_reset_assert();
+    repeat (6) @(posedge core_clk);
+    #(5.3);
+    core_rst_n = 1'b1;
+    wait (core_released);
+    #(1000.0);
+  endtask
+
+  // every entry against the verdicts seen since the core reset: the latest verdict of the entry, or 0
+  task automatic check_log_all(string when);
+    logic [31:0] data;
+    logic [31:0] expected;
+    int          k;
+    int          unwritten;
+    expect_reg(REG_LOG_POINTER, {8'h00, 8'((log_count / LOG_ENTRIES) & 255), 7'h00, 9'(log_count % LOG_ENTRIES)},
+               32'h00FF_01FF, $sformatf("LOG_POINTER %s", when));
+    unwritten = 0;
+    for (int e = 0; e < LOG_ENTRIES; e++) begin
+      k = -1;
+      expected = 32'h0;
+      if (e < log_count) begin
+        k = e + LOG_ENTRIES * ((log_count - 1 - e) / LOG_ENTRIES);
+        expected = {8'((k / LOG_ENTRIES) & 255), log_verdict[k % LOG_HISTORY]};
+      end else begin
+        unwritten++;
+      end
+      reg_read(REG_LOG + 12'(4 * e), data);
+      if (data !== expected) begin
+        report_error($sformatf("LOG%0d reads %08h %s (LOG_POINTER %0d, wrap count %0d), expected %08h, %s", e, data,
+                               when, log_count % LOG_ENTRIES, log_count / LOG_ENTRIES, expected,
+                               k < 0 ? "not written since the core reset" : verdict_text(expected[23:0])));
+      end
+    end
+    $display("NOTE every count log entry read %s: %0d hold verdicts, %0d not written since the core reset", when,
+             LOG_ENTRIES - unwritten, unwritten);
+  endtask
+
+  // verdicts wait for the reads: the east link's skid buffer fills and logs two, the rest wait in the partitions
+  task automatic log_hold(int verdicts, output int base);
+    logic [31:0] pointer;
+    verdict_hold = 1'b1;
+    repeat (4) @(posedge core_clk);
+    log_burst(verdicts);
+    #(2000.0);
+    reg_read(REG_LOG_POINTER, pointer);
+    base = 512 * int'(pointer[23:16]) + int'(pointer[8:0]);
+    if (base < log_count || base > log_count + 4) begin
+      report_error($sformatf("LOG_POINTER reads %08h with the verdict link held, %0d verdicts seen", pointer, log_count));
+    end
+  endtask
+
+  task automatic log_release(string name, int needed, output bit complete);
+    verdict_hold = 1'b0;
+    wait_verdicts(20000.0);
+    expect_reg(REG_LOG_POINTER, {8'h00, 8'((log_count / LOG_ENTRIES) & 255), 7'h00, 9'(log_count % LOG_ENTRIES)},
+               32'h00FF_01FF, $sformatf("LOG_POINTER after sweep %s", name));
+    complete = log_count >= needed;
+    if (!complete) begin
+      report_error($sformatf("bench schedule: sweep %s ends with %0d verdicts seen, %0d needed", name, log_count,
+                             needed));
+    end
+  endtask
+
+  // One register read against the log write of one verdict. verdict_ready is high on one core edge, which releases
+  // one verdict at the pins and lets the next in, and so logs it. The offset of the read is the time of the hclk
+  // edge that takes its address phase less that of this core edge. That hclk edge is the one of the next five whose
+  // offset lies closest to target, since hclk and core_clk edges meet in five phases. c_ref and h_ref are the times
+  // of any core_clk and hclk edge.
+  task automatic log_point(string name, int k, real c_ref, real h_ref, real target, logic [11:0] address,
+                           output bit placed, output real offset, output logic [31:0] data);
+    logic [31:0] read_data;
+    bit          error;
+    int          cycles;
+    int          seen;
+    int          taken;
+    real         now;
+    real         s;
+    real         p;
+    real         s_best;
+    real         p_best;
+    real         miss;
+    real         miss_best;
+    real         s_act;
+    real         p_act;
+    offset = 0.0;
+    data = 32'h0;
+
+    now = $realtime;
+    miss_best = 1.0e9;
+    s_best = 0.0;
+    p_best = 0.0;
+    for (int j = 0; j < 5; j++) begin
+      s = h_ref + ($ceil((now + LOG_SWEEP_LEAD_NS - h_ref) / hclk_period) + j) * hclk_period;
+      p = c_ref + $floor((s - target - c_ref) / core_period + 0.5) * core_period;
+      miss = s - p - target;
+      miss = miss < 0.0 ? -miss : miss;
+      if (miss < miss_best) begin
+        miss_best = miss;
+        s_best = s;
+        p_best = p;
+      end
+    end
+    placed = p_best - 1.5 * core_period >= now + 1.0 && s_best - hclk_period + 1.0 >= now + 1.0;
+    if (!placed) begin
+      report_error($sformatf("bench schedule: sweep %s point %0d cannot be placed", name, k));
+      return;
+    end
+
+    seen = verdicts_seen;
+    s_act = 0.0;
+    p_act = 0.0;
+    read_data = 32'h0;
+    error = 1'b0;
+    cycles = 0;
+    fork
+      begin
+        #(p_best - 1.5 * core_period - $realtime);
+        verdict_hold = 1'b0;
+        #(p_best - 0.5 * core_period - $realtime);
+        verdict_hold = 1'b1;
+        @(posedge core_clk);
+        p_act = $realtime;
+      end
+      begin
+        #(s_best - hclk_period + 1.0 - $realtime);
+        ahb_transfer(1'b0, address, 32'h0, 3'd2, 1'b1, read_data, error, cycles);
+      end
+      begin
+        #(s_best - hclk_period + 1.0 - $realtime);
+        @(posedge hclk);
+        s_act = $realtime;
+      end
+    join
+    #(2.0 * core_period);
+    taken = verdicts_seen - seen;
+    if (taken != 1) begin
+      report_error($sformatf("bench schedule: sweep %s point %0d releases %0d verdicts", name, k, taken));
+    end
+    if (error || cycles > ACCESS_LIMIT) begin
+      report_error($sformatf("read of %03h in sweep %s: error %0d, %0d hclk cycles", address, name, error, cycles));
+    end
+    offset = s_act - p_act;
+    data = read_data;
+  endtask
+
+  // Reads of the entry at LOG_POINTER, each against the log write of that entry. The cycle in which the read's
+  // request reaches the core, less that of the log write, steps up by one as the offset grows by a core period, so
+  // offsets a fifth of a core period apart put several reads in each cycle of a window of several cycles. A read
+  // must return either the entry's word before the write (0, or the previous lap's after the first wrap) or the new
+  // entry, and taken in order of offset the outcome changes once, from the old word to the new entry. The last old
+  // and first new reads are less than a core period apart, so their requests came in adjacent cycles. Which cycles
+  // these are is left to log_cycle_check. A read of fixed_entry, if the sweep has one, is made at fixed_ns.
+  // known_old and known_new, if known_old < known_new, are the last old and first new offsets of an earlier sweep,
+  // which this one must agree with.
+  task automatic log_sweep(string name, int points, real first_ns, int fixed_entry, real fixed_ns, real known_old,
+                           real known_new, output real last_old, output real first_new);
+    logic [31:0] new_word;
+    logic [31:0] old_word;
+    bit          placed;
+    bit          complete;
+    int          base;
+    int          index;
+    int          olds;
+    int          news;
+    int          changes;
+    int          previous;
+    int          fixed_point;
+    real         c_ref;
+    real         h_ref;
+    real         target;
+    real         gap_most;
+    real         old_last;
+    real         d [LOG_SWEEP_MOST];
+    logic [31:0] read [LOG_SWEEP_MOST];
+    int          kind [LOG_SWEEP_MOST];
+    int          order [LOG_SWEEP_MOST];
+    string       outcome;
+    last_old = 0.0;
+    first_new = 0.0;
+    old_last = 0.0;
+    fixed_point = -1;
+
+    log_hold(LOG_SWEEP_HELD * GROUPS * TRACKS, base);
+    @(posedge core_clk);
+    c_ref = $realtime;
+    @(posedge hclk);
+    h_ref = $realtime;
+    for (int k = 0; k < points; k++) begin
+      index = base + k;
+      target = first_ns + k * core_period / 5.0;
+      if (index % LOG_ENTRIES == fixed_entry) begin
+        target = fixed_ns;
+        fixed_point = k;
+      end
+      log_point(name, k, c_ref, h_ref, target, REG_LOG + 12'(4 * (index % LOG_ENTRIES)), placed, d[k], read[k]);
+      if (!placed) begin
+        points = k;
+        break;
+      end
+    end
+    log_release(name, base + points, complete);
+    if (!complete) begin
+      return;
+    end
+    // each read against the entry before and after its write, then in order of offset
+    for (int k = 0; k < points; k++) begin
+      index = base + k;
+      new_word = {8'((index / LOG_ENTRIES) & 255), log_verdict[index % LOG_HISTORY]};
+      old_word = 32'h0;
+      if (index >= LOG_ENTRIES) begin
+        old_word = {8'(((index - LOG_ENTRIES) / LOG_ENTRIES) & 255), log_verdict[(index - LOG_ENTRIES) % LOG_HISTORY]};
+      end
+      kind[k] = 2;
+      if (read[k] === new_word) begin
+        kind[k] = 1;
+      end else if (read[k] === old_word) begin
+        kind[k] = 0;
+      end else begin
+        outcome = index >= LOG_ENTRIES ? "previous lap" : "not yet written";
+        report_error($sformatf("LOG%0d read at offset %0.3f ns (sweep %s) reads %08h, expected %08h (%s) or the new entry %08h",
+                               index % LOG_ENTRIES, d[k], name, read[k], old_word, outcome, new_word));
+      end
+      if (known_old < known_new && ((d[k] <= known_old && kind[k] != 0) || (d[k] >= known_new && kind[k] != 1))) begin
+        report_error($sformatf("LOG%0d read at offset %0.3f ns (sweep %s) reads %08h, but an earlier sweep gave the word before the write up to %0.3f ns and the new entry from %0.3f ns",
+                               index % LOG_ENTRIES, d[k], name, read[k], known_old, known_new));
+      end
+      order[k] = k;
+      for (int m = k; m > 0 && d[order[m - 1]] > d[order[m]]; m--) begin
+        order[m] = order[m - 1];
+        order[m - 1] = k;
+      end
+    end
+    olds = 0;
+    news = 0;
+    changes = 0;
+    previous = -1;
+    gap_most = 0.0;
+    for (int m = 0; m < points; m++) begin
+      int k;
+      k = order[m];
+      if (m > 0 && d[k] - d[order[m - 1]] > gap_most) begin
+        gap_most = d[k] - d[order[m - 1]];
+      end
+      // the change as later sweeps take it: the last read before the first new entry, whatever it returned
+      if (kind[k] != 1 && news == 0) begin
+        last_old = d[k];
+      end
+      if (kind[k] == 2) begin
+        continue;
+      end
+      if (previous >= 0 && kind[k] != previous) begin
+        changes++;
+      end
+      if (kind[k] == 0) begin
+        olds++;
+        old_last = d[k];
+      end else begin
+        if (news == 0) begin
+          first_new = d[k];
+        end
+        news++;
+      end
+      previous = kind[k];
+    end
+    $display("NOTE sweep %s: %0d reads of LOG%0d to LOG%0d at offsets %0.3f to %0.3f ns, the word before the write up to %0.3f ns (%0d reads), the new entry from %0.3f ns (%0d reads)",
+             name, points, base % LOG_ENTRIES, (base + points - 1) % LOG_ENTRIES, d[order[0]], d[order[points - 1]],
+             old_last, olds, first_new, news);
+    if (olds == 0 || news == 0 || changes != 1 || kind[order[0]] == 1) begin
+      report_error($sformatf("sweep %s: %0d reads give the word before the write and %0d the new entry, with %0d changes in order of offset; expected one change, from the old word to the new entry",
+                             name, olds, news, changes));
+    end else if (first_new - old_last >= core_period) begin
+      report_error($sformatf("bench schedule: sweep %s has no reads in adjacent cycles around the change (%0.3f to %0.3f ns)",
+                             name, old_last, first_new));
+    end
+    if (gap_most >= core_period / 2.0 || last_old - d[order[0]] < 2.0 * core_period ||
+        d[order[points - 1]] - first_new < 2.0 * core_period) begin
+      report_error($sformatf("bench schedule: sweep %s offsets %0.3f to %0.3f ns, largest step %0.3f ns, do not surround the change at %0.3f to %0.3f ns by two cycles",
+                             name, d[order[0]], d[order[points - 1]], gap_most, last_old, first_new));
+    end
+    if (fixed_entry >= 0) begin
+      if (fixed_point < 0) begin
+        report_error($sformatf("bench schedule: sweep %s does not read LOG%0d", name, fixed_entry));
+      end else begin
+        outcome = "neither";
+        if (kind[fixed_point] != 2) begin
+          outcome = kind[fixed_point] == 1 ? "the new entry" : "the word before the write";
+        end
+        $display("NOTE sweep %s: LOG%0d (index %0d) read at offset %0.3f ns reads %08h, %s", name, fixed_entry,
+                 base + fixed_point, d[fixed_point], read[fixed_point], outcome);
+      end
+    end
+  endtask
+
+  // Reads of LOG_POINTER and of the entry at LOG_POINTER against the log write of that entry, one of each in every
+  // slot of offsets, where slot j holds the offsets from j - 1 to j core periods and each read is aimed at the middle
+  // of its slot. A register request reaches the core in the cycle a fixed number of core edges after its address
+  // phase, whatever register it reads, so each slot stands for one cycle of the request, the same for both reads and
+  // counted from the cycle of the log write. LOG_POINTER gives the new pointer from the slot whose request comes in
+  // the cycle after the write. The entry must give the new entry from exactly one slot earlier: requested in the
+  // cycle of the write, the read waits for it and returns the entry, and requested in the cycle before, it goes to the
+  // SRAM first and returns the word before the write. This pins the change to the cycle in which the read goes to
+  // the SRAM, where log_sweep only finds two adjacent request cycles.
+  task automatic log_cycle_check(string name);
+    logic [31:0] new_word;
+    logic [31:0] old_word;
+    logic [31:0] read [2 * LOG_SLOTS];
+    bit          placed;
+    bit          complete;
+    bit          steady [2];
+    int          base;
+    int          index;
+    int          slot;
+    int          k;
+    int          kind [2 * LOG_SLOTS];
+    int          change [2];
+    real         c_ref;
+    real         h_ref;
+    real         d [2 * LOG_SLOTS];
+    string       outcomes [2];
+    string       register_name [2];
+    register_name = '{"LOG_POINTER", "the entry at LOG_POINTER"};
+
+    // point k reads LOG_POINTER if k is even, else the entry, in slot LOG_SLOT_FIRST + k / 2
+    log_hold(GROUPS * TRACKS, base);
+    @(posedge core_clk);
+    c_ref = $realtime;
+    @(posedge hclk);
+    h_ref = $realtime;
+    for (k = 0; k < 2 * LOG_SLOTS; k++) begin
+      index = base + k;
+      slot = LOG_SLOT_FIRST + k / 2;
+      log_point(name, k, c_ref, h_ref, (real'(slot) - 0.5) * core_period,
+                k % 2 == 0 ? REG_LOG_POINTER : REG_LOG + 12'(4 * (index % LOG_ENTRIES)), placed, d[k], read[k]);
+      if (!placed) begin
+        log_release(name, 0, complete);
+        return;
+      end
+      if (d[k] < (real'(slot) - 0.75) * core_period || d[k] > (real'(slot) - 0.25) * core_period) begin
+        report_error($sformatf("bench schedule: sweep %s point %0d at offset %0.3f ns is off the middle of slot %0d",
+                               name, k, d[k], slot));
+      end
+    end
+    log_release(name, base + 2 * LOG_SLOTS, complete);
+    if (!complete) begin
+      return;
+    end
+
+    // each read against the word before and after the write
+    for (k = 0; k < 2 * LOG_SLOTS; k++) begin
+      index = base + k;
+      if (k % 2 == 0) begin
+        old_word = {8'h00, 8'((index / LOG_ENTRIES) & 255), 7'h00, 9'(index % LOG_ENTRIES)};
+        new_word = {8'h00, 8'(((index + 1) / LOG_ENTRIES) & 255), 7'h00, 9'((index + 1) % LOG_ENTRIES)};
+      end else begin
+        new_word = {8'((index / LOG_ENTRIES) & 255), log_verdict[index % LOG_HISTORY]};
+        old_word = 32'h0;
+        if (index >= LOG_ENTRIES) begin
+          old_word = {8'(((index - LOG_ENTRIES) / LOG_ENTRIES) & 255),
+                      log_verdict[(index - LOG_ENTRIES) % LOG_HISTORY]};
+        end
+      end
+      kind[k] = read[k] === new_word ? 1 : (read[k] === old_word ? 0 : 2);
+      if (kind[k] == 2) begin
+        report_error($sformatf("%s (LOG%0d) read in slot %0d at offset %0.3f ns (sweep %s) reads %08h, expected %08h before the write or %08h after it",
+                               register_name[k % 2], index % LOG_ENTRIES, LOG_SLOT_FIRST + k / 2, d[k], name,
+                               read[k], old_word, new_word));
+      end
+    end
+
+    // the first slot with the new word, for each register
+    for (int r = 0; r < 2; r++) begin
+      outcomes[r] = "";
+      change[r] = LOG_SLOT_LAST + 1;
+      steady[r] = 1'b1;
+      for (int j = 0; j < LOG_SLOTS; j++) begin
+        k = 2 * j + r;
+        outcomes[r] = {outcomes[r], kind[k] == 0 ? "o" : (kind[k] == 1 ? "n" : "x")};
+        if (kind[k] == 1 && change[r] > LOG_SLOT_LAST) begin
+          change[r] = LOG_SLOT_FIRST + j;
+        end
+        if (kind[k] == 2 || (kind[k] == 0 && change[r] <= LOG_SLOT_LAST)) begin
+          steady[r] = 1'b0;
+        end
+      end
+    end
+    $display("NOTE sweep %s: LOG_POINTER and LOG%0d to LOG%0d in slots %0d to %0d (o the word before the write, n after it): LOG_POINTER %s, entry %s",
+             name, base % LOG_ENTRIES, (base + 2 * LOG_SLOTS - 1) % LOG_ENTRIES, LOG_SLOT_FIRST, LOG_SLOT_LAST,
+             outcomes[0], outcomes[1]);
+    if (!steady[0] || change[0] < LOG_SLOT_FIRST + 2 || change[0] > LOG_SLOT_LAST) begin
+      report_error($sformatf("bench schedule: sweep %s: LOG_POINTER reads %s in slots %0d to %0d, with no single change from the pointer before the write to the one after it in slots %0d to %0d",
+                             name, outcomes[0], LOG_SLOT_FIRST, LOG_SLOT_LAST, LOG_SLOT_FIRST + 2, LOG_SLOT_LAST));
+    end else if (!steady[1] || change[1] != change[0] - 1) begin
+      report_error($sformatf("sweep %s: the entry at LOG_POINTER reads %s in slots %0d to %0d against LOG_POINTER's %s; a request in the cycle of the log write (slot %0d) must return the new entry and one in the cycle before (slot %0d) the word before the write",
+                             name, outcomes[1], LOG_SLOT_FIRST, LOG_SLOT_LAST, outcomes[0], change[0] - 1,
+                             change[0] - 2));
+    end else begin
+      $display("NOTE sweep %s: request in the cycle of the log write in slot %0d, the read before it returns %08h and the read in it %08h",
+               name, change[1], read[2 * (change[1] - 1 - LOG_SLOT_FIRST) + 1],
+               read[2 * (change[1] - LOG_SLOT_FIRST) + 1]);
+    end
+  endtask
+
+  task automatic run_log_unwritten();
+    real last_old;
+    real first_new;
+    real unused_old;
+    real unused_new;
+    real e2_ns;
+    real e4_ns;
+
+    // every entry of both SRAMs holds a verdict, then the core reset
+    log_burst(LOG_ENTRIES);
+    wait_verdicts(20000.0);
+    expect_reg(REG_LOG_POINTER, 32'h0001_0000, 32'h00FF_01FF, "LOG_POINTER after 512 verdicts");
+    log_core_reset();
+    check_log_all("right after the core reset");
+
+    // part of the first lap
+    log_burst(6 * GROUPS * TRACKS);
+    wait_verdicts(20000.0);
+    check_log_all("part-way through the first lap");
+
+    // reads of the entry at LOG_POINTER against its log write
+    log_sweep("first_lap", LOG_SWEEP_POINTS, LOG_SWEEP_FIRST_NS, -1, 0.0, 0.0, 0.0, last_old, first_new);
+
+    // the request cycles of the change, against LOG_POINTER
+    log_cycle_check("cycles_first_lap");
+
+    // Entry 511 is read once in each first wrap, at an offset between the last word before the write and the first
+    // new entry of the sweep above, moved by half a core period. In the first lap its request comes in the cycle
+    // of the log write that wraps LOG_POINTER: the read waits for that write and must see the wrap and return the
+    // entry. In the lap after a second core reset the request comes one cycle earlier: the read goes to the SRAM
+    // before the write and must return 0, not the word of the lap before the reset.
+    e4_ns = (first_new + last_old + core_period) / 2.0;
+    e2_ns = (first_new + last_old - core_period) / 2.0;
+    log_burst(LOG_ENTRIES - 1 - LOG_SWEEP_POINTS / 2 - log_count);
+    wait_verdicts(20000.0);
+    log_sweep("wrap", LOG_SWEEP_POINTS, LOG_SWEEP_FIRST_NS, LOG_ENTRIES - 1, e4_ns, last_old, first_new, unused_old,
+              unused_new);
+    check_log_all("past the first wrap");
+    log_cycle_check("cycles_second_lap");
+
+    log_core_reset();
+    log_burst(LOG_ENTRIES - 1 - LOG_SWEEP_POINTS / 2 - log_count);
+    wait_verdicts(20000.0);
+    log_sweep("wrap_after_reset", LOG_SWEEP_POINTS, LOG_SWEEP_FIRST_NS, LOG_ENTRIES - 1, e2_ns, last_old, first_new,
+              unused_old, unused_new);
   endtask
 
   // end of run
