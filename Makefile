@@ -32,7 +32,7 @@ bench:
 
 include flow/flow.mk
 include flow/eco.mk
-include eco/eco1.mk
+-include flow/spare_trial.mk
 include scripts/checks.mk
 
 # what CI runs on every landing
@@ -44,32 +44,24 @@ ci:
 # results; the top's sign-off reads the partition's sign-off report and so comes after it, and the checks that read
 # sign-off's netlists and parasitics come last. Every step runs even after a failure, and the target fails if any
 # did. Sub-makes of the flow run one job at a time (-j1); NUM_CORES sets each tool's threads.
-.PHONY: signoff-head_group signoff-verifier signoff-verifier_eco1 signoff-top-flow
+.PHONY: signoff-head_group signoff-verifier signoff-top-flow
 signoff-head_group:
 	signoff run signoff/head_group.toml
 
 signoff-verifier:
 	signoff run signoff/verifier.toml
 
-signoff-verifier_eco1:
-	signoff run signoff/verifier_eco1.toml
-
 signoff-top-flow:
 	$(MAKE) -j1 --no-print-directory final-verifier
 	$(MAKE) -j1 --no-print-directory eco-verifier
-# the top's flow, then the layout checks on its results beside the ECO of release 1.1 and the layout checks on the
-# ECO's top; the checks run even if a flow failed, and fail then too
-.PHONY: signoff-top-flow-checks signoff-eco1-flow-checks
+
+# the top's flow, then the layout checks on both levels' results; the checks run even if the flow failed, and fail
+# then too
+.PHONY: signoff-top-flow-checks
 signoff-top-flow-checks:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-top-flow || status=1; \
-	$(MAKE) -k -j2 --no-print-directory checks-layout signoff-eco1-flow-checks || status=1; \
-	exit $$status
-
-signoff-eco1-flow-checks:
-	status=0; \
-	$(MAKE) -j1 --no-print-directory eco1 || status=1; \
-	$(MAKE) --no-print-directory checks-layout-eco1 || status=1; \
+	$(MAKE) -k -j2 --no-print-directory checks-layout || status=1; \
 	exit $$status
 
 signoff-levels:
@@ -90,13 +82,13 @@ signoff: source-stamps
 	$(MAKE) -j1 --no-print-directory final-head_group || status=1; \
 	$(MAKE) -j1 --no-print-directory eco-head_group || status=1; \
 	$(MAKE) -k -j2 --no-print-directory signoff-head_group signoff-top-flow-checks || status=1; \
-	$(MAKE) -k -j2 --no-print-directory signoff-verifier signoff-verifier_eco1 || status=1; \
-	$(MAKE) -k -j2 --no-print-directory checks-signed checks-signed-eco1 || status=1; \
+	$(MAKE) -k --no-print-directory signoff-verifier || status=1; \
+	$(MAKE) -k --no-print-directory checks-signed || status=1; \
 	exit $$status
 
-# Release 1.1: the whole sign-off, then the partition and the ECO's top side by side against the release bars, then
-# the hand-off views of the ECO's top. The release runs write beside the sign-off runs, and the top's reads the
-# partition's sign-off run for its levels check. Release 1.0 (release-verifier and views) is made from its own commit.
+# Release 1.2: the whole sign-off, then both levels side by side against the release bars, then the hand-off views of
+# both levels. The release runs write beside the sign-off runs, and the top's reads the partition's sign-off run for
+# its levels check. Releases 1.0 and 1.1 are made from their own commits (README).
 .PHONY: release release-head_group release-verifier
 release-head_group:
 	signoff run signoff/head_group.toml --release --out build/signoff/release_head_group
@@ -107,8 +99,8 @@ release-verifier:
 release:
 	status=0; \
 	$(MAKE) --no-print-directory signoff || status=1; \
-	$(MAKE) -k -j2 --no-print-directory release-head_group release-verifier_eco1 || status=1; \
-	$(MAKE) -j4 --no-print-directory views-eco1 || status=1; \
+	$(MAKE) -k -j2 --no-print-directory release-head_group release-verifier || status=1; \
+	$(MAKE) -j4 --no-print-directory views || status=1; \
 	exit $$status
 
 include scripts/views.mk

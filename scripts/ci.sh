@@ -26,16 +26,11 @@ step() {
   fi
 }
 
-# sign-off of the sources, both levels and release 1.1's top, beside the partition's placement
-step eco1-sources make eco1-sources
+# sign-off of the sources at both levels, the top's beside the partition's placement
 function_checks=lock,design,bench,mutants,coverage
 (passed=0; failed=0
  step signoff-verifier signoff run signoff/verifier.toml --only $function_checks
  echo "$passed $failed" >build/ci/verifier.count) &
-# release 1.1's top on its patched copy of the RTL and bench
-(passed=0; failed=0
- step signoff-verifier_eco1 signoff run signoff/verifier_eco1.toml --only $function_checks
- echo "$passed $failed" >build/ci/verifier_eco1.count) &
 
 step model-selftest python3 model/selftest.py
 step antenna-self-test make antenna-self-test
@@ -44,12 +39,10 @@ step check-floorplan make check-floorplan CHECK_STAGE=3_3_place_gp
 step early-head_group signoff run signoff/head_group.toml --early build/head_group/results/ihp-sg13g2/head_group/base/3_3_place_gp.odb
 step synth-verifier make synth-verifier NUM_CORES=4
 step early-verifier signoff run signoff/verifier.toml --early build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v
-step synth-verifier_eco1 make eco1-synth NUM_CORES=4
-step early-verifier_eco1 signoff run signoff/verifier_eco1.toml --early build/eco1/synth/results/ihp-sg13g2/verifier/base/1_2_yosys.v
 step signoff-head_group signoff run signoff/head_group.toml --only $function_checks
 
 wait
-for job in verifier verifier_eco1; do
+for job in verifier; do
   if ! read job_passed job_failed <build/ci/$job.count; then
     echo "FAIL  $job: its steps left no count"
     job_passed=0

@@ -1,193 +1,236 @@
-# Hand-off views of the signed-off top, included by the top Makefile
+# Hand-off views of both signed-off levels, included by the top Makefile
 
 # The views read the flow's final results and sign-off's own outputs of both levels (make signoff), and never run the
 # flow. Each timing session loads one corner, and each tool runs with one thread: make -j4 views.
 VIEWS = build/views
 VIEWS_WORK = build/views_work
 VIEWS_TIMEOUT ?= 3600
-VIEWS_TOP_SIGNOFF ?= build/signoff/verifier
-VIEWS_PARTITION_SIGNOFF ?= build/signoff/head_group
+VIEWS_LEVELS = head_group verifier
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES = func shift
 VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEWS_SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-VIEWS_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
-VIEWS_PARTITION_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
-VIEWS_ODB = $(VERIFIER_SIGNED)/6_final.odb
+
+# each level's sources and folders
+# The partition's views have a folder of their own inside the top's.
+VIEWS_DIR_verifier = $(VIEWS)
+VIEWS_DIR_head_group = $(VIEWS)/head_group
+VIEWS_WORK_verifier = $(VIEWS_WORK)
+VIEWS_WORK_head_group = $(VIEWS_WORK)/head_group
+VIEWS_RESULTS_verifier = $(VERIFIER_SIGNED)
+VIEWS_RESULTS_head_group = $(HEAD_GROUP_SIGNED)
+VIEWS_SIGNOFF_verifier = build/signoff/verifier
+VIEWS_SIGNOFF_head_group = build/signoff/head_group
+VIEWS_SRAM_verifier = RM_IHPSG13_1P_256x32_c2_bm_bist
+VIEWS_SRAM_head_group = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Rules name sign-off's outputs as prerequisites and the flow's results only in recipes, because make would otherwise
+# run the flow's own rules for those results. A sign-off report is newer than the databases that it read, and the
+# inputs check below holds every result to the SHA-256 in its report.
+views_report = $(VIEWS_SIGNOFF_$(1))/report.json
+views_database = $(VIEWS_RESULTS_$(1))/6_final.odb
 
 # slow_1p08V_125C gives slow; the SRAMs' fast corner is characterized at -55 C
 views_short = $(firstword $(subst _, ,$(1)))
-views_libraries = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
-  $(VIEWS_SRAM_KIT)/lib/$(VIEWS_SRAM)_$(subst m40C,m55C,$(1)).lib $(2)/head_group_$(call views_short,$(1)).lib
+# a level's cells at a corner, and for the top the partition's views from folder $(3)
+views_libraries = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_$(2).lib \
+  $(VIEWS_SRAM_KIT)/lib/$(VIEWS_SRAM_$(1))_$(subst m40C,m55C,$(2)).lib \
+  $(if $(filter verifier,$(1)),$(3)/head_group_$(call views_short,$(2)).lib)
 
-VIEWS_SDCS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/verifier_$(mode)_$(corner).sdc))
-VIEWS_READBACKS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/readback_$(mode)_$(corner).slack))
-VIEWS_FILES = $(VIEWS)/verifier.gds $(VIEWS)/verifier.lef $(VIEWS)/verifier.v $(VIEWS)/head_group.v \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/verifier_$(call views_short,$(corner)).lib \
-    $(VIEWS)/head_group_$(call views_short,$(corner)).lib $(VIEWS)/verifier_$(corner).spef $(VIEWS)/head_group_$(corner).spef) \
-  $(VIEWS_SDCS) $(VIEWS)/reports/gds_check.txt $(VIEWS)/reports/sdc_readback.txt
+views_sdcs = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_$(1))/$(1)_$(mode)_$(corner).sdc))
+views_readbacks = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK_$(1))/readback_$(mode)_$(corner).slack))
+views_files = $(addprefix $(VIEWS_DIR_$(1))/,$(1).gds $(1).lef $(1).v reports/gds_check.txt reports/sdc_readback.txt) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_$(1))/$(1)_$(call views_short,$(corner)).lib $(VIEWS_DIR_$(1))/$(1)_$(corner).spef) \
+  $(call views_sdcs,$(1))
 
-.PHONY: views views-gds-self-test views-lef-self-test views-sdc-self-test
-views: $(VIEWS)/MANIFEST
+# The top's folder also holds the partition's views that the top was signed off with (the flow's abstracts), by
+# which its netlist times the four partitions.
+VIEWS_SIGNED_PARTITION_LIBS = $(foreach corner,slow typ fast,$(VIEWS)/head_group_$(corner).lib)
+VIEWS_FILES_verifier = $(call views_files,verifier) $(VIEWS_SIGNED_PARTITION_LIBS)
+VIEWS_FILES_head_group = $(call views_files,head_group)
 
-# Before the manifest, every copy must equal its origin, and every origin be a file that the sign-off runs read or
-# wrote, so that the netlists and parasitics belong to these very databases and partition views.
-VIEWS_TOP_INPUTS = $(VIEWS_ODB) $(VERIFIER_SIGNED)/6_final.gds $(HEAD_GROUP_SIGNED)/6_final.gds \
+.PHONY: views views-head_group views-verifier
+views: views-head_group views-verifier
+
+# Before the manifest, every copy must equal its origin, and every origin be a file that the level's sign-off run
+# read or wrote, so that the netlists and parasitics belong to these very databases and views.
+VIEWS_INPUTS_verifier = $(call views_database,verifier) $(VERIFIER_SIGNED)/6_final.gds $(HEAD_GROUP_SIGNED)/6_final.gds \
   $(foreach corner,slow typ fast,$(HEAD_GROUP_SIGNED)/head_group_$(corner).lib) \
   constraints/verifier_func.sdc constraints/verifier_shift.sdc
-VIEWS_TOP_COPIES = $(VIEWS)/verifier.gds=$(VERIFIER_SIGNED)/6_final.gds \
-  $(VIEWS)/verifier.v=$(VIEWS_TOP_SIGNOFF)/layout/final.v \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/verifier_$(corner).spef=$(VIEWS_TOP_SIGNOFF)/parasitics/$(corner).spef \
-    $(VIEWS)/head_group_$(call views_short,$(corner)).lib=$(HEAD_GROUP_SIGNED)/head_group_$(call views_short,$(corner)).lib)
-VIEWS_PARTITION_INPUTS = $(HEAD_GROUP_SIGNED)/6_final.odb $(HEAD_GROUP_SIGNED)/6_final.gds
-VIEWS_PARTITION_COPIES = $(VIEWS)/head_group.v=$(VIEWS_PARTITION_SIGNOFF)/layout/final.v \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/head_group_$(corner).spef=$(VIEWS_PARTITION_SIGNOFF)/parasitics/$(corner).spef)
-
-# A step that failed, or timed out, may have left its partial output beside the view that it did not replace.
-$(VIEWS)/MANIFEST: $(VIEWS_FILES) $(VIEWS_TOP_SIGNOFF)/report.json $(VIEWS_PARTITION_SIGNOFF)/report.json scripts/views.py
-	rm -f $(VIEWS)/*.partial*
-	$(PYTHON) scripts/views.py inputs --report $(VIEWS_TOP_SIGNOFF)/report.json $(VIEWS_TOP_INPUTS) \
-	  $(addprefix --copy ,$(VIEWS_TOP_COPIES))
-	$(PYTHON) scripts/views.py inputs --report $(VIEWS_PARTITION_SIGNOFF)/report.json $(VIEWS_PARTITION_INPUTS) \
-	  $(addprefix --copy ,$(VIEWS_PARTITION_COPIES))
-	$(PYTHON) scripts/views.py manifest --folder $(VIEWS) --output $@
+VIEWS_INPUTS_head_group = $(call views_database,head_group) $(HEAD_GROUP_SIGNED)/6_final.gds \
+  constraints/head_group_func.sdc constraints/head_group_shift.sdc
+views_copies = $(VIEWS_DIR_$(1))/$(1).gds=$(VIEWS_RESULTS_$(1))/6_final.gds \
+  $(VIEWS_DIR_$(1))/$(1).v=$(VIEWS_SIGNOFF_$(1))/layout/final.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_$(1))/$(1)_$(corner).spef=$(VIEWS_SIGNOFF_$(1))/parasitics/$(corner).spef)
+VIEWS_COPIES_verifier = $(call views_copies,verifier) \
+  $(foreach corner,slow typ fast,$(VIEWS)/head_group_$(corner).lib=$(HEAD_GROUP_SIGNED)/head_group_$(corner).lib)
+VIEWS_COPIES_head_group = $(call views_copies,head_group)
+VIEWS_INSIDE_verifier = --skip $(VIEWS_DIR_head_group)
 
 # layout
-$(VIEWS)/verifier.gds: $(VERIFIER_SIGNED)/6_final.gds
-	mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/reports/gds_check.txt: $(VIEWS)/verifier.gds $(HEAD_GROUP_SIGNED)/6_final.gds scripts/views_gds_check.py
-	mkdir -p $(VIEWS)/reports
-	set -o pipefail; timeout $(VIEWS_TIMEOUT) $(PYTHON_EXE) scripts/views_gds_check.py --gds $< --top verifier \
-	  $(VIEWS_GDS_SOURCES) $(VIEWS_GDS_EXPECT) | tee $@.log
-	mv $@.log $@
-
 # The partition merged the platform's copy of its SRAM, which lacks only the kit's prBoundary box.
-VIEWS_GDS_SOURCES = --source head_group=$(HEAD_GROUP_SIGNED)/6_final.gds \
-  --source $(VIEWS_SRAM)=$(VIEWS_SRAM_KIT)/gds/$(VIEWS_SRAM).gds \
-  --source $(VIEWS_PARTITION_SRAM)=$(VIEWS_PLATFORM)/gds/$(VIEWS_PARTITION_SRAM).gds
-VIEWS_GDS_EXPECT = --expect head_group=4 --expect $(VIEWS_SRAM)=2 --expect $(VIEWS_PARTITION_SRAM)=16
+VIEWS_GDS_SOURCES_verifier = --source head_group=$(HEAD_GROUP_SIGNED)/6_final.gds \
+  --source $(VIEWS_SRAM_verifier)=$(VIEWS_SRAM_KIT)/gds/$(VIEWS_SRAM_verifier).gds \
+  --source $(VIEWS_SRAM_head_group)=$(VIEWS_PLATFORM)/gds/$(VIEWS_SRAM_head_group).gds
+VIEWS_GDS_EXPECT_verifier = --expect head_group=4 --expect $(VIEWS_SRAM_verifier)=2 --expect $(VIEWS_SRAM_head_group)=16
+VIEWS_GDS_SOURCES_head_group = --source $(VIEWS_SRAM_head_group)=$(VIEWS_PLATFORM)/gds/$(VIEWS_SRAM_head_group).gds
+VIEWS_GDS_EXPECT_head_group = --expect $(VIEWS_SRAM_head_group)=4
 
-# The partition is emptied in one copy and the log SRAM left undefined in another, and both must fail.
-views-gds-self-test: $(VIEWS)/verifier.gds
-	timeout $(VIEWS_TIMEOUT) $(PYTHON_EXE) scripts/views_gds_check.py --gds $< --top verifier \
-	  $(VIEWS_GDS_SOURCES) $(VIEWS_GDS_EXPECT) --self-test $(VIEWS_WORK)/gds_self_test
+define views_level
+views-$(1): $$(VIEWS_DIR_$(1))/MANIFEST
 
-$(VIEWS)/verifier.lef: $(VIEWS_ODB) scripts/views_lef.tcl
-	mkdir -p $(VIEWS)
-	rm -f $@.partial*
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUTPUT=$@.partial \
-	  timeout $(VIEWS_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit scripts/views_lef.tcl
-	mv $@.partial $@
+# A step that failed, or timed out, may have left its partial output beside the view that it did not replace.
+$$(VIEWS_DIR_$(1))/MANIFEST: $$(VIEWS_FILES_$(1)) $(call views_report,$(1)) scripts/views.py
+	rm -f $$(VIEWS_DIR_$(1))/*.partial*
+	$$(PYTHON) scripts/views.py inputs --report $(call views_report,$(1)) $$(VIEWS_INPUTS_$(1)) \
+	  $$(addprefix --copy ,$$(VIEWS_COPIES_$(1)))
+	$$(PYTHON) scripts/views.py manifest --folder $$(VIEWS_DIR_$(1)) --output $$@ $$(VIEWS_INSIDE_$(1)) $$(VIEWS_FILES_$(1))
+
+$$(VIEWS_DIR_$(1))/$(1).gds: $(call views_report,$(1))
+	mkdir -p $$(@D)
+	cp $$(VIEWS_RESULTS_$(1))/6_final.gds $$@
+
+$$(VIEWS_DIR_$(1))/reports/gds_check.txt: $$(VIEWS_DIR_$(1))/$(1).gds $(call views_report,$(1)) scripts/views_gds_check.py
+	mkdir -p $$(@D)
+	set -o pipefail; timeout $$(VIEWS_TIMEOUT) $$(PYTHON_EXE) scripts/views_gds_check.py --gds $$< --top $(1) \
+	  $$(VIEWS_GDS_SOURCES_$(1)) $$(VIEWS_GDS_EXPECT_$(1)) | tee $$@.log
+	mv $$@.log $$@
+
+# The first macro is emptied in one copy and the second, or for the partition its SRAM again, left undefined in
+# another, and both must fail.
+.PHONY: views-gds-self-test-$(1)
+views-gds-self-test-$(1): $$(VIEWS_DIR_$(1))/$(1).gds
+	timeout $$(VIEWS_TIMEOUT) $$(PYTHON_EXE) scripts/views_gds_check.py --gds $$< --top $(1) \
+	  $$(VIEWS_GDS_SOURCES_$(1)) $$(VIEWS_GDS_EXPECT_$(1)) --self-test $$(VIEWS_WORK_$(1))/gds_self_test
+
+$$(VIEWS_DIR_$(1))/$(1).lef: $(call views_report,$(1)) scripts/views_lef.tcl
+	mkdir -p $$(@D) $$(VIEWS_WORK_$(1))
+	rm -f $$@.partial*
+	set -o pipefail; VIEWS_ODB=$(call views_database,$(1)) VIEWS_OUTPUT=$$@.partial \
+	  timeout $$(VIEWS_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit scripts/views_lef.tcl \
+	  2>&1 | tee $$(VIEWS_WORK_$(1))/lef.log
+	mv $$@.partial $$@
 
 # One input pin of the abstract loses its antenna statements, and the abstract's own check must fail on it.
-VIEWS_LEF_TEST_DIR = $(VIEWS_WORK)/lef_self_test
-views-lef-self-test: $(VIEWS_ODB) scripts/views_lef.tcl
-	rm -rf $(VIEWS_LEF_TEST_DIR)
-	mkdir -p $(VIEWS_LEF_TEST_DIR)
-	! VIEWS_LEF_SELF_TEST=1 VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUTPUT=$(VIEWS_LEF_TEST_DIR)/verifier.lef \
-	  timeout $(VIEWS_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit scripts/views_lef.tcl \
-	  >$(VIEWS_LEF_TEST_DIR)/log.txt
-	cat $(VIEWS_LEF_TEST_DIR)/log.txt
-	grep -q "^views-lef: FAIL: input pin .* has no ANTENNAGATEAREA" $(VIEWS_LEF_TEST_DIR)/log.txt
-	@echo "views-lef-self-test: PASS, the dropped gate area was caught"
+.PHONY: views-lef-self-test-$(1)
+views-lef-self-test-$(1): $(call views_report,$(1)) scripts/views_lef.tcl
+	rm -rf $$(VIEWS_WORK_$(1))/lef_self_test
+	mkdir -p $$(VIEWS_WORK_$(1))/lef_self_test
+	! VIEWS_LEF_SELF_TEST=1 VIEWS_ODB=$(call views_database,$(1)) VIEWS_OUTPUT=$$(VIEWS_WORK_$(1))/lef_self_test/$(1).lef \
+	  timeout $$(VIEWS_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit scripts/views_lef.tcl \
+	  >$$(VIEWS_WORK_$(1))/lef_self_test/log.txt
+	cat $$(VIEWS_WORK_$(1))/lef_self_test/log.txt
+	grep -q "^views-lef: FAIL: input pin .* has no ANTENNAGATEAREA" $$(VIEWS_WORK_$(1))/lef_self_test/log.txt
+	@echo "views-lef-self-test: PASS on $(1), the dropped gate area was caught"
 
-# netlists and parasitics, as sign-off exported and extracted them
-$(VIEWS)/verifier.v: $(VIEWS_TOP_SIGNOFF)/layout/final.v
-	mkdir -p $(VIEWS)
-	cp $< $@
+# netlist, as sign-off exported it
+$$(VIEWS_DIR_$(1))/$(1).v: $$(VIEWS_SIGNOFF_$(1))/layout/final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(VIEWS)/head_group.v: $(VIEWS_PARTITION_SIGNOFF)/layout/final.v
-	mkdir -p $(VIEWS)
-	cp $< $@
+$$(VIEWS_DIR_$(1))/reports/sdc_readback.txt: $(call views_readbacks,$(1)) scripts/views.py
+	mkdir -p $$(@D)
+	$$(PYTHON) scripts/views.py slacks --corners $$(VIEWS_CORNERS) --output $$@ \
+	  --reference $(patsubst $(VIEWS_WORK_$(1))/readback_%,$(VIEWS_WORK_$(1))/reference_%,$(call views_readbacks,$(1))) \
+	  --readback $(call views_readbacks,$(1))
+endef
 
-$(VIEWS)/verifier_%.spef: $(VIEWS_TOP_SIGNOFF)/parasitics/%.spef
-	mkdir -p $(VIEWS)
-	cp $< $@
+# parasitics as sign-off extracted them, and timing views one corner a session
+# Each view is written from the level's flow constraints (scan_en free, as the flow times it) without drivers.
+define views_corner
+$$(VIEWS_DIR_$(1))/$(1)_$(2).spef: $$(VIEWS_SIGNOFF_$(1))/parasitics/$(2).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(VIEWS)/head_group_%.spef: $(VIEWS_PARTITION_SIGNOFF)/parasitics/%.spef
-	mkdir -p $(VIEWS)
-	cp $< $@
-
-# The partition's views, which time its instances in the top's netlist
-$(VIEWS)/head_group_%.lib: $(HEAD_GROUP_SIGNED)/head_group_%.lib
-	mkdir -p $(VIEWS)
-	cp $< $@
-
-# timing views of the top, one corner a session, from the flow's constraints (scan_en free, as for the partition)
-define views_liberty
-$(VIEWS)/verifier_$(call views_short,$(1)).lib: $(VIEWS_ODB) $(VIEWS_TOP_SIGNOFF)/parasitics/$(1).spef \
-    $(HEAD_GROUP_SIGNED)/head_group_$(call views_short,$(1)).lib flow/verifier/flow.sdc scripts/views_liberty.tcl
-	mkdir -p $(VIEWS) $(VIEWS_WORK)
+$$(VIEWS_DIR_$(1))/$(1)_$(call views_short,$(2)).lib: $(call views_report,$(1)) $$(VIEWS_SIGNOFF_$(1))/parasitics/$(2).spef \
+    flow/$(1)/flow.sdc scripts/views_liberty.tcl
+	mkdir -p $$(@D) $$(VIEWS_WORK_$(1))
 	rm -f $$@.partial*
-	set -o pipefail; VIEWS_LIBERTY="$(call views_libraries,$(1),$(HEAD_GROUP_SIGNED))" VIEWS_ODB=$(VIEWS_ODB) \
-	  VIEWS_SPEF=$(VIEWS_TOP_SIGNOFF)/parasitics/$(1).spef VIEWS_CONSTRAINTS=flow/verifier/flow.sdc VIEWS_CORNER=$(1) \
-	  VIEWS_LIBRARY=verifier_$(call views_short,$(1)) VIEWS_OUTPUT=$$@.partial \
-	  timeout $(VIEWS_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit scripts/views_liberty.tcl \
-	  2>&1 | tee $(VIEWS_WORK)/liberty_$(1).log
+	set -o pipefail; VIEWS_LIBERTY="$(call views_libraries,$(1),$(2),$(HEAD_GROUP_SIGNED))" \
+	  VIEWS_ODB=$(call views_database,$(1)) VIEWS_SPEF=$$(VIEWS_SIGNOFF_$(1))/parasitics/$(2).spef \
+	  VIEWS_CONSTRAINTS=flow/$(1)/flow.sdc VIEWS_CORNER=$(2) VIEWS_LIBRARY=$(1)_$(call views_short,$(2)) \
+	  VIEWS_OUTPUT=$$@.partial timeout $$(VIEWS_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit \
+	  scripts/views_liberty.tcl 2>&1 | tee $$(VIEWS_WORK_$(1))/liberty_$(2).log
 	mv $$@.partial $$@
 endef
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty,$(corner))))
 
 # SDC by mode and corner
 # The port budgets count from the register clock pin nearest the mean arrival, which differs between corners. Each
 # SDC is written from a session that read the signed-off database, its SPEF and the sign-off constraints, and that
 # session's worst slacks are the reference for the read-back below.
 define views_sdc
-$(VIEWS)/verifier_$(1)_$(2).sdc: $(VIEWS_ODB) $(VIEWS_TOP_SIGNOFF)/parasitics/$(2).spef \
-    $(HEAD_GROUP_SIGNED)/head_group_$(call views_short,$(2)).lib constraints/verifier_$(1).sdc scripts/views_sdc.tcl
-	mkdir -p $(VIEWS) $(VIEWS_WORK)
-	rm -f $$@.partial* $(VIEWS_WORK)/reference_$(1)_$(2).slack
-	set -o pipefail; VIEWS_LIBERTY="$(call views_libraries,$(2),$(HEAD_GROUP_SIGNED))" VIEWS_ODB=$(VIEWS_ODB) \
-	  VIEWS_SPEF=$(VIEWS_TOP_SIGNOFF)/parasitics/$(2).spef VIEWS_CONSTRAINTS=constraints/verifier_$(1).sdc \
-	  VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$$@.partial VIEWS_SLACK=$(VIEWS_WORK)/reference_$(1)_$(2).slack \
-	  timeout $(VIEWS_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit scripts/views_sdc.tcl \
-	  2>&1 | tee $(VIEWS_WORK)/sdc_$(1)_$(2).log
+$$(VIEWS_DIR_$(1))/$(1)_$(2)_$(3).sdc: $(call views_report,$(1)) $$(VIEWS_SIGNOFF_$(1))/parasitics/$(3).spef \
+    constraints/$(1)_$(2).sdc scripts/views_sdc.tcl
+	mkdir -p $$(@D) $$(VIEWS_WORK_$(1))
+	rm -f $$@.partial* $$(VIEWS_WORK_$(1))/reference_$(2)_$(3).slack
+	set -o pipefail; VIEWS_LIBERTY="$(call views_libraries,$(1),$(3),$(HEAD_GROUP_SIGNED))" \
+	  VIEWS_ODB=$(call views_database,$(1)) VIEWS_SPEF=$$(VIEWS_SIGNOFF_$(1))/parasitics/$(3).spef \
+	  VIEWS_CONSTRAINTS=constraints/$(1)_$(2).sdc VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_SDC=$$@.partial \
+	  VIEWS_SLACK=$$(VIEWS_WORK_$(1))/reference_$(2)_$(3).slack \
+	  timeout $$(VIEWS_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit scripts/views_sdc.tcl \
+	  2>&1 | tee $$(VIEWS_WORK_$(1))/sdc_$(2)_$(3).log
 	mv $$@.partial $$@
 
-# The hand-off files alone, in sta: the SDC, the netlist, the SPEF and the partition's views, with the kit's cells.
-# The functional read-back also reads the top's view of the corner.
-$(VIEWS_WORK)/readback_$(1)_$(2).slack: $(VIEWS)/verifier_$(1)_$(2).sdc $(VIEWS)/verifier.v $(VIEWS)/verifier_$(2).spef \
-    $(VIEWS)/head_group_$(call views_short,$(2)).lib $(if $(filter func,$(1)),$(VIEWS)/verifier_$(call views_short,$(2)).lib) \
-    scripts/views_readback.tcl
+# The hand-off files alone, in sta: the SDC, the netlist, the SPEF and at the top the partition's views, with the
+# kit's cells. The functional read-back also reads the level's own view of the corner.
+$$(VIEWS_WORK_$(1))/readback_$(2)_$(3).slack: $$(VIEWS_DIR_$(1))/$(1)_$(2)_$(3).sdc $$(VIEWS_DIR_$(1))/$(1).v \
+    $$(VIEWS_DIR_$(1))/$(1)_$(3).spef $(filter $(VIEWS)/%,$(call views_libraries,$(1),$(3),$(VIEWS))) \
+    $(if $(filter func,$(2)),$(VIEWS_DIR_$(1))/$(1)_$(call views_short,$(3)).lib) scripts/views_readback.tcl
 	rm -f $$@
-	set -o pipefail; VIEWS_LIBERTY="$(call views_libraries,$(2),$(VIEWS))" VIEWS_NETLIST=$(VIEWS)/verifier.v \
-	  VIEWS_SPEF=$(VIEWS)/verifier_$(2).spef VIEWS_SDC=$(VIEWS)/verifier_$(1)_$(2).sdc VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
-	  VIEWS_VIEW=$(if $(filter func,$(1)),$(VIEWS)/verifier_$(call views_short,$(2)).lib) VIEWS_SLACK=$$@ \
-	  timeout $(VIEWS_TIMEOUT) sta -no_init -no_splash -threads 1 -exit scripts/views_readback.tcl \
-	  2>&1 | tee $(VIEWS_WORK)/readback_$(1)_$(2).log
+	set -o pipefail; VIEWS_LIBERTY="$(call views_libraries,$(1),$(3),$(VIEWS))" VIEWS_DESIGN=$(1) \
+	  VIEWS_NETLIST=$$(VIEWS_DIR_$(1))/$(1).v VIEWS_SPEF=$$(VIEWS_DIR_$(1))/$(1)_$(3).spef \
+	  VIEWS_SDC=$$(VIEWS_DIR_$(1))/$(1)_$(2)_$(3).sdc VIEWS_MODE=$(2) VIEWS_CORNER=$(3) \
+	  VIEWS_VIEW=$(if $(filter func,$(2)),$(VIEWS_DIR_$(1))/$(1)_$(call views_short,$(3)).lib) VIEWS_SLACK=$$@ \
+	  timeout $$(VIEWS_TIMEOUT) sta -no_init -no_splash -threads 1 -exit scripts/views_readback.tcl \
+	  2>&1 | tee $$(VIEWS_WORK_$(1))/readback_$(2)_$(3).log
 endef
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc,$(mode),$(corner)))))
 
-$(VIEWS)/reports/sdc_readback.txt: $(VIEWS_READBACKS) scripts/views.py
-	mkdir -p $(VIEWS)/reports
-	$(PYTHON) scripts/views.py slacks --corners $(VIEWS_CORNERS) --output $@ \
-	  --reference $(patsubst $(VIEWS_WORK)/readback_%,$(VIEWS_WORK)/reference_%,$(VIEWS_READBACKS)) \
-	  --readback $(VIEWS_READBACKS)
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
+$(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(level),$(corner)))))
+$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval $(call views_sdc,$(level),$(mode),$(corner))))))
+
+# the partition's views that the top was signed off with
+$(VIEWS)/head_group_%.lib: $(call views_report,verifier)
+	mkdir -p $(@D)
+	cp $(HEAD_GROUP_SIGNED)/head_group_$*.lib $@
 
 # Two bad copies of the functional SDC at the slow corner: one whose port delays lost their reference pins, as the
 # sign-off constraints read before the clock tree, and one that names a register that does not exist. The first
 # must be read and then change the slacks, and the second must stop the read-back.
-VIEWS_SELF_TEST = $(VIEWS_WORK)/sdc_self_test
 VIEWS_SELF_TEST_CORNER = slow_1p08V_125C
-VIEWS_SELF_TEST_READBACK = VIEWS_LIBERTY="$(call views_libraries,$(VIEWS_SELF_TEST_CORNER),$(VIEWS))" \
-  VIEWS_NETLIST=$(VIEWS)/verifier.v VIEWS_SPEF=$(VIEWS)/verifier_$(VIEWS_SELF_TEST_CORNER).spef VIEWS_MODE=func \
-  VIEWS_CORNER=$(VIEWS_SELF_TEST_CORNER) timeout $(VIEWS_TIMEOUT) sta -no_init -no_splash -threads 1 -exit \
-  scripts/views_readback.tcl
-views-sdc-self-test: $(VIEWS)/verifier_func_$(VIEWS_SELF_TEST_CORNER).sdc $(VIEWS)/verifier.v \
-    $(VIEWS)/verifier_$(VIEWS_SELF_TEST_CORNER).spef $(VIEWS)/head_group_slow.lib
-	rm -rf $(VIEWS_SELF_TEST)
-	mkdir -p $(VIEWS_SELF_TEST)
-	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $< >$(VIEWS_SELF_TEST)/unreferenced.sdc
-	sed -E '0,/-reference_pin \[get_pins \{[^}]*\}\]/s//-reference_pin [get_pins {u_ahb_slave.no_such_register\/CLK}]/' \
-	  $< >$(VIEWS_SELF_TEST)/misnamed.sdc
-	! grep -q reference_pin $(VIEWS_SELF_TEST)/unreferenced.sdc
-	grep -q no_such_register $(VIEWS_SELF_TEST)/misnamed.sdc
-	VIEWS_SDC=$(VIEWS_SELF_TEST)/unreferenced.sdc VIEWS_SLACK=$(VIEWS_SELF_TEST)/unreferenced.slack $(VIEWS_SELF_TEST_READBACK)
-	! $(PYTHON) scripts/views.py slacks --corners $(VIEWS_SELF_TEST_CORNER) --output $(VIEWS_SELF_TEST)/unreferenced.txt \
-	  --reference $(VIEWS_WORK)/reference_func_$(VIEWS_SELF_TEST_CORNER).slack --readback $(VIEWS_SELF_TEST)/unreferenced.slack
-	grep -q "^views-sdc-readback: FAIL: largest difference" $(VIEWS_SELF_TEST)/unreferenced.txt
-	! VIEWS_SDC=$(VIEWS_SELF_TEST)/misnamed.sdc VIEWS_SLACK=$(VIEWS_SELF_TEST)/misnamed.slack $(VIEWS_SELF_TEST_READBACK)
-	test ! -e $(VIEWS_SELF_TEST)/misnamed.slack
-	@echo "views-sdc-self-test: PASS, both bad copies were caught"
+define views_sdc_self_test
+.PHONY: views-sdc-self-test-$(1)
+views-sdc-self-test-$(1): $$(VIEWS_DIR_$(1))/$(1)_func_$(VIEWS_SELF_TEST_CORNER).sdc $$(VIEWS_DIR_$(1))/$(1).v \
+    $$(VIEWS_DIR_$(1))/$(1)_$(VIEWS_SELF_TEST_CORNER).spef \
+    $(filter $(VIEWS)/%,$(call views_libraries,$(1),$(VIEWS_SELF_TEST_CORNER),$(VIEWS)))
+	rm -rf $$(VIEWS_WORK_$(1))/sdc_self_test
+	mkdir -p $$(VIEWS_WORK_$(1))/sdc_self_test
+	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $$< >$$(VIEWS_WORK_$(1))/sdc_self_test/unreferenced.sdc
+	sed -E '0,/-reference_pin \[get_pins \{[^}]*\}\]/s//-reference_pin [get_pins {no_such_register\/CLK}]/' \
+	  $$< >$$(VIEWS_WORK_$(1))/sdc_self_test/misnamed.sdc
+	! grep -q reference_pin $$(VIEWS_WORK_$(1))/sdc_self_test/unreferenced.sdc
+	grep -q no_such_register $$(VIEWS_WORK_$(1))/sdc_self_test/misnamed.sdc
+	VIEWS_SDC=$$(VIEWS_WORK_$(1))/sdc_self_test/unreferenced.sdc \
+	  VIEWS_SLACK=$$(VIEWS_WORK_$(1))/sdc_self_test/unreferenced.slack $(call views_self_test_readback,$(1))
+	! $$(PYTHON) scripts/views.py slacks --corners $(VIEWS_SELF_TEST_CORNER) \
+	  --output $$(VIEWS_WORK_$(1))/sdc_self_test/unreferenced.txt \
+	  --reference $$(VIEWS_WORK_$(1))/reference_func_$(VIEWS_SELF_TEST_CORNER).slack \
+	  --readback $$(VIEWS_WORK_$(1))/sdc_self_test/unreferenced.slack
+	grep -q "^views-sdc-readback: FAIL: largest difference" $$(VIEWS_WORK_$(1))/sdc_self_test/unreferenced.txt
+	! VIEWS_SDC=$$(VIEWS_WORK_$(1))/sdc_self_test/misnamed.sdc \
+	  VIEWS_SLACK=$$(VIEWS_WORK_$(1))/sdc_self_test/misnamed.slack $(call views_self_test_readback,$(1))
+	test ! -e $$(VIEWS_WORK_$(1))/sdc_self_test/misnamed.slack
+	@echo "views-sdc-self-test: PASS on $(1), both bad copies were caught"
+endef
+views_self_test_readback = VIEWS_LIBERTY="$(call views_libraries,$(1),$(VIEWS_SELF_TEST_CORNER),$(VIEWS))" \
+  VIEWS_DESIGN=$(1) VIEWS_NETLIST=$(VIEWS_DIR_$(1))/$(1).v VIEWS_SPEF=$(VIEWS_DIR_$(1))/$(1)_$(VIEWS_SELF_TEST_CORNER).spef \
+  VIEWS_MODE=func VIEWS_CORNER=$(VIEWS_SELF_TEST_CORNER) timeout $(VIEWS_TIMEOUT) sta -no_init -no_splash -threads 1 \
+  -exit scripts/views_readback.tcl
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_sdc_self_test,$(level))))
+
+# self-tests of both levels
+.PHONY: views-gds-self-test views-lef-self-test views-sdc-self-test
+views-gds-self-test: $(addprefix views-gds-self-test-,$(VIEWS_LEVELS))
+views-lef-self-test: $(addprefix views-lef-self-test-,$(VIEWS_LEVELS))
+views-sdc-self-test: $(addprefix views-sdc-self-test-,$(VIEWS_LEVELS))

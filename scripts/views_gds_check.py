@@ -199,14 +199,14 @@ def main():
         print(f"views-gds: {'FAIL' if problems else 'PASS'} {arguments.gds}")
         return 1 if problems else 0
 
-    # The first expected cell is emptied in one copy and the second left undefined in another. Each copy must fail
-    # on the cell that was cut, and the uncut GDS must pass.
+    # The first expected cell is emptied in one copy and the second, or the first again where only one is expected,
+    # left undefined in another. Each copy must fail on the cell that was cut, and the uncut GDS must pass.
     names = list(expected)
-    if len(names) < 2:
-        raise RuntimeError("the self-test needs two --expect cells")
+    if not names:
+        raise RuntimeError("the self-test needs an --expect cell")
     os.makedirs(arguments.self_test, exist_ok=True)
     missed = 0
-    for name, undefined in [(names[0], False), (names[1], True)]:
+    for name, undefined in [(names[0], False), (names[min(1, len(names) - 1)], True)]:
         output = os.path.join(arguments.self_test, f"cut_{name}_{'undefined' if undefined else 'empty'}.gds")
         cut(arguments.gds, output, name, undefined)
         print(f"views-gds: self-test: {output}, {name} {'left undefined' if undefined else 'emptied'}")

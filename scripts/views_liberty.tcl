@@ -1,4 +1,4 @@
-# Liberty view of the signed-off top at one corner, alone in its session (openroad)
+# Liberty view of a signed-off level at one corner, alone in its session (openroad)
 
 proc fail {message} {
   puts "views-liberty: FAIL: $message"

@@ -5,7 +5,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {VIEWS_LIBERTY VIEWS_NETLIST VIEWS_SPEF VIEWS_SDC VIEWS_MODE VIEWS_CORNER VIEWS_SLACK} {
+foreach name {VIEWS_LIBERTY VIEWS_DESIGN VIEWS_NETLIST VIEWS_SPEF VIEWS_SDC VIEWS_MODE VIEWS_CORNER VIEWS_SLACK} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -18,6 +18,7 @@ foreach file [concat $::env(VIEWS_LIBERTY) $::env(VIEWS_NETLIST) $::env(VIEWS_SP
 if {[llength [info procs ::clock_arrival::*]] || [llength [info procs ::at_mean_arrival]]} {
   fail "the sign-off helper is loaded"
 }
+set design $::env(VIEWS_DESIGN)
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 
@@ -34,7 +35,7 @@ if {[catch {
     read_liberty $library
   }
   read_verilog $::env(VIEWS_NETLIST)
-  link_design verifier
+  link_design $design
 
   # hand-off constraints and parasitics
   set ::sdc_warnings {}
@@ -55,11 +56,11 @@ if {[catch {
   # The Liberty view of the corner, when given, must read as one cell with the netlist's ports.
   if {[info exists ::env(VIEWS_VIEW)] && $::env(VIEWS_VIEW) ne ""} {
     read_liberty $::env(VIEWS_VIEW)
-    set cell [get_lib_cells -quiet */verifier]
+    set cell [get_lib_cells -quiet */$design]
     if {[llength $cell] != 1} {
-      error "$::env(VIEWS_VIEW) holds no cell verifier"
+      error "$::env(VIEWS_VIEW) holds no cell $design"
     }
-    # write_timing_model lists the supply ports as plain inputs without arcs, as in the partition's views.
+    # write_timing_model lists the supply ports as plain inputs without arcs.
     set view_pins {}
     foreach pin [get_lib_pins -of_objects $cell] {
       if {![$pin is_bus] && [get_name $pin] ni {VDD VSS}} {

@@ -1,4 +1,4 @@
-# Hand-off SDC of one mode at one corner, resolved on the signed-off top (openroad)
+# Hand-off SDC of one mode at one corner, resolved on a signed-off level (openroad)
 
 proc fail {message} {
   puts "views-sdc: FAIL: $message"
