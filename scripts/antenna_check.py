@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Antenna check of a level's GDS with a stricter reading of the kit's antenna deck.
+"""Antenna check of a level's GDS (the top's or the partition's) with a stricter reading of the kit's antenna deck.
 
 The kit's antenna deck counts a gate's net as protected once a diode or any source or drain joins it at any metal,
 so a net whose driver joins only through a higher metal passes, although the lower metals charge the gate before that
@@ -7,15 +7,17 @@ metal exists. That is the case across a hardened partition's edge, where the flo
 values and sign-off's own antenna check reads the routed database, not the GDS. This script derives a copy of the
 kit's deck at run time (into the work folder; nothing of the kit is kept in the repository) in which, at each metal
 and via, a net counts as protected only by a diode or source/drain already joined at that level, and every ratio is
-judged against the kit's limit for unprotected gates (Ant.b and Ant.d).
+judged against the kit's limit for unprotected gates (Ant.b and Ant.d). In the partition's own GDS a net from an
+input pin has no driver inside, so its gates are judged unprotected up to the pin.
 
 The kit's limit for the cumulative metal ratio (Ant.b) is 200. Sign-off's notes on the kit (signoff help closing,
 ihp-sg13g2) say that this stricter reading may show gates up to a ratio of 220 that may stand. So a gate marked
 under Ant.b fails the check only above 220; each gate between 200 and 220 is listed by cell, place, ratio and the
-metal that carries most of it, and the check passes with that list printed. Any other marker (Ant.a, Ant.c, the
-via ratios of Ant.d, the diode rules) fails at the kit's own limit, since the notes allow nothing there. A deck that
-no longer matches the expected text, a kit limit other than 200, a marker whose ratio cannot be read, a KLayout
-error, a time-out or a report that cannot be read fails too.
+metal that carries most of it, and the check passes with that list printed. The summary line gives the count of
+gates over 200 and the highest ratio. Any other marker (Ant.a, Ant.c, the via ratios of Ant.d, the diode rules)
+fails at the kit's own limit, since the notes allow nothing there. A deck that no longer matches the expected text,
+a kit limit other than 200, a marker whose ratio cannot be read, a KLayout error, a time-out or a report that cannot
+be read fails too.
 
 --self-test draws a gate on a Metal1 wire three times: on a long wire without a diode, whose ratio of about 770 must
 fail; on a wire of about 210 without a diode, which must pass with the gate listed; and on the long wire with an n+
@@ -160,9 +162,17 @@ def judge(report, top):
     listed = []
     for (cell, ratio, metal, (most, share)), places in sorted(nets.items(), key=lambda net: -net[0][1]):
         at = ", ".join(f"({x:.2f}, {y:.2f})" for x, y in sorted(places))
-        listed.append(f"{cell}: ratio {ratio:.2f} from {metal} up ({most} alone {share:.2f}), "
-                      f"{len(places)} gate areas at {at}")
+        listed.append((ratio, f"{cell}: ratio {ratio:.2f} from {metal} up ({most} alone {share:.2f}), "
+                              f"{len(places)} gate areas at {at}"))
     return counts, listed, failures
+
+
+def over_kit(listed):
+    """The count of gates over the kit's ratio and the highest ratio, as the summary gives them."""
+    if not listed:
+        return f"no gate over the kit's ratio of {KIT_LIMIT:g}"
+    gates = f"{len(listed)} gate" + ("s" if len(listed) > 1 else "")
+    return f"{gates} over the kit's ratio of {KIT_LIMIT:g}, the highest at {listed[0][0]:.2f}"
 
 
 def self_test_gds(path, top, diode, length):
@@ -223,12 +233,13 @@ def main():
             gds = os.path.join(arguments.work, top + ".gds")
             self_test_gds(gds, top, diode, length)
             counts, listed, failures = run_check(arguments, gds, top)
-            found = "fail" if failures else "listed" if listed else "clean" if not counts else "unlisted markers"
+            within = [line for ratio, line in listed if ratio <= STRICT_BAR]
+            found = "fail" if failures else "listed" if within else "clean" if not counts else "unlisted markers"
             if found != expected:
                 fail(f"self-test {name}: the check gave {found} ({sum(counts.values())} markers, "
                      f"{len(listed)} gates listed, {len(failures)} failures), {expected} expected")
             print(f"antenna: self-test {name}: {found} as expected, {sum(counts.values())} markers"
-                  + (f"; {listed[0]}" if listed else ""))
+                  + (f"; {listed[0][1]}" if listed else ""))
         print("antenna: PASS: self-test")
         return
 
@@ -236,17 +247,19 @@ def main():
     if not gds or not os.path.isfile(gds):
         fail(f"the GDS {gds} does not exist")
     counts, listed, failures = run_check(arguments, os.path.abspath(gds), arguments.top)
-    for line in listed:
-        print(f"antenna: over the kit's ratio of {KIT_LIMIT:g}, within the strict reading's {STRICT_BAR:g}: {line}")
+    for ratio, line in listed:
+        bar = f"within the strict reading's {STRICT_BAR:g}" if ratio <= STRICT_BAR else f"over {STRICT_BAR:g}"
+        print(f"antenna: over the kit's ratio of {KIT_LIMIT:g}, {bar}: {line}")
     if failures:
         for line in failures:
             print(f"antenna: {line}")
-        fail(f"{len(failures)} antenna markers beyond what may stand in {gds} (report in {arguments.work})")
+        fail(f"{over_kit(listed)}, and {len(failures)} markers beyond what may stand in {gds} "
+             f"(report in {arguments.work})")
     if listed:
-        print(f"antenna: PASS: {len(listed)} gates over the kit's ratio of {KIT_LIMIT:g} in the strict reading of "
-              f"{gds}, none over {STRICT_BAR:g} (listed above), and no other marker")
+        print(f"antenna: PASS: {over_kit(listed)}, none over {STRICT_BAR:g} (listed above) and no other marker in "
+              f"the strict reading of {gds}")
     else:
-        print(f"antenna: PASS: no marker in {gds}")
+        print(f"antenna: PASS: no marker in {gds}, so {over_kit(listed)}")
 
 
 def run_check(arguments, gds, top):

@@ -12,6 +12,12 @@ TOP_SYNTH_NETLIST ?= build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v
 TOP_CHECK_ODB ?=
 
 .PHONY: xprop scan-shift flat-timing scan-enable reset-table stop-restart-table clock-tree channels utilization antenna antenna-self-test checks
+.PHONY: spare-table spare-table-self-test antenna-report antenna-report-self-test
+
+# each level's final database, and the plan of spare cells that its placement wrote
+LEVEL_FINAL_ODB = $(if $(filter verifier,$(LEVEL)),$(VERIFIER_SIGNED),$(HEAD_GROUP_SIGNED))/6_final.odb
+LEVEL_BASE = build/$(LEVEL)/results/ihp-sg13g2/$(LEVEL)/base
+spares_plan = build/$(1)/results/ihp-sg13g2/$(1)/base/spares_plan.json
 
 # four-state reset check on the RTL of XPROP_DESIGN, or on NETLIST (the top's; the partition's netlist is added to
 # it), with the bench in XPROP_BENCH, which must make at least XPROP_READS register reads when that is set
@@ -22,10 +28,13 @@ xprop:
 	  --bench $(XPROP_BENCH) $(if $(XPROP_READS),--reads $(XPROP_READS)) $(if $(NETLIST),--netlist $(NETLIST))
 
 # scan shift through every chain of LEVEL, from its final or placed database
-# UNSCANNED lists patterns of registers kept off the chains on purpose, each of which must match one
+# UNSCANNED lists patterns of registers kept off the chains on purpose, each of which must match one, and
+# PARTITION_UNSCANNED those of the partition's netlist in the top's flat shift. The spare flops are on no chain.
+SPARE_UNSCANNED = spare_*_dff*
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --level $(LEVEL) --timeout $(CHECK_TIMEOUT) --work $(CHECKS_WORK)/scan \
-	  $(foreach pattern,$(UNSCANNED),--unscanned '$(pattern)')
+	  $(foreach pattern,$(UNSCANNED),--unscanned '$(pattern)') \
+	  $(foreach pattern,$(PARTITION_UNSCANNED),--partition-unscanned '$(pattern)')
 
 # Flat timing reads both levels' final netlists from sign-off's own export, whose names match its SPEF (the flow's
 # 6_final.v leaves the antenna diodes out), the top's from the sign-off run TOP_SIGNOFF. A missing export fails, since
@@ -58,6 +67,7 @@ flat-timing:
 	  fi; \
 	done
 	PARTITION_NETLIST=$(FLAT_RUN_WORK)/head_group_$(FLAT_STAGE).v TOP_NETLIST=$(FLAT_RUN_WORK)/verifier_$(FLAT_STAGE).v \
+	  PARTITION_SPARES_PLAN=$(call spares_plan,head_group) TOP_SPARES_PLAN=$(call spares_plan,verifier) \
 	  CORNER=$(CORNER) FLOW_HOME=$(FLOW_HOME) LIBERTY_SOURCE=$(LIBERTY_SOURCE) TOP_SIGNOFF=$(TOP_SIGNOFF) \
 	  $(if $(filter 1,$(DRY_RUN)),ALLOW_MISSING_SPEF=1 IDEAL_CLOCKS=1) \
 	  FLAT_WORK=$(FLAT_RUN_WORK) timeout $(CHECK_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl 2>&1 \
@@ -108,10 +118,11 @@ stop-restart-table:
 	$(PYTHON) scripts/stop_restart_table.py --logs $(BENCH_LOGS) --run $(RUN) --output doc/stop_restart_cases.rst \
 	  $(if $(NETLIST_LOGS),--netlist-logs $(NETLIST_LOGS) --netlist-run $(NETLIST_RUN))
 
-# insertion delay and skew across both levels' trees at the slow corner
+# insertion delay and skew across both levels' trees at the slow corner, the spare flops among the sinks
 clock-tree:
 	$(PYTHON) scripts/clock_tree_check.py --timeout $(CHECK_TIMEOUT) --work $(CHECKS_WORK)/clock_tree \
-	  --top-signoff $(TOP_SIGNOFF)
+	  --top-signoff $(TOP_SIGNOFF) --partition-plan $(call spares_plan,head_group) \
+	  --top-plan $(call spares_plan,verifier)
 
 # channels between the partitions in the top's placed database (CHECK_ODB to name another)
 channels:
@@ -133,16 +144,61 @@ utilization:
 	  $(if $(UTILIZATION_ODB),--odb $(UTILIZATION_ODB)) \
 	  || { status=$$?; [ $$status -eq 1 ] || echo "utilization: FAIL: openroad ended with exit status $$status"; exit 1; }
 
-# antennas across the partitions' edges in the top's GDS, by a stricter reading of the kit's deck (ANTENNA_GDS to
-# name another GDS); the self-test draws a gate on a long wire with and without a diode
+# antennas in a level's GDS by a stricter reading of the kit's deck, the top's across the partitions' edges
+# (ANTENNA_GDS to name another GDS); the self-test draws a gate on a long wire with and without a diode
+# Plain make antenna reads the top's GDS, as it always has, so only a LEVEL given to make picks the partition's.
 PYTHON_EXE ?= python3
-ANTENNA_GDS ?= build/verifier/results/ihp-sg13g2/verifier/$(VERIFIER_VARIANT)/6_final.gds
+ANTENNA_LEVEL = $(if $(filter file,$(origin LEVEL)),verifier,$(LEVEL))
+ANTENNA_GDS ?= $(if $(filter head_group,$(ANTENNA_LEVEL)),$(HEAD_GROUP_SIGNED),$(VERIFIER_SIGNED))/6_final.gds
 antenna:
-	$(PYTHON_EXE) scripts/antenna_check.py --gds $(ANTENNA_GDS) --top verifier --work $(CHECKS_WORK)/antenna \
+	$(PYTHON_EXE) scripts/antenna_check.py --gds $(ANTENNA_GDS) --top $(ANTENNA_LEVEL) \
+	  --work $(CHECKS_WORK)/antenna$(if $(filter head_group,$(ANTENNA_LEVEL)),_head_group) \
 	  --timeout $(CHECK_TIMEOUT) --threads $(NUM_CORES)
 
 antenna-self-test:
 	$(PYTHON_EXE) scripts/antenna_check.py --self-test --work $(CHECKS_WORK)/antenna_self_test --threads 2
+
+# OpenROAD's antenna report of LEVEL's final database (ODB to name another): every gate's cumulative ratio, scaled to
+# the kit's 200, at most ANTENNA_REPORT_MAX. The self-test judges cut, garbled and over-limit copies of the report.
+ANTENNA_REPORT_MAX ?= 196
+ANTENNA_REPORT_WORK = $(CHECKS_WORK)/antenna_report/$(LEVEL)
+ANTENNA_REPORT = $(PYTHON) scripts/antenna_report.py --level $(LEVEL) --odb $(or $(ODB),$(LEVEL_FINAL_ODB)) \
+  --max $(ANTENNA_REPORT_MAX) --timeout $(CHECK_TIMEOUT) --threads $(NUM_CORES)
+antenna-report:
+	$(ANTENNA_REPORT) --work $(ANTENNA_REPORT_WORK)
+
+antenna-report-self-test:
+	$(ANTENNA_REPORT) --work $(ANTENNA_REPORT_WORK)_self_test --self-test
+
+# table of LEVEL's spare cells from its final database (SPARE_ODB) against its plan (SPARE_PLAN), into SPARE_TABLE
+# with the run RUN named; a spare missing, resized, more than SPARE_DISTANCE um from its cluster, off its clock or
+# reset tree, or untied fails. The placed database keeps the reset nets of the plan, in case the repairs renamed them.
+# The self-test damages a copy of the database, one spare for each fault, and expects every one named.
+SPARE_ODB ?= $(LEVEL_FINAL_ODB)
+SPARE_PLAN ?= $(call spares_plan,$(LEVEL))
+SPARE_PLAN_ODB ?= $(LEVEL_BASE)/3_3_place_gp.odb
+SPARE_TABLE ?= runs/spares_$(LEVEL).csv
+SPARE_DISTANCE ?= 60
+SPARE_CHECK = timeout $(CHECK_TIMEOUT) openroad -python -no_splash -threads 1 -exit scripts/spare_table.py \
+  --level $(LEVEL) --odb $(SPARE_ODB) --plan $(SPARE_PLAN) --max-distance $(SPARE_DISTANCE)
+SPARE_STATUS = || { status=$$?; [ $$status -eq 1 ] || echo "spare-table: FAIL: openroad ended with exit status $$status"; \
+  exit 1; }
+spare-table:
+	$(SPARE_CHECK) --output $(SPARE_TABLE) $(if $(RUN),--run $(RUN)) \
+	  $(if $(wildcard $(SPARE_PLAN_ODB)),--plan-odb $(SPARE_PLAN_ODB)) $(SPARE_STATUS)
+
+spare-table-self-test:
+	$(SPARE_CHECK) --self-test --work $(CHECKS_WORK)/spares_self_test/$(LEVEL) $(SPARE_STATUS)
+
+# the levels with their spare clusters boxed in red, from the final DEF (SPARES_DEF), into runs/<level>_spares.png
+SPARES_DEF ?= $(patsubst %.odb,%.def,$(LEVEL_FINAL_ODB))
+SPARES_IMAGE ?= runs/$(LEVEL)_spares.png
+SPARES_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(if $(filter verifier,$(LEVEL)),\
+  $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(HEAD_GROUP_SIGNED)/head_group.lef,\
+  $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+.PHONY: image-spares
+image-spares:
+	$(PYTHON_EXE) flow/common/layout_image.py --spares $(SPARES_DEF) $(SPARES_IMAGE) $(IMAGE_WIDTH) $(SPARES_LEFS)
 
 # every check once, as make signoff runs them: first those that read only the flow's results, which make signoff
 # runs beside the partition's sign-off, then those that read sign-off's netlists and parasitics. Within each group
@@ -150,7 +206,8 @@ antenna-self-test:
 # after a failure, and the group fails if any one did.
 CHECK_JOBS ?= 4
 LAYOUT_CHECKS = check-xprop-rtl check-xprop-netlist check-scan-head_group check-scan-verifier check-channels \
-  check-floorplan-top check-utilization check-antenna
+  check-floorplan-top check-utilization check-antenna check-antenna-head_group check-antenna-report-head_group \
+  check-antenna-report-verifier check-spares-head_group check-spares-verifier
 SIGNED_CHECKS = check-flat-slow check-flat-fast check-flat-slow-kit check-flat-fast-kit check-clock-tree \
   check-scan-enable-slow check-scan-enable-fast
 .PHONY: checks-layout checks-signed $(LAYOUT_CHECKS) $(SIGNED_CHECKS)
@@ -159,9 +216,10 @@ check-xprop-rtl:
 check-xprop-netlist:
 	$(MAKE) --no-print-directory xprop NETLIST=$(TOP_SYNTH_NETLIST)
 check-scan-head_group:
-	$(MAKE) --no-print-directory scan-shift LEVEL=head_group
+	$(MAKE) --no-print-directory scan-shift LEVEL=head_group UNSCANNED="$(SPARE_UNSCANNED)"
 check-scan-verifier:
-	$(MAKE) --no-print-directory scan-shift LEVEL=verifier UNSCANNED="$(TOP_UNSCANNED)"
+	$(MAKE) --no-print-directory scan-shift LEVEL=verifier UNSCANNED="$(SPARE_UNSCANNED) $(TOP_UNSCANNED)" \
+	  PARTITION_UNSCANNED="$(SPARE_UNSCANNED)"
 check-channels:
 	$(MAKE) --no-print-directory channels $(if $(TOP_CHECK_ODB),CHECK_ODB=$(TOP_CHECK_ODB))
 check-floorplan-top:
@@ -170,7 +228,17 @@ check-floorplan-top:
 check-utilization:
 	$(MAKE) --no-print-directory utilization LEVEL=head_group
 check-antenna:
-	$(MAKE) --no-print-directory antenna
+	$(MAKE) --no-print-directory antenna LEVEL=verifier
+check-antenna-head_group:
+	$(MAKE) --no-print-directory antenna LEVEL=head_group
+check-antenna-report-head_group:
+	$(MAKE) --no-print-directory antenna-report LEVEL=head_group
+check-antenna-report-verifier:
+	$(MAKE) --no-print-directory antenna-report LEVEL=verifier
+check-spares-head_group:
+	$(MAKE) --no-print-directory spare-table LEVEL=head_group SPARE_TABLE=$(CHECKS_WORK)/spares/spares_head_group.csv
+check-spares-verifier:
+	$(MAKE) --no-print-directory spare-table LEVEL=verifier SPARE_TABLE=$(CHECKS_WORK)/spares/spares_verifier.csv
 check-flat-slow:
 	$(MAKE) --no-print-directory flat-timing CORNER=slow
 check-flat-fast:

@@ -2,6 +2,7 @@
 """Insertion delay and skew of every clock, flat across the top and its four partitions, at the slow corner."""
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -33,6 +34,7 @@ CLOCKS = {
     "hclk": (20.0, None, 0.5),
 }
 PARTITION_CLOCKS = {"core_clk": "core_clk", "wr_clk": "wr_clk", "rd_clk0": "rd_clk"}
+SPARE_SINK = re.compile(r"(^|/)spare_r\d+c\d+_dff\d+/CLK$")
 
 
 def fail(message):
@@ -69,7 +71,7 @@ def extracted_spef(level, odb, signoff):
     """Sign-off's extraction of a final database; None before routing, where placement gives an estimate."""
     signed = ROOT / f"build/signoff/{signoff}/parasitics"
     candidates = [signed / "slow_1p08V_125C.spef", signed / "slow.spef"]
-    # Another sign-off run than the level's own (the ECO's top) belongs to a final database only.
+    # Another sign-off run than the level's own belongs to a final database only.
     if signoff != level and odb.stem != "6_final":
         fail(f"the parasitics of sign-off run {signoff} belong to a final database, not to {odb}")
     if odb.stem != "6_final":
@@ -99,6 +101,41 @@ def export(level, odb, work, timeout, signoff):
         if not path.exists():
             fail(f"openroad wrote no {path.name} from {odb}")
     return netlist, spef
+
+
+def plan_path(level, given):
+    return Path(given) if given else ROOT / f"build/{level}/results/ihp-sg13g2/{level}/base/spares_plan.json"
+
+
+def planned_spares(partition_plan, top_plan, top):
+    """The clock pin of every planned spare flop, with the name of the clock it must hang on."""
+    expected = {}
+    for level, path in (("head_group", partition_plan), ("verifier", top_plan if top == "verifier" else None)):
+        if path is None or not path.exists():
+            if path is not None:
+                print(f"clock-tree: no plan of spares for {level} ({path})")
+            continue
+        try:
+            flops = [cell for cluster in json.loads(path.read_text())["clusters"] for cell in cluster["cells"]
+                     if cell["kind"] == "dff"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            fail(f"the plan of spares {path} cannot be read: {error!r}")
+        if not flops:
+            fail(f"the plan of spares {path} lists no spare flop")
+        if level == "verifier":
+            copies = [("", {"core_clk": "core_clk"})]
+        elif top == "verifier":
+            copies = [(f"{group}/", {"core_clk": "core_clk", "wr_clk": "wr_clk", "rd_clk": f"rd_clk{index}"})
+                      for index, group in enumerate(GROUPS)]
+        else:
+            copies = [("", {"core_clk": "core_clk", "wr_clk": "wr_clk", "rd_clk": "rd_clk0"})]
+        for prefix, names in copies:
+            for cell in flops:
+                if cell["clock"] not in names:
+                    fail(f"{cell['name']} in {path} is planned on {cell['clock']}, which no clock here is")
+                expected[f"{prefix}{cell['name']}/CLK"] = names[cell["clock"]]
+        print(f"clock-tree: {level} plans {len(flops)} spare flops in {path}")
+    return expected
 
 
 def measure_script(work, netlists, spefs, top, clocks):
@@ -138,6 +175,8 @@ def main():
                         help="measure the partition's own tree alone, which is a test and not the check")
     parser.add_argument("--top-signoff", default="verifier",
                         help="sign-off run of the top under build/signoff, whose parasitics must then exist")
+    parser.add_argument("--partition-plan", help="the partition's spares_plan.json, else its placement's")
+    parser.add_argument("--top-plan", help="the top's spares_plan.json, else its placement's")
     parser.add_argument("--work", default="build/checks/clock_tree")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     args = parser.parse_args()
@@ -194,6 +233,7 @@ def main():
             macros[clock].append((arrival, pin))
     if not ended:
         fail(f"sta stopped before the last arrival (log {log})")
+    expected = planned_spares(plan_path("head_group", args.partition_plan), plan_path("verifier", args.top_plan), top)
 
     print(f"clock-tree: {sources}")
     print(f"{'clock':10} {'flops':>7} {'min (ns)':>9} {'max (ns)':>9} {'skew (ns)':>9} {'limits':>12}")
@@ -216,6 +256,37 @@ def main():
     print(f"{'clock':10} {'level':10} {'flops':>7} {'min (ns)':>9} {'max (ns)':>9}")
     for (name, region), arrivals in sorted(regions.items()):
         print(f"{name:10} {region:10} {len(arrivals):7d} {min(arrivals):9.3f} {max(arrivals):9.3f}")
+
+    # spare flops, ordinary sinks of their trees and held to the same limits, shown apart
+    print("")
+    print(f"{'clock':10} {'spares':>7} {'planned':>8} {'min (ns)':>9} {'max (ns)':>9} {'all flops (ns)':>16}")
+    found = {}
+    for name in clocks:
+        spares = [(arrival, pin) for arrival, pin in flops[name] if SPARE_SINK.search(pin)]
+        for arrival, pin in spares:
+            found[pin] = name
+        planned = sum(1 for clock in expected.values() if clock == name)
+        if not spares:
+            print(f"{name:10} {0:7d} {planned:8d} {'-':>9} {'-':>9}")
+            continue
+        span = f"{min(flops[name])[0]:.3f} to {max(flops[name])[0]:.3f}"
+        print(f"{name:10} {len(spares):7d} {planned:8d} {min(spares)[0]:9.3f} {max(spares)[0]:9.3f} {span:>16}")
+    missing = [(pin, clock) for pin, clock in sorted(expected.items()) if found.get(pin) != clock]
+    unplanned = sorted(pin for pin in found if pin not in expected)
+    for pin, clock in missing[:10]:
+        where = f"a sink of {found[pin]}" if pin in found else "a sink of no clock"
+        print(f"clock-tree: planned spare flop {pin} is {where}, not of {clock}")
+    for pin in unplanned[:10]:
+        print(f"clock-tree: spare flop {pin} is in no plan")
+    if missing:
+        failures.append(f"{len(missing)} of {len(expected)} planned spare flops are not sinks of their clocks")
+    if unplanned:
+        failures.append(f"{len(unplanned)} spare flops among the sinks are in no plan")
+    if not expected and not found:
+        print("clock-tree: no spare flops among the sinks and no plan of spares")
+    else:
+        print(f"clock-tree: {len(found)} spare flops among the sinks, {len(expected) - len(missing)} of "
+              f"{len(expected)} planned on their clocks")
     for name, pins in macros.items():
         if pins:
             print(f"clock-tree: {name} also reaches {len(pins)} macro clock pins, "
@@ -225,7 +296,7 @@ def main():
     if args.partition_only:
         print("clock-tree: PARTITION ONLY: the partition's own tree without the top's, which is not the check")
     if failures:
-        fail(f"{len(failures)} clocks miss their limits")
+        fail(f"{len(failures)} clocks miss their limits or spare flops their trees")
     print("clock-tree: PASS")
 
 

@@ -38,8 +38,8 @@ puts "flat-timing: libraries from the $liberty_source: [join $libraries {, }]"
 
 # netlists and parasitics of both levels
 # A level's SPEF is sign-off's extraction of the corner, from the level's own sign-off run or from the one that
-# PARTITION_SIGNOFF or TOP_SIGNOFF names (build/signoff/verifier_eco1 for the ECO's top). A missing extraction fails,
-# since the flow's own would otherwise be timed in its place. A dry run reads the placed netlists and no SPEF.
+# PARTITION_SIGNOFF or TOP_SIGNOFF names. A missing extraction fails, since the flow's own would otherwise be timed in
+# its place. A dry run reads the placed netlists and no SPEF.
 foreach level {head_group verifier} variable {PARTITION TOP} {
   set signoff [expr {[info exists ::env(${variable}_SIGNOFF)] ? $::env(${variable}_SIGNOFF) : $level}]
   set netlist [expr {[info exists ::env(${variable}_NETLIST)] ? $::env(${variable}_NETLIST) \
@@ -342,12 +342,21 @@ proc describe_source {root} {
   return $source
 }
 
+# Spare flops (flow/common/spares.tcl) are counted apart for each source.
+set spare_pin {^(.*/)?spare_r[0-9]+c[0-9]+_dff[0-9]+/RESET_B$}
 set source_pins {}
+set source_spares {}
 set source_clocks {}
+set spare_endpoints {}
 foreach pin [all_registers -edge_triggered -async_pins] {
   set source [describe_source [tree_root $pin]]
   set endpoint [get_full_name $pin]
   dict incr source_pins $source
+  dict incr source_spares $source 0
+  if {[regexp $spare_pin $endpoint]} {
+    dict incr source_spares $source
+    dict set spare_endpoints $endpoint 1
+  }
   if {[info exists endpoint_clock($endpoint)]} {
     dict set source_clocks $source $endpoint_clock($endpoint) 1
   }
@@ -365,14 +374,15 @@ foreach port [get_ports -quiet {*rst_n* *resetn*}] {
   set name [get_full_name $port]
   if {[get_property $port direction] eq "input" && ![dict exists $source_pins $name]} {
     dict set source_pins $name 0
+    dict set source_spares $name 0
     set source_cell($name) port
     set source_register($name) "-"
   }
 }
 
 puts ""
-puts [format "%-5s %-30s %-16s %-22s %6s %14s %14s  %s" "" source cell clocks pins "recovery (ns)" "removal (ns)" \
-          "register behind"]
+puts [format "%-5s %-30s %-16s %-22s %6s %6s %14s %14s  %s" "" source cell clocks pins spares "recovery (ns)" \
+          "removal (ns)" "register behind"]
 set source_checks 0
 foreach source [lsort [dict keys $source_pins]] {
   set clocks "-"
@@ -388,8 +398,8 @@ foreach source [lsort [dict keys $source_pins]] {
       lappend slacks none
     }
   }
-  puts [format "reset %-30s %-16s %-22s %6d %14s %14s  %s" $source $source_cell($source) $clocks \
-          [dict get $source_pins $source] {*}$slacks $source_register($source)]
+  puts [format "reset %-30s %-16s %-22s %6d %6d %14s %14s  %s" $source $source_cell($source) $clocks \
+          [dict get $source_pins $source] [dict get $source_spares $source] {*}$slacks $source_register($source)]
 }
 foreach source [lsort [dict keys $source_pins]] {
   if {[dict get $source_pins $source] == 0} {
@@ -399,6 +409,60 @@ foreach source [lsort [dict keys $source_pins]] {
 puts "flat-timing: [dict size $source_pins] reset sources"
 if {$source_checks == 0} {
   puts "flat-timing: no reset source has a recovery or removal check"
+  set failed 1
+}
+
+# spare flops of the plans, each with its recovery and removal check
+# PARTITION_SPARES_PLAN and TOP_SPARES_PLAN name each level's spares_plan.json. A level without a plan must have no
+# spare flop, and a plan's flops must all be timed, in each of the four copies of the partition.
+set planned {}
+foreach level {head_group verifier} variable {PARTITION TOP} {
+  set plan [expr {[info exists ::env(${variable}_SPARES_PLAN)] ? $::env(${variable}_SPARES_PLAN) : ""}]
+  if {$plan eq "" || ![file exists $plan]} {
+    puts "flat-timing: no plan of spares for $level[expr {$plan eq "" ? "" : " ($plan)"}]"
+    continue
+  }
+  set handle [open $plan]
+  set text [read $handle]
+  close $handle
+  set flops [lmap {match name} [regexp -all -inline \
+    {"name": "(spare_r[0-9]+c[0-9]+_dff[0-9]+)", "master": "[^"]+", "kind": "dff"} $text] {set name}]
+  if {[llength $flops] == 0} {
+    puts "flat-timing: the plan of spares $plan lists no spare flop"
+    set failed 1
+    continue
+  }
+  set prefixes [expr {$level eq "head_group" ? [lmap group $groups {string cat $group /}] : {{}}}]
+  foreach prefix $prefixes {
+    foreach name $flops {
+      lappend planned "$prefix$name/RESET_B"
+    }
+  }
+  set copies [expr {[llength $prefixes] > 1 ? " in each of [llength $prefixes] copies" : ""}]
+  puts "flat-timing: $level plans [llength $flops] spare flops$copies, from $plan"
+}
+set untimed {}
+foreach pin $planned {
+  if {![info exists endpoint_slack($pin,recovery)] || ![info exists endpoint_slack($pin,removal)]} {
+    lappend untimed $pin
+  }
+  dict unset spare_endpoints $pin
+}
+if {[llength $planned] == 0 && [dict size $spare_endpoints] == 0} {
+  puts "flat-timing: no spare flops in either level and no plan of spares"
+} else {
+  puts "flat-timing: [llength $planned] planned spare flops, [expr {[llength $planned] - [llength $untimed]}] with\
+    recovery and removal checks"
+}
+foreach pin [lrange $untimed 0 9] {
+  puts "flat-timing: planned spare flop pin $pin has no recovery or no removal check"
+}
+foreach pin [lrange [dict keys $spare_endpoints] 0 9] {
+  puts "flat-timing: spare flop pin $pin is in no plan"
+}
+if {[llength $untimed] || [dict size $spare_endpoints]} {
+  puts "flat-timing: [llength $untimed] planned spare flops untimed or missing,\
+    [dict size $spare_endpoints] spare flops outside the plans"
   set failed 1
 }
 

@@ -258,6 +258,8 @@ def check_structure(netlist, chains, clocks, level, unscanned=()):
         matched = [name for name in plain if fnmatch.fnmatchcase(name.lstrip("\\"), pattern)]
         if not matched:
             problems.append(f"no plain sequential cell matches the unscanned pattern {pattern}")
+        else:
+            print(f"scan-shift: {netlist.name}: {len(matched)} registers kept off the chains as {pattern}")
         plain = [name for name in plain if name not in matched]
     on_chain = {member for chain in chains for member, _ in chain}
     missing = [name for name in flops if name not in on_chain]
@@ -457,6 +459,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--unscanned", action="append", default=[],
                         help="pattern of registers left off the chains on purpose, each of which must match")
+    parser.add_argument("--partition-unscanned", action="append", default=[],
+                        help="the same for the partition's netlist in the top's flat shift")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     args = parser.parse_args()
 
@@ -513,7 +517,8 @@ def main():
             inner = trace(partition, partition.ports["scan_in"][1] + 1)
         except ChainError as error:
             fail(f"partition netlist: {error}")
-        inner_problems = check_structure(partition, inner, LEVELS[level["partition"]]["clocks"], level["partition"])
+        inner_problems = check_structure(partition, inner, LEVELS[level["partition"]]["clocks"], level["partition"],
+                                         args.partition_unscanned)
         if inner_problems:
             fail("partition netlist: " + "; ".join(inner_problems))
         flat = flatten(chains, inner)

@@ -68,6 +68,8 @@ def main():
     # Antenna diodes count as repair. Fill and decap cells are CORE SPACER in the kit's LEF, so they are left out.
     cell_area = 0
     cells = 0
+    spare_area = 0
+    spares = 0
     unplaced = 0
     left_out = {}
     macros = []
@@ -84,12 +86,21 @@ def main():
             unplaced += 1
         cells += 1
         cell_area += master.getWidth() * master.getHeight()
+        if inst.getName().startswith("spare_"):
+            spares += 1
+            spare_area += master.getWidth() * master.getHeight()
     if cells == 0:
         finish(False, f"{path} holds no standard cells")
     if unplaced:
         finish(False, f"{unplaced} of {cells} standard cells are not placed")
     skipped = ", ".join(f"{count} {kind}" for kind, count in sorted(left_out.items())) or "no fill, tap or endcap"
     print(f"utilization: {cells} standard cells of {cell_area / dbu**2:,.0f} um2 ({skipped} left out)")
+    # spare cells (flow/common/spares.tcl), counted with the rest
+    if spares:
+        print(f"utilization: {spares} spare cells of {spare_area / dbu**2:,.0f} um2 among them "
+              f"({100 * spare_area / cell_area:.2f}% of the cell area)")
+    else:
+        print("utilization: no spare cells")
 
     # placeable area: the core less the macros, their halos and every hard placement blockage
     # The channels between the partitions at the top are hard blockages, so they count as blocked too.
@@ -122,7 +133,8 @@ def main():
     low = target - BAND
     high = target + BAND
     print(f"utilization: {100 * utilization:.2f}% against {100 * target:.0f}% "
-          f"(band {100 * low:.0f}% to {100 * high:.0f}%)")
+          f"(band {100 * low:.0f}% to {100 * high:.0f}%)"
+          + (f", spares included ({100 * spare_area / placeable:.2f}% of it)" if spares else ""))
 
     # die at the target for this netlist
     # The placeable part is scaled to the target while the blocked area stays, and the die keeps its aspect ratio

@@ -1,23 +1,32 @@
 """Picture of a placed or routed level from its DEF or its GDS, drawn by KLayout.
 
-Usage: python3 flow/common/layout_image.py [--routed] DEF PNG WIDTH LEF...
+Usage: python3 flow/common/layout_image.py [--routed] [--spares] DEF PNG WIDTH LEF...
        python3 flow/common/layout_image.py --gds GDS PNG WIDTH
+
+--spares draws a box round each cluster of spare cells (the DEF's components spare_<cluster>_*).
 """
 
 import os
+import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 arguments = sys.argv[1:]
-from_gds = arguments[0] == "--gds"
-routed = arguments[0] == "--routed" or from_gds
-if arguments[0] in ("--routed", "--gds"):
-    arguments = arguments[1:]
+flags = set()
+while arguments and arguments[0] in ("--routed", "--gds", "--spares"):
+    flags.add(arguments.pop(0))
+from_gds = "--gds" in flags
+routed = "--routed" in flags or from_gds
+spares = "--spares" in flags
+if len(arguments) < 3:
+    sys.exit(__doc__)
 definition, picture, width, lefs = arguments[0], arguments[1], int(arguments[2]), arguments[3:]
 if not os.path.isfile(definition):
     sys.exit(f"layout_image: no such file {definition}")
+if spares and from_gds:
+    sys.exit("layout_image: the spare cells are found by their names in a DEF, which a GDS does not carry")
 
 options = db.LoadLayoutOptions()
 # KLayout looks for relative LEF paths from the DEF's folder.
@@ -63,6 +72,38 @@ while not layer.at_end():
     properties.dither_pattern = pattern
     view.set_layer_properties(layer, properties)
     layer.next()
+
+# spare clusters: the box round each cluster's cells, grown by a few um so that it shows at the picture's scale
+SPARE_COMPONENT = re.compile(r"^\s*-\s+(spare_(r\d+c\d+)_\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             re.M)
+SPARE_MARGIN_UM = 6.0
+if spares:
+    layout = view.cellview(0).layout()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", open(definition).read(), re.M).group(1))
+    clusters = {}
+    for match in SPARE_COMPONENT.finditer(open(definition).read()):
+        name, cluster, master, x, y = match.groups()
+        cell = layout.cell(master)
+        if cell is None:
+            sys.exit(f"layout_image: no LEF macro {master} for {name}")
+        size = cell.dbbox()
+        x1, y1 = int(x) / units, int(y) / units
+        box = db.DBox(x1, y1, x1 + size.width(), y1 + size.height())
+        clusters[cluster] = clusters.get(cluster, db.DBox()) + box
+    if not clusters:
+        sys.exit(f"layout_image: {definition} places no spare cell")
+    marks = layout.layer(db.LayerInfo(1000, 0, "SPARES"))
+    top = layout.top_cell()
+    for box in clusters.values():
+        top.shapes(marks).insert(box.enlarged(SPARE_MARGIN_UM, SPARE_MARGIN_UM))
+    properties = lay.LayerPropertiesNode()
+    properties.source = "SPARES 1000/0@1"
+    properties.fill_color = properties.frame_color = 0xe00000
+    properties.dither_pattern = 1
+    properties.width = 2
+    view.insert_layer(view.end_layers(), properties)
+    print(f"{picture}: {len(clusters)} spare clusters, {sum(1 for _ in SPARE_COMPONENT.finditer(open(definition).read()))} "
+          f"spare cells")
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
