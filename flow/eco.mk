@@ -49,9 +49,12 @@ endef
 # wires (three quarters of the limit), 20 um off the macro's edge.
 # The same round gives a sg13g2_buf_4 to every net whose standard-cell inputs read over 1.9 ns (three quarters of their
 # 2.507 ns), after one that the second round had built read 2.516 ns in sign-off (make_signoff_3).
+# It also buffers every SRAM output over 0.048 pF, three quarters of its 0.064 pF, after sign-off read up to 75.45 fF
+# on the count log's read data in the layout with spare cells (verifier_signoff_11).
 ECO_EDIT_verifier_eco3 = flow/verifier/eco_slew_edits.tcl
 ECO_EDIT_SETTINGS_verifier_eco3 = ECO_EDIT_TCL=$(ECO_EDIT_verifier_eco3) ECO_REPAIR=0 ECO_SRAM_PIN_SLEW=0.45 \
-  ECO_SRAM_PIN_OFFSET=20 ECO_SRAM_BUFFER=sg13g2_buf_4 ECO_CELL_PIN_SLEW=1.9 ECO_DRIVER_BUFFER=sg13g2_buf_4
+  ECO_SRAM_PIN_OFFSET=20 ECO_SRAM_BUFFER=sg13g2_buf_4 ECO_CELL_PIN_SLEW=1.9 ECO_DRIVER_BUFFER=sg13g2_buf_4 \
+  ECO_SRAM_OUTPUT_CAP=0.048
 
 # The partition's round first buffers the clock pins that lie over 500 um from the cell that drives their net. On
 # make_signoff_2's partition the three pins that read 153 to 197 ps of slew at the slow corner (up to 152.8 ps at

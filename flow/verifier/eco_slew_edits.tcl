@@ -115,3 +115,54 @@ dict for {name slew} $slow_nets {
   incr driver_count
 }
 puts "ECO: $driver_count long nets given a stronger driver"
+
+# SRAM outputs over three quarters of their capacitance limit
+# The count-log SRAMs' outputs allow 0.064 pF. In the layout with spare cells, sign-off read up to 75.45 fF on seven
+# read-data nets of the second bank, which the repairs of the first two rounds had left alone. A buffer beside such a
+# pin takes every load, so the SRAM drives only a short wire. The design limit is lowered for this search alone and
+# the report is read back from a file, since STA gives no pin's capacitance to Tcl.
+set cap_threshold $::env(ECO_SRAM_OUTPUT_CAP)
+set cap_report $::env(REPORTS_DIR)/5_4_eco_sram_output_cap.rpt
+set_max_capacitance $cap_threshold [current_design]
+sta::redirect_file_begin $cap_report
+report_check_types -max_capacitance -violators -digits 4
+sta::redirect_file_end
+set_max_capacitance 1.0 [current_design]
+set output_pins {}
+set report [open $cap_report]
+foreach line [split [read $report] \n] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> name limit load slack]} {
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+    if {[llength $pin] == 1 && [string match RM_IHPSG13_1P_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend output_pins [list $pin $load]
+    }
+  }
+}
+close $report
+puts "ECO: [llength $output_pins] SRAM outputs over $cap_threshold pF"
+
+set output_count 0
+foreach entry $output_pins {
+  lassign $entry pin load
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "eco_slew_edits.tcl: [get_full_name $pin] has no pin shape"
+  }
+  set box [$inst getBBox]
+  set sides [list \
+    [list [expr {$x - [$box xMin]}] [expr {-$offset}] 0] \
+    [list [expr {[$box xMax] - $x}] $offset 0] \
+    [list [expr {$y - [$box yMin]}] 0 [expr {-$offset}]] \
+    [list [expr {[$box yMax] - $y}] 0 $offset]]
+  lassign [lindex [lsort -real -index 0 $sides] 0] distance dx dy
+  set x_um [expr {double($x) / $edit_dbu + $dx}]
+  set y_um [expr {double($y) / $edit_dbu + $dy}]
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  insert_buffer -buffer_cell $::env(ECO_SRAM_BUFFER) -load_pins $loads -location [list $x_um $y_um] \
+    -buffer_name eco_sram_out_buf_$output_count -net_name eco_sram_out_net_$output_count
+  puts [format "ECO: %s at %.4f pF buffered at (%.1f, %.1f) um" [get_full_name $pin] $load $x_um $y_um]
+  incr output_count
+}
+puts "ECO: $output_count buffers beside SRAM outputs"

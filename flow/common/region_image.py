@@ -1,6 +1,6 @@
 """Picture of the region that an ECO changed, from the routed DEF, with the added cells filled, drawn by KLayout.
 
-Usage: python3 eco/region_image.py DEF PNG WIDTH PATTERN LEF...
+Usage: python3 flow/common/region_image.py DEF PNG WIDTH PATTERN LEF...
 PATTERN is a regular expression on component names; the picture spans the matching cells with a margin.
 """
 
