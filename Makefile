@@ -32,7 +32,7 @@ bench:
 
 include flow/flow.mk
 include flow/eco.mk
--include flow/spare_trial.mk
+include flow/spare_trial.mk
 include scripts/checks.mk
 
 # what CI runs on every landing
