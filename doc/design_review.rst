@@ -10,7 +10,8 @@ against the requirements and the specification, with the partition placed and it
 the partition's first run on that outline was at its clock tree, so T5 changed that run. Cases E1 to E5 come from a
 review of the plan for release 1.1, the ECO that makes a LOG read of an unwritten entry return 0, read against the
 built design's register port, count log and sign-off configuration. E5 was found afterwards by reading release 1.0's
-flat timing against the fix of E1.
+flat timing against the fix of E1. The review of release 1.2, which lays both levels out again with spare cells and
+antenna margin, has a table of its own below, whose S1 to S4 are not those of the plan's second review.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +233,58 @@ flat timing against the fix of E1.
        the SRAM wrapper's read-data registers, so it has most of the period to spare.
      - eco1_paths_1: no gate on the address decode, whose worst setup slack at slow is +0.277 ns against
        +0.210 ns; the leg into the read-data flops +5.967 ns against +6.142 ns. flat_eco1_1 at both corners
+
+Release 1.2: spare cells and antenna margin
+-------------------------------------------
+
+This review read the plan for release 1.2 against release 1.1's layout, its antenna reports and the flow's repair
+steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - S1
+     - A metal-only change wires a spare flop's D pin (0.11 um2 of gate) 250 um from its driver. At a ratio of 200 the
+       pin allows about 110 um of 0.2 um wire on one layer, so the new net breaks the antenna rule, and a metal-only
+       change cannot add the diode that would cure it.
+     - high
+     - Every spare cluster holds two sg13g2_antennanp, dont_touch and unconnected, for a metal-only change to join.
+     - spare_trial_1 and spare_trial_signoff_1 (runs/spare_trial.rst): a spare flop and a spare mux wired 269 um from
+       their drivers, one spare diode joined, the frozen check of base layers and placement passes and no gate is
+       over 200
+   * - S2
+     - Three gates over 200 lie on nets inside one level, so antenna values in the partition's abstract do not reach
+       them. The flow's repairs after detailed routing run only while OpenROAD finds a gate over 200, so gates read at
+       198.4 to 199.5 are never touched, while the kit's deck adds up to about 3.9 of ratio for the cell's own Metal1.
+       We also found that repair_antennas -ratio_margin tightens only the partial ratios, which the kit leaves at 0 on
+       the metals, so the margin of 10% after global route never acted on the cumulative ratio that binds.
+     - high
+     - The last antenna step of every routing stage and ECO round lowers the metals' cumulative ratio by 5% for itself
+       alone, repairs, routes again and puts the kit's ratio back (flow/common/antenna_final.tcl). The abstract of the
+       partition that the top reads carries its pins' antenna values.
+     - antenna_report_5 and antenna_report_6 (OpenROAD's worst gates 189.27 and 189.07, none over 196),
+       antenna_head_group_3 and antenna_verifier_11 (the strict reading of both GDS finds no gate over 200)
+   * - S3
+     - A spare flop with RESET_B tied high that a later change uses must join the core reset by metal only, which can
+       break the fanout limit of a reset leaf or the one-cycle release of the core reset. Left unreset, it would be
+       unknown after reset.
+     - medium
+     - Every spare flop takes the nearest leaf of its own clock's reset tree when it is created, before the resizer
+       builds that tree, with D tied low.
+     - flat_11 in make_release_3 (recovery and removal at both corners with all 312 spare flops among the endpoints, counted by reset
+       source)
+   * - S4
+     - Every spare flop on core_clk leaves nothing for a fix in the partition's west column, whose logic runs on rd_clk
+       and wr_clk. A register there would need a moved clock net, which changes the frozen tree and adds a crossing.
+     - medium
+     - The first grid column's four clusters take wr_clk (the lower two) and rd_clk (the upper two), with the reset of
+       the stream logic beside them.
+     - clock_10 in make_release_3 (the spare sinks of each clock against the insertion and skew targets), scan_spares_2 (the 72 and 24
+       spare flops named off the chains)
+

@@ -99,21 +99,58 @@ so valid never depends on ready in the same cycle.
 With every pair of all 32 tracks failing, the replay link is busy for about 2,100 of the 2,886 cycles of a pair time at
 20 MHz, so the rewrite scheduler must accept replay words at close to one a cycle.
 
-Release 1.1
+Releases
+--------
+
+Release 1.2 lays both levels out again from the RTL of release 1.1 and carries spare cells at both levels. Ports,
+pins, clocks, constraints and outlines are release 1.1's, and so is the function. A LOG read of an entry not yet
+written since the core reset returns 0 (the interface specification gives the rule, and how a read that meets a log
+write resolves). Every hand-off view changes with the new layout, the partition's too. Releases 1.0 and 1.1 are built
+from their own commits, which the README lists with their runs.
+
+Spare cells
 -----------
 
-Release 1.1 is release 1.0 with one functional change, made as an ECO on release 1.0's signed-off top: a LOG read of
-an entry not yet written since the core reset returns 0 instead of the SRAM's uninitialized word, so a chip-level
-simulation no longer sees an unknown on ``hrdata`` (the interface specification gives the rule, and how a read that
-meets a log write resolves). No port, no pin, no other register, no clock and neither partition changes. The top's
-outline, pins, placement and clock tree are release 1.0's, with 68 cells added in the east strip. Every hand-off view
-must be taken again from release 1.1's, since the netlist, the parasitics, the timing and the GDS all change.
-``make -j4 views-eco1`` writes them into build/views_eco1, the same 24 files as release 1.0's with the same checks
-(views_eco1_3, written afresh from a clean checkout of the release commit: the GDS check passes, and each SDC read back
-gives sign-off's worst slacks within 0.000 ps). Release 1.1 is commit cc93a88, released with the run make_release_1;
-the README lists its figures beside release 1.0's. runs/views_eco1_manifest.txt is the views' MANIFEST (size and
-SHA-256 of each file) as make_release_2 wrote it from an empty build folder: a rebuild gives the same files but for
-the SPEF's ``*DATE`` lines and the GDS's record dates.
+Both levels carry spare cells for a later metal-only change. A cluster holds the cells below, about 290 um2 with its
+tie cells. Every gate input and every flop's D input is tied low, at most eight pins to a tie cell. The gates, diodes
+and tie cells are dont_touch. The two diodes are unconnected, because a metal-only change can add no diode, and a new
+net of 100 to 250 um into a spare's small gate breaks the antenna ratio without one (a D pin of a sg13g2_dfrbp_1
+allows about 110 um of 0.2 um wire on one layer).
+
+================ ===== ===========================================================================================
+Cell             Count Connection
+================ ===== ===========================================================================================
+sg13g2_inv_2     2     inputs tied low
+sg13g2_nand2_2   2     inputs tied low
+sg13g2_nor2_2    2     inputs tied low
+sg13g2_a21oi_1   1     inputs tied low
+sg13g2_o21ai_1   1     inputs tied low
+sg13g2_mux2_1    1     inputs tied low
+sg13g2_xor2_1    1     inputs tied low
+sg13g2_xnor2_1   1     inputs tied low
+sg13g2_buf_4     1     input tied low
+sg13g2_dfrbp_1   2     D tied low, CLK on the cluster's clock, RESET_B on a leaf of that clock's reset tree
+sg13g2_antennanp 2     unconnected
+sg13g2_tielo     4     drive the 26 tied pins
+================ ===== ===========================================================================================
+
+The partition has 36 clusters on a grid of 9 columns by 4 rows, about 266 um by 259 um apart. Where a grid point falls
+on an SRAM or its halo the cluster moves to the nearest free rows, so row 0 of columns 3 to 8 lies just north of the
+south SRAMs and row 3 of those columns just south of the north SRAMs. The first column's lower two clusters are
+clocked by wr_clk and its upper two by rd_clk, with the reset of the stream FIFO's write side beside them. Every other
+spare flop of the partition is clocked by the ungated core_clk and reset by the nearest leaf of the core reset. The
+top has 12 clusters up the east strip, one every 355 um of its height at x = 2,616 um, on core_clk and the top's core
+reset. Since the flops are reset like the registers around them, a change that uses one alters no clock or reset net,
+and the flop releases in the same cycle as every other register of its domain. The spare flops are on no scan chain.
+runs/spares_head_group.csv and runs/spares_verifier.csv list every spare with its cell, place, clock and reset, as
+scripts/spare_table.py writes them from the final databases, and runs/head_group_spares.png and
+runs/verifier_spares.png mark the clusters.
+
+A metal-only change connects a spare as follows. The pins that the change uses are cut from their tie net and joined
+to the new nets by wiring only, and the cells, their places, the fill and the base layers stay as they are. A new net
+that runs more than about 100 um into a spare's gate also joins one of the cluster's diodes. The level is then routed
+incrementally, and the frozen check of base layers and placement and the strict antenna reading of the GDS judge it.
+runs/spare_trial.rst records such a change tried on a scratch copy of the partition.
 
 AHB
 ---
@@ -131,12 +168,9 @@ Chain 0 is the top's core_clk chain, chain 1 its hclk chain, and chain 2 + 3g + 
 1 rd_clk, 2 wr_clk). In test mode the reset synchronizers pass their pins through, so the chip's test controller drives
 the resets directly.
 
-Release 1.1 adds two registers to the count log, ``u_count_log.wrapped_q`` and ``u_count_log.unwritten_q``, that are
-on no scan chain, so the chains and their lengths are those of release 1.0. Both take the core reset, which test mode
-passes through from ``core_rst_n`` like every other core register, so they hold 0 through a scan test as long as the
-core reset is asserted during shift and capture. If it is not, they capture whatever the scan pattern leaves on their
-inputs. An ATPG tool must treat them as non-scan registers, so the compare in front of them and the clearing gates
-behind them are covered only through functional patterns.
+The count log's two registers of release 1.1, ``u_count_log.wrapped_q`` and ``u_count_log.unwritten_q``, are scan
+registers of the top's core_clk chain since release 1.2, which synthesizes them from the RTL. The spare flops of both
+levels are on no chain. Their D inputs are tied low, so they hold 0 through a scan test whatever the resets do.
 
 Pins
 ----
@@ -225,14 +259,16 @@ stand in this reading.
 Hand-off views
 --------------
 
-``make -j4 views`` collects the hand-off views in build/views, from the signed-off databases of both levels and from
-the netlists and parasitics that the two sign-off runs exported and extracted. It runs no step of the flow, and none
-of the views is committed. The chip integrates the views of ``verifier``. Those of ``head_group`` are there because
-the top's netlist holds the partition four times as a cell, so the top's netlist is timed with the partition's
-Liberty views, and flat timing needs the partition's netlist and SPEF as well.
+``make -j4 views`` collects the hand-off views of both levels, those of the top in build/views and those of the
+partition in build/views/head_group. They come from the signed-off databases (the flow variant eco3 of the top and eco
+of the partition) and from the netlists and parasitics that the two sign-off runs exported and extracted.
+``make views-verifier`` and ``make views-head_group`` make one level each. The target runs no step of the flow, and
+none of the views is committed. The chip integrates the views of ``verifier``. Those of ``head_group`` are there
+because release 1.2 changes the partition as well, and because flat timing of the top needs the partition's netlist
+and SPEF.
 
 ============================================= =====================================================================
-File                                          Contents
+File in build/views                           Contents
 ============================================= =====================================================================
 verifier.gds                                  the signed-off layout, with the four partitions, the two log SRAMs and
                                               the partitions' 16 SRAMs merged in
@@ -244,11 +280,27 @@ verifier.lef                                  the abstract: the outline above, 8
                                               layer.
 verifier_slow.lib, _typ.lib, _fast.lib        timing model of the top at slow_1p08V_125C, typ_1p20V_25C and
                                               fast_1p32V_m40C
-verifier.v, head_group.v                      final netlists, with the scan chains and antenna diodes, whose names
+verifier.v                                    final netlist, with the scan chains and antenna diodes, whose names
                                               match the SPEF
-verifier_CORNER.spef, head_group_CORNER.spef  the parasitics that sign-off extracted at each of the three corners
-head_group_slow.lib, _typ.lib, _fast.lib      the partition's timing views, as the top was signed off with them
+verifier_CORNER.spef                          the parasitics that sign-off extracted at each of the three corners
+head_group_slow.lib, _typ.lib, _fast.lib      the partition's views that the top was signed off with, by which its
+                                              netlist times the four partitions
 verifier_MODE_CORNER.sdc                      constraints for ``func`` and ``shift`` at each corner
+reports/gds_check.txt, sdc_readback.txt       the two checks below
+MANIFEST                                      size and SHA-256 of every other file, the partition's folder left out
+============================================= =====================================================================
+
+============================================= =====================================================================
+File in build/views/head_group                Contents
+============================================= =====================================================================
+head_group.gds                                the signed-off layout of the partition, with its four SRAMs merged in
+head_group.lef                                the abstract: 2,400 by 1,050.84 um, 297 signal pins, VDD and VSS,
+                                              with antenna values on every signal pin as in the top's abstract
+head_group_slow.lib, _typ.lib, _fast.lib      timing model of the partition at the three corners, written as the
+                                              top's is
+head_group.v                                  final netlist, whose names match the SPEF
+head_group_CORNER.spef                        the parasitics that sign-off extracted at each of the three corners
+head_group_MODE_CORNER.sdc                    constraints for ``func`` and ``shift`` at each corner
 reports/gds_check.txt, sdc_readback.txt       the two checks below
 MANIFEST                                      size and SHA-256 of every other file
 ============================================= =====================================================================
@@ -256,15 +308,16 @@ MANIFEST                                      size and SHA-256 of every other fi
 The port budgets count from the mean clock arrival at the registers, which the project's constraints compute with a
 helper of the sign-off tool when they are read. The hand-off SDC carries the result instead. Each input and output delay
 names the register clock pin nearest the mean arrival (``-reference_pin``), so the SDC needs only the netlist and the
-SPEF. That register can differ between corners, so each mode has one file per corner. The SDC sets
+SPEF. That register can differ between corners, so each mode has one file per corner, at both levels. The SDC sets
 propagated clocks. It must be timed with on-chip variation and with recovery, removal and clock-gating checks on, as
-sign-off times it. It times each partition by its Liberty view, so flat timing must add the partition's own crossings
-(the Gray pointers into core_clk and the reset into the stream clocks, as scripts/flat_timing.tcl does).
+sign-off times it. The top's SDC times each partition by its Liberty view, so flat timing must add the partition's own
+crossings (the Gray pointers into core_clk and the reset into the stream clocks, as scripts/flat_timing.tcl does).
 
-Each Liberty view is written in a session with its corner alone, from the flow's functional constraints with
-``scan_en`` left free (as for the partition's views) and without driving cells, so that the chip's own drivers are not
-counted twice. Its clock tree path arcs give the insertion down to every register, those inside the partitions
-included. In views_4, the views of release 1.0 (make_signoff_4), they were as follows, as in views_2 before it.
+Each Liberty view of either level is written in a session with its corner alone, from the level's flow constraints with
+``scan_en`` left free and without driving cells, so that the chip's own drivers are not counted twice. Its clock tree
+path arcs give the insertion down to every register, at the top those inside the partitions included. In views_4, the
+views of release 1.0 (make_signoff_4), they were as follows for the top, as in views_2 before it and in
+views_levels_1 on the same databases.
 
 ========== ================ ================ ================
 Clock      slow (ns)        typical (ns)     fast (ns)
@@ -276,16 +329,38 @@ hclk       0.485 to 0.548   0.322 to 0.363   0.230 to 0.260
 ========== ================ ================ ================
 
 These are rising edges, early to late, with the partitions' insertion from their own views, so they run wider than
-the flat clock-tree check (core_clk 2.856 to 3.546 ns at slow in clock_4, on sign-off's parasitics).
+the flat clock-tree check (core_clk 2.856 to 3.546 ns at slow in clock_4, on sign-off's parasitics). The partition's
+own views of release 1.1's partition gave the following (views_levels_1).
 
-``make views`` fails unless every view passes three checks. Every copy must equal its origin, and the databases,
-partition views and constraints that the views come from must be the files that the sign-off runs read, by the SHA-256
-in their reports. Every cell reference in the GDS must resolve to a cell with content, apart from eight of the kit's
-SRAM cells that are empty in the kit's own GDS, and each partition and SRAM must hold the geometry of its own GDS. Each
-SDC, read back in sta with the netlist, SPEF and views alone, must give the worst setup and hold slacks of the sign-off
-constraints within 1 ps. ``make views-gds-self-test`` and ``make views-sdc-self-test`` show the last two failing on bad
-copies.
+========== ================ ================ ================
+Clock      slow (ns)        typical (ns)     fast (ns)
+========== ================ ================ ================
+core_clk   1.781 to 2.652   1.165 to 1.711   0.816 to 1.190
+rd_clk     0.846 to 1.020   0.543 to 0.662   0.385 to 0.457
+wr_clk     0.754 to 0.943   0.484 to 0.614   0.343 to 0.423
+========== ================ ================ ================
 
-Note that the GDS holds the shapes of the standard cells that the partition uses, and of the leaf cells that both
-SRAMs share, twice at the same place. The flow's merge adds the cells of one name from each GDS that it reads into one
-cell, which changes no geometry.
+Note that the partition's views in build/views and those in build/views/head_group differ. The ones in build/views are
+the flow's abstracts, which the top's flow and sign-off read, and they were written on the flow's own parasitics with
+the partition's input drivers in place, so their early core_clk insertion at slow is 2.129 ns against 1.781 ns in the
+partition's own view (views_levels_1). The top's netlist must be timed with the abstracts, as sign-off timed it, and
+the partition alone with its own views.
+
+``make views`` fails unless every view of both levels passes four checks.
+
+* Every copy must equal its origin, and the databases, views and constraints that the views come from must be the
+  files that the level's sign-off run read, by the SHA-256 in its report. Each folder must hold its views and nothing
+  else.
+* Every cell reference in each GDS must resolve to a cell with content, apart from eight of the kit's SRAM cells that
+  are empty in the kit's own GDS, and each partition and SRAM must hold the geometry of its own GDS.
+* Each abstract must have every port of its database as a pin and the die as its size, with a gate area on every
+  connected input and a diffusion area on every connected output.
+* Each SDC, read back in sta with the netlist, SPEF and views alone, must give the worst setup and hold slacks of the
+  sign-off constraints within 1 ps.
+
+``make views-gds-self-test``, ``views-lef-self-test`` and ``views-sdc-self-test`` show the last three failing on bad
+copies at both levels (views_self_test_1).
+
+Note that the top's GDS holds the shapes of the standard cells that the partition uses, and of the leaf cells that
+both SRAMs share, twice at the same place. The flow's merge adds the cells of one name from each GDS that it reads into
+one cell, which changes no geometry.

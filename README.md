@@ -14,23 +14,20 @@ The routed top of the new outline, drawn from its GDS with the four partitions a
 make_signoff_3 and signed off in make_signoff_4, after the top's three ECO rounds; runs/verifier_routed.png is the
 full-size picture). Group 0 is at the north, the east strip with the two turned log SRAMs on the right.
 
-**Status: release 1.0 signed off and rebuilt; release 1.1 released** (commit cc93a88, run make_release_1; section
-"Release 1.1" below). Release 1.1 makes a LOG read of an entry not yet written since the core reset return 0, as an
-ECO on release 1.0's signed-off top: 68 cells added and none of release 1.0's removed, resized or moved. On this
-machine `make signoff NUM_CORES=8` rebuilt release 1.0 from an empty build folder (make_signoff_7, 2 h 46 min, exit
-status 0) with every figure equal to release 1.0's. `make release NUM_CORES=8` from a clean checkout of cc93a88
-(make_release_1, 2 h 04 min on make_signoff_7's build folder, exit status 0) then gave SIGNOFF PASS for the partition,
-both tops and both release bars (head_group 30 passed, verifier_eco1 32 passed), every project check passing on
-release 1.0's and release 1.1's tops, and the ECO's hand-off views; a second clean checkout rebuilt the ECO's database
-byte for byte from the committed files (eco1_rebuild_1). On a replacement machine with no build folder,
-`make release NUM_CORES=8` from a clean checkout of 2e30006 (release 1.1 with three checks made stricter, below)
-rebuilt both releases from nothing and gave every one of those verdicts and figures again (make_release_2, 2 h 00 min,
-exit status 0). The strict antenna reading of the top's
-GDS passes at the ratio of 220 that sign-off's notes on the kit let stand for it, and lists three gates over the kit's
-200 (201.67, 200.85 and 200.10); they stay in `signoff/pending` as antenna_strict, whose reason starts with 'tool:',
-because sign-off's own antenna check, which passes, cannot see behind the partition's abstract. The partition is
-2,400.00 um by 1,050.84 um and routes at 54.04% of its placeable area; four of them stack with the east strip into a
-top of 2,827.68 um by 4,278.96 um (12.10 mm2, width over height 0.661). RTL freeze is declared below.
+**Status: release 1.2 laid out and signed off at both levels; its clean-checkout release run is in progress.**
+Release 1.2 lays both levels out again from release 1.1's RTL with spare cells (36 clusters in the partition, 12 in
+the top's east strip) and antenna margin, with release 1.1's function, ports, constraints, outlines and limits. Built
+stage by stage (layout_1_2), the partition gives SIGNOFF PASS (hg_signoff_13: setup +0.124 ns at slow, hold +0.035 ns
+at fast, 43.55 mW) and the top SIGNOFF PASS with 32 checks (verifier_signoff_12: setup +0.334 ns, hold +0.055 ns,
+200.75 mW). OpenROAD's antenna report reads no gate over 189.27 in the partition and 189.07 in the top
+(antenna_report_5, _6), the strict reading of both GDS finds no gate over 200 (antenna_head_group_3,
+antenna_verifier_11), and sign-off's antenna check at the top now judges every net across the partition's edge, so
+antenna_strict has left `signoff/pending`. The partition routes at 54.62% with its 720 spare cells counted
+(utilization_spares_2). `make release NUM_CORES=8` from a clean checkout of 0549290 with an empty build folder
+(make_release_3) was still running when this was written; until its record lands, release 1.1 (cc93a88,
+make_release_1) is the latest release, and the figures below are release 1.1's unless a row names a release 1.2 run.
+The partition is 2,400.00 um by 1,050.84 um; four of them stack with the east strip into a top of 2,827.68 um by
+4,278.96 um (12.10 mm2, width over height 0.661). RTL freeze is declared below.
 
 ## Targets and results
 
@@ -176,11 +173,10 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` at both levels and
-on release 1.1's top (signoff/verifier_eco1.toml, on the patched copy that `make eco1-sources` makes), the partition's
-flow through global placement with the flow's own checks (no unconstrained endpoint, no unmatched constraint, legal
-macros, connected supplies), the floorplan and scan check, and `signoff run --early` on both levels and on release
-1.1's synthesized top.
+It runs the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the
+partition's flow through global placement with its spare cells and the flow's own checks (no unconstrained endpoint,
+no unmatched constraint, legal macros, connected supplies), the floorplan and scan check, and `signoff run --early` on
+both levels.
 
 Sign-off asks that the runs of each level's bench take under 40 s of RTL simulation together. It adds up wall times,
 so the figure rises with the load on the machine: the top's twelve runs took 42.6 s in verifier_signoff_7, beside
@@ -189,27 +185,27 @@ time and spend nearly all of it evaluating the design at clock edges, so the ben
 kept small. Every wait on a group's readback clock names that clock by a constant, because an event control on
 rd_clk[g] becomes a trigger of its own in each inlined copy of a task, and every trigger is evaluated in every time
 step. That took 7.0% of the instructions out of the twelve runs with their output unchanged line for line
-(bench_triggers_1). Release 1.1's bench adds its LOG reads to the ahb run, since sign-off allows twelve runs, and took
-24.8 s in eco1_signoff_1, 18.3 s in eco1_signoff_2 and 26.3 s in eco1_signoff_3 (wall time, which moves with the
-load on the machine).
+(bench_triggers_1). The LOG reads of release 1.1 and the check that pins the cycle of a LOG read against LOG_POINTER
+are in the ahb run, since sign-off allows twelve runs; the twelve took 17.8 s together in bench_1.
 
-`make signoff NUM_CORES=8` builds both levels from a clean checkout and judges them (4 h 46 min on 15 cores in make_signoff_1,
-NUM_CORES being each tool's threads). The partition is synthesized, placed, given its clock tree and routed, extracted
-by sign-off (`--only parasitics`) and repaired by the scripted ECO (`flow/common/eco.tcl`, flow variant `eco`, which
-first buffers clock pins far from their drivers, `flow/common/eco_clock_pins.tcl`), and its views are written one
-corner per session. Its whole sign-off run then goes beside the top's flow. The top is built on
-the partition's views and takes three ECO rounds (variants `eco`, `eco2` and `eco3`): the first two repair, since the
-nets that a round adds are timed without wires, and the third only edits by the slews on sign-off's wires
-(`flow/verifier/eco_slew_edits.tcl`): a buffer beside each SRAM input over 0.45 ns, and a stronger driver for each
-net whose other inputs are over 1.9 ns. Once the top's flow has ended, the project's checks that read
-only flow results run beside the partition's sign-off. The top's whole sign-off run follows the partition's, since it
-reads that report, and the checks that read sign-off's netlists and parasitics come last. Within each group the checks
-run four at a time (`CHECK_JOBS`), each in a work folder of its own (`make checks` runs both groups). Release 1.1's
-ECO (`make eco1`) runs beside release 1.0's layout checks once the top's flow has ended, and is followed by the same
-layout checks on the ECO's top. Both tops are then signed off side by side, and the checks on sign-off's outputs run
-for both. `make release` runs `make signoff`, then the partition and release 1.1's top against the release bars
-(`signoff run --release`) side by side, then the hand-off views of release 1.1's top (`make views-eco1`). On make_signoff_7's build folder, where only
-the patched top's synthesis and the judging were left to do, it took 2 h 04 min (make_release_1).
+`make signoff NUM_CORES=8` builds both levels from a clean checkout and judges them (NUM_CORES being each tool's
+threads). The partition is synthesized, placed with its spare cells (`flow/common/spares.tcl`, after global
+placement), given its clock tree and routed, extracted by sign-off (`--only parasitics`) and repaired by the scripted
+ECO (`flow/common/eco.tcl`, flow variant `eco`, which first buffers clock pins far from their drivers,
+`flow/common/eco_clock_pins.tcl`). Every routing stage and ECO round ends with an antenna repair at the kit's
+cumulative ratio less 5% and another detailed route (`flow/common/antenna_final.tcl`). The partition's timing views are
+written one corner per session, and its abstract is written again with each pin's antenna values
+(`scripts/views_lef.tcl`), so that the top's repair and sign-off's antenna check count the gates behind its pins. Its
+whole sign-off run then goes beside the top's flow. The top is built on the partition's views with its own spare
+cells and takes three ECO rounds (variants `eco`, `eco2` and `eco3`): the first two repair, since the nets that a
+round adds are timed without wires, and the third only edits by sign-off's wires (`flow/verifier/eco_slew_edits.tcl`):
+a buffer beside each SRAM input over 0.45 ns of slew and each SRAM output over 0.048 pF, and a stronger driver for each
+net whose other inputs are over 1.9 ns. Once the top's flow has ended, the project's checks that read only flow
+results run beside the partition's sign-off. The top's whole sign-off run follows the partition's, since it reads that
+report, and the checks that read sign-off's netlists and parasitics come last. Within each group the checks run four
+at a time (`CHECK_JOBS`), each in a work folder of its own (`make checks` runs both groups). `make release` runs `make
+signoff`, then both levels against the release bars (`signoff run --release`) side by side, then the hand-off views of
+both levels (`make views`).
 
 A build folder outlives its checkout. `make signoff` first gives every tracked file whose content the build folder has
 already built the time it had then (`scripts/source_stamps.py`, which records content and time in
@@ -217,20 +213,10 @@ build/source_stamps.json), so a fresh checkout of the same sources redoes no sta
 redoes only the stages behind it. The flow's own finish step is run only when a level's GDS is missing or older than
 its route, since that step always merges the GDS again and a new GDS would send every later stage round again.
 
-Release 1.1's top (flow variant `func_eco1`, eco/eco1.mk) is checked with the same lists by `make checks-layout-eco1`
-and `make checks-signed-eco1` (`make checks-eco1` runs both), in build/checks_eco1, so that they can run beside release
-1.0's checks. They read the patched RTL and bench under build/eco1, the ECO's synthesized netlist, the variant
-`func_eco1` with release 1.0's partition, and sign-off's run build/signoff/verifier_eco1 (`TOP_SIGNOFF`, which is
-`verifier` for release 1.0). A check whose ECO input is missing fails and never reads release 1.0's file instead. The
-channel and floorplan checks read the ECO's final database, since the ECO has no placed stage, and the floorplan check
-leaves out the fill cells of the route stage. The ECO's xprop bench (eco/xprop_tb.patch) also reads count log entries
-before the first verdict and after the last, and their data must be known, which release 1.0's RTL fails
-(runs/checks_eco1_1.rst).
-
-Other targets: `make bench`, `make model` (the Murphi models,
-outside CI, needs the Debian package rumur), `make cases`, `make eco-head_group`, `make eco-verifier`, `make checks`,
-`make views`, `make image-verifier-routed`, and for release 1.1 `make eco1`, `make eco1-paths`,
-`make eco1-bench-on-1.0`, `make checks-eco1`, `make views-eco1` and `make image-eco1-region`.
+Other targets: `make bench`, `make model` (the Murphi models, outside CI, needs the Debian package rumur), `make
+cases`, `make eco-head_group`, `make eco-verifier`, `make checks`, `make views`, `make spare-table LEVEL=...`, `make
+antenna-report LEVEL=...`, `make image-spares LEVEL=...`, `make image-verifier-routed` and `make spare-trial` (the
+metal-only trial on a scratch copy of the partition, runs/spare_trial.rst).
 
 Tools the project needs: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys, the IHP SG13G2 PDK at `$PDK_ROOT`, Verilator,
@@ -244,12 +230,16 @@ every scan flop and clock gate of both levels flat, in shift mode with scan_en r
 `scripts/clock_tree_check.py` (insertion and skew across the levels; these three read a final database's netlist and
 parasitics from sign-off's export and extraction only, and fail where one is missing, which
 `scripts/signed_inputs_negative.sh` shows on a finished build folder), `scripts/utilization.py` (routed standard-cell
-utilization and the die that 54% would need), `scripts/channel_check.py`, `scripts/antenna_check.py` (antennas in the
-top's GDS by a stricter reading of the kit's deck, since sign-off's antenna check reads the routed database and the
-partition's abstract carries no antenna values; it fails on a cumulative metal ratio over 220, which sign-off's notes on
+utilization and the die that 54% would need), `scripts/channel_check.py`, `scripts/antenna_check.py` (antennas in
+either level's GDS by a stricter reading of the kit's deck, since sign-off's antenna check reads the routed database,
+where the SRAMs' own wiring behind their pins is not seen, and the kit's deck counts a driver that only a higher metal
+joins; it fails on a cumulative metal ratio over 220, which sign-off's notes on
 the kit let stand for this reading (signoff help closing, ihp-sg13g2), lists every gate over the kit's 200, and fails on
 any other marker; its self-test, in CI, must fail a gate at 768, list one at 210 and find nothing with a diode) and
-`scripts/check_floorplan.py` (floorplan and scan targets, in CI).
+`scripts/check_floorplan.py` (floorplan and scan targets, in CI), `scripts/spare_table.py` (the table of every spare
+from a level's final database, failing on a spare missing, resized, moved off its cluster, untied or on another clock
+or reset) and `scripts/antenna_report.py` (OpenROAD's antenna report of a level's final database, failing on any gate
+over 196 of the kit's ratio of 200).
 
 Flat timing reads the libraries that the flow and sign-off read, the flow platform's standard-cell Liberty among
 them, and `make signoff` also runs it with the kit's own later revision of that Liberty (0.1.4 against 0.1.3, about
@@ -270,10 +260,10 @@ partition to its views in 1 h 46 min, then its sign-off (2 h 37 min) beside the 
 pull into a clone that shares a build folder, run `make source-stamps` before any flow target, or the stamps of the
 files that the pull changed are lost.
 
-`make -j4 views` collects the hand-off views of the signed-off top in build/views, from both levels' final results
-and sign-off outputs, without running the flow (4 min 29 s in views_2, on make_signoff_3). It checks the merged GDS
-and reads each hand-off SDC back in sta against the sign-off constraints' worst slacks. The integration notes
-(Hand-off views) list the files, and the run record views_2 gives the results.
+`make -j4 views` collects the hand-off views of both signed-off levels, the top's in build/views and the partition's
+in build/views/head_group, from their final results and sign-off outputs, without running the flow. It checks the
+merged GDS, the abstracts' antenna values and reads each hand-off SDC back in sta against the sign-off constraints'
+worst slacks. The integration notes (Hand-off views) list the files.
 
 The top's sign-off configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release
 run does above 10,000 cells. Read flat, the top holds four copies of the partition and those decks would take hours.
@@ -287,11 +277,11 @@ The partition's own whole run passes them on the same GDS, so only the top's own
 | tb/ | the self-checking top-level testbench and the four-state bench |
 | model/ | the Python reference model and the generator of the bench's cases |
 | tests/cases/ | case records generated by `model/gen_cases.py` |
+| tests/faults/ | faults planted by sign-off's faults check (deliberate test bugs) |
 | formal/ | Murphi models of the slot, verdict and replay protocol |
 | constraints/ | SDC by level and mode (`func`, `shift`) |
 | flow/ | ORFS configurations and Tcl hooks by level |
 | scripts/ | floorplan sizing, own sign-off checks, cell counts, hand-off views, CI |
 | signoff/ | sign-off configurations, locked limits, pending list |
-| eco/ | release 1.1: RTL and bench patches, the database patch, its make rules, design file and path report |
 | doc/ | specification (plan.rst), interface, design review, integration notes, stop-restart results |
 | runs/ | run table (runs.csv), run records and layout pictures |
