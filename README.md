@@ -14,20 +14,16 @@ The routed top of the new outline, drawn from its GDS with the four partitions a
 make_signoff_3 and signed off in make_signoff_4, after the top's three ECO rounds; runs/verifier_routed.png is the
 full-size picture). Group 0 is at the north, the east strip with the two turned log SRAMs on the right.
 
-**Status: release 1.2 laid out and signed off at both levels; its clean-checkout release run is in progress.**
-Release 1.2 lays both levels out again from release 1.1's RTL with spare cells (36 clusters in the partition, 12 in
-the top's east strip) and antenna margin, with release 1.1's function, ports, constraints, outlines and limits. Built
-stage by stage (layout_1_2), the partition gives SIGNOFF PASS (hg_signoff_13: setup +0.124 ns at slow, hold +0.035 ns
-at fast, 43.55 mW) and the top SIGNOFF PASS with 32 checks (verifier_signoff_12: setup +0.334 ns, hold +0.055 ns,
-200.75 mW). OpenROAD's antenna report reads no gate over 189.27 in the partition and 189.07 in the top
-(antenna_report_5, _6), the strict reading of both GDS finds no gate over 200 (antenna_head_group_3,
-antenna_verifier_11), and sign-off's antenna check at the top now judges every net across the partition's edge, so
-antenna_strict has left `signoff/pending`. The partition routes at 54.62% with its 720 spare cells counted
-(utilization_spares_2). `make release NUM_CORES=8` from a clean checkout of 0549290 with an empty build folder
-(make_release_3) was still running when this was written; until its record lands, release 1.1 (cc93a88,
-make_release_1) is the latest release, and the figures below are release 1.1's unless a row names a release 1.2 run.
-The partition is 2,400.00 um by 1,050.84 um; four of them stack with the east strip into a top of 2,827.68 um by
-4,278.96 um (12.10 mm2, width over height 0.661). RTL freeze is declared below.
+**Status: release 1.2 released** (commit 0549290, run make_release_3; section "Release 1.2" below). Release 1.2
+lays both levels out again from release 1.1's RTL with spare cells (36 clusters in the partition, 12 in the top's
+east strip) and antenna margin, with release 1.1's function, ports, constraints, outlines and limits. `make release
+NUM_CORES=8` from a clean checkout of 0549290 with an empty build folder (make_release_3, 2 h 17 min, exit status 0)
+gave SIGNOFF PASS at both levels and at both release bars, every project check passing, and the hand-off views of
+both levels, with final databases byte for byte those of the stage-by-stage build layout_1_2. The strict antenna
+reading finds no gate over 200 on either level's GDS, and antenna_strict has left `signoff/pending`. The partition is
+2,400.00 um by 1,050.84 um and routes at 54.62% with its spares; four of them stack with the east strip into a top of
+2,827.68 um by 4,278.96 um (12.10 mm2, width over height 0.661). The targets table below gives release 1.1's
+figures; the section "Release 1.2" compares release 1.2's with them. RTL freeze is declared below.
 
 ## Targets and results
 
@@ -60,6 +56,70 @@ gave the figure. Every figure comes from the new outline, from make_signoff_6 un
 | Power | | 42.97 mW per partition and 196.38 mW for the whole verifier on the workload | hg_signoff_9, verifier_signoff_7 |
 | Partition size | about 17,000 instances, planned 37,600 logic cells | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_9 |
 | Top size | about 14,000 instances, planned 13,000 | 12,996 synthesized cells | verifier_signoff_7 |
+
+## Releases
+
+| Release | Commit | Run | Rebuild |
+|---|---|---|---|
+| 1.0 | e5181b6 | make_signoff_4, rebuilt in make_signoff_7 | `git checkout e5181b6`, then `make signoff NUM_CORES=8`, `signoff run --release` at both levels and `make -j4 views` |
+| 1.1 | cc93a88 | make_release_1, rebuilt in make_release_2 (at 2e30006) | `git checkout cc93a88`, then `make release NUM_CORES=8` |
+| 1.2 | 0549290 | make_release_3 | `git checkout 0549290`, then `make release NUM_CORES=8` |
+
+Each release is built from its own commit into an empty build folder. Release 1.1's ECO machinery (eco/,
+signoff/verifier_eco1.toml) lives in its commit only, since its patches no longer apply to the RTL of the head.
+
+## Release 1.2
+
+Release 1.2 is commit 0549290 with the run make_release_3 (runs/make_release_3.rst). Its figures, beside release
+1.1's:
+
+| Figure | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|
+| Partition setup (slow), hold (fast) | +0.180, +0.040 ns | +0.124, +0.035 ns | hg_signoff_12, hg_signoff_14 |
+| Top setup (slow), hold (fast) | +0.277, +0.043 ns | +0.334, +0.055 ns | eco1_signoff_4, verifier_signoff_13 |
+| Flat, platform Liberty | slow +0.277 and +0.137, fast +2.621 and +0.043 ns | slow +0.166 and +0.206, fast +2.645 and +0.049 ns | flat_eco1_3, flat_11 |
+| Flat, kit Liberty 0.1.4 | slow +0.138 and +0.098, fast +2.537 and +0.015 ns | slow +0.017 and +0.154, fast +2.561 and +0.020 ns | same |
+| Recovery, removal (worst) | +3.092, +0.219 ns | +2.109, +0.209 ns, the 312 spare flops among the endpoints | flat_10, flat_11 |
+| core_clk insertion, skew | 2.856 to 3.546 ns, 0.690 ns | 2.906 to 3.550 ns, 0.644 ns (spare sinks 3.173 to 3.473 ns) | clock_eco1_3, clock_10 |
+| wr_clk, rd_clk, hclk skew | 0.119, 0.088, 0.008 ns | 0.120, 0.063, 0.015 ns | same |
+| scan_en setup (slow), hold (fast) | +6.547, +0.598 ns | +6.367, +0.668 ns | scan_enable_eco1_3, scan_enable_5 |
+| Power, partition and whole | 42.97 mW, 196.40 mW | 43.55 mW, 200.75 mW | hg_signoff_12, eco1_signoff_4, hg_signoff_14, verifier_signoff_13 |
+| Partition utilization | 54.04% | 54.62% with 720 spare cells (10,190 um2, 0.56 points) | utilization in make_signoff_6, utilization_spares_2 |
+| Cell area, partition and top | 985,263 and 280,648 um2 | 995,792 and 288,927 um2 | hg_signoff_12, eco1_signoff_4, hg_signoff_14, verifier_signoff_13 |
+| Synthesized cells, partition and top | 40,593 and 13,295 | 40,593 and 13,295 | same |
+| Spare cells | none | partition 36 clusters (720 cells), top 12 (240 cells); 312 spare flops | spare_table_6, spare_table_7 |
+| OpenROAD antenna report, worst gate | 199.22 (partition), 199.52 (top) | 189.27 and 189.07 | antenna_nets_1, antenna_report_5, antenna_report_6 |
+| Strict reading, gates over 200 | three (201.67, 200.85, 200.10) | none on either level's GDS | antenna_eco1_3, antenna_head_group_3, antenna_verifier_11 |
+| Sign-off's antenna check at the top | passes, partition inputs not checked | passes, every net judged | verifier_signoff_10, verifier_signoff_13 |
+| Mutants, top and partition | 30 of 30 and 29 of 30 | the same | mutants_1, hg_mutants_1 |
+| Coverage, top lines and branches | 99.69%, 97.30% | the same | mutants_1 |
+| Release bars | head_group 30, verifier_eco1 32 | head_group 30, verifier 32 | release_hg_5, release_verifier_2 |
+
+The spare cells, their clocks and resets, and how a metal-only change uses them are in the integration notes (Spare
+cells); runs/spares_head_group.csv and runs/spares_verifier.csv list every spare, and runs/head_group_spares.png and
+runs/verifier_spares.png mark them. A trial metal-only change on a scratch copy of the partition wired a spare flop
+and a spare mux 269 um from their drivers with one spare diode, and passed the frozen check of base layers and
+placement and the strict antenna reading (spare_trial_1, runs/spare_trial.rst).
+
+Closed for release 1.2: the RTL of release 1.1 in rtl/, the ECO's bench folded in, the spare cells at both levels
+with their table, pictures and checks, the antenna margin at every routing stage, the partition's abstract with
+antenna values, antenna_strict (sign-off now judges every net across the partition's edge), the check that pins the
+cycle of a LOG read to the cycle in which it goes to the SRAM (bench_1, faults_2), both levels' sign-off and release
+bars, every project check and both levels' views. Open, with their reasons:
+
+* The partition's setup slack falls from +0.180 to +0.124 ns and the flat slow setup with the kit's Liberty 0.1.4
+  from +0.056 to +0.017 ns (flat_11); both pass, with less margin than release 1.1.
+* The partition's timing views that the top is signed off with count the constraints' input driver in their clock
+  arcs (the partition's early core_clk insertion at slow reads 2.129 ns there against 1.781 ns in the hand-off view,
+  views_partition_driver_1), as in every earlier release; flat timing (flat_11) times both levels together and
+  passes.
+* OpenROAD's `repair_antennas -ratio_margin` tightens only the partial ratios, which the kit leaves at 0 on the metals,
+  so the flow's margin of 10% after global route never acted on the cumulative ratio; the last step of each routing
+  stage lowers the cumulative ratio itself (flow/common/antenna_final.tcl).
+* The spare table fails a spare that a later change has wired, since it then is no longer tied low; a metal-only
+  release will need a list of used spares.
+* A spare moves up to 40.4 um from its cluster's corner in detailed placement and the tree's legalization, against
+  the table's limit of 60 um (spare_table_6).
 
 ## Release 1.0
 
@@ -144,13 +204,13 @@ east strip that the patch changed, with the added cells in red, drawn from make_
 
 Closed for release 1.1: the change in the specification, the RTL and bench patches, the ECO's stage, its sign-off
 with the frozen table and its goals, every project check on its top, scan-enable timing across both levels, the
-release bars and the hand-off views. Open:
+release bars and the hand-off views. Open at release 1.1, both closed in release 1.2:
 
-* antenna_strict stays in `signoff/pending` ('tool:'): sign-off's antenna check cannot see behind the partition's
+* antenna_strict stayed in `signoff/pending` ('tool:'): sign-off's antenna check cannot see behind the partition's
   abstract, and the project's strict reading of the GDS stands in for it (three gates over 200, none over 220, on
   both tops).
-* The bench proves that a LOG read of the entry at the pointer changes its outcome once, between two adjacent request
-  cycles, but not which two core cycles those are (runs/eco1.rst).
+* The bench proved that a LOG read of the entry at the pointer changes its outcome once, between two adjacent request
+  cycles, but not which two core cycles those are (runs/eco1.rst); release 1.2's bench pins it (bench_1, faults_2).
 * Closed after the release, at 2e30006: up to release 1.1, flat timing, scan-enable timing and the clock-tree check of
   release 1.0's top took the flow's netlist or SPEF where sign-off's was missing, without failing (the scan-enable
   check passed on the flow's SPEF in a test of release 1.1's scripts). They now read sign-off's files only and fail
@@ -159,7 +219,8 @@ release bars and the hand-off views. Open:
 
 ## RTL freeze
 
-The RTL is frozen at commit 5845e50 ("Register the stream flushes"), the RTL of both routed levels. From there on an
+The RTL is frozen at commit 5845e50 ("Register the stream flushes"), the RTL of both routed levels. Release 1.2 puts
+release 1.1's count-log change into rtl/count_log.sv, the one change since (rtl_change_1_1). From there on an
 RTL change needs a reason from a report, a review or a failing test, and is entered in runs/runs.csv. The outline of
 each level is fixed at the same point as a goal on die area in its sign-off configuration, and CI runs coverage with
 the bench and mutants. Coverage leaves these places unreached in one run of the bench, with no exclusion, since inputs
