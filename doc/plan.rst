@@ -94,10 +94,20 @@ Miscorrection
   in two bytes but has all-zero syndromes decodes with no roots and is miscorrected.
 
 Rewrite
-  The pair must be rewritten when it is lost, when either codeword fails, when either is miscorrected, or when
-  count0 + count1 is at least the track's threshold. The threshold register of each track has 3 bits and resets to 3.
-  A threshold of 0 rewrites every graded pair, and 7 never rewrites by count, since the sum is at most 6. The threshold
-  is read when the verdict is formed.
+  The pair must be rewritten when it is lost, when either codeword fails, when either is miscorrected, when either
+  codeword needed all three corrections (count0 or count1 is 3), or when count0 + count1 is at least the track's
+  threshold. A codeword at full correction is one error away from failing, so its pair is rewritten whatever the
+  threshold. The threshold register of each track has 3 bits and resets to 3. A threshold of 0 rewrites every graded
+  pair. At thresholds of 3 and below the full-correction rule changes nothing, because a count of 3 already reaches
+  them. Thresholds 5 to 7 all rewrite the same pairs, because a sum of 5 or 6 needs a codeword at 3. A failed codeword
+  reports a count of 0, and its pair is rewritten because it failed. The threshold is read when the verdict is formed.
+
+  Releases before 1.3 compare only the sum with the threshold. They leave a pair with a codeword at 3 alone whenever
+  the sum is below the threshold (3 + 0 at threshold 4, for example), and at 7 they never rewrite by count.
+
+  The rule reads only the counts of the pair being graded. Lost and refused verdicts keep their own replay rule below,
+  whatever the last graded pair was. REWRITES and the count log follow the verdict's rewrite bit, so they include the
+  pairs rewritten at full correction.
 
 A lost pair's verdict has its counts, fail and miscorrect bits at 0 and lost and rewrite at 1. Whether a lost pair is
 replayed is given under "Slots, stops and resets". A graded pair is replayed exactly when its rewrite bit is set. The
@@ -122,6 +132,8 @@ Result              decodes, count 2, positions agree       decodes, count 1, po
 
 The sum 2 + 1 = 3 reaches the threshold, so rewrite and replay are set. The partition's verdict word is 0x30352C, and
 the top adds the group to give 0xB0352C. With a threshold of 4 the same pair gives 0x80352C at the top and no replay.
+Had codeword 0 a third error, its count would be 3 and the pair would be rewritten and replayed at every threshold,
+0xB0392C at the top. Releases before 1.3 give 0x80392C for it at thresholds 5 to 7.
 
 If instead codeword 0 of the readback is the written codeword plus another codeword of weight 7 (the last seven bytes, m
 = 233 to 239), its syndromes are all zero and it decodes with no roots. Its recorded positions are 233, 234 and 235 and
@@ -750,7 +762,11 @@ workload     all four groups with staggered tracks and readback about one pair t
              every group, and prints
              ``FIGURE verdict_latency_cycles``, ``FIGURE grade_interval_cycles`` and ``FIGURE chien_positions``. Pairs
              that end on one edge must be graded lower track first. It also gives the activity for power
-errors       errors within and beyond correction and miscorrections, thresholds 0 to 7 set over AHB, rewrite flags
+errors       errors within and beyond correction and miscorrections, thresholds 0 to 7 set over AHB, rewrite flags.
+             Then, at thresholds 4 to 7, pairs with a codeword at full correction beside pairs of at most two
+             corrections a codeword, and for count0, count1 and both at 3 a refused pair, three pairs cut by the next
+             header and pairs cut by a wr_clk stop whose lost verdicts are formed while the decoder still shows the
+             last such grade. None of these may take a replay from it
 headers      missed, misread and repeated headers, a header matching a pair still being written, a mid-pair rd_start,
              the dropped-header counter
 distance     readback 2.5 pair times behind in all four groups with every pair failing, seven pairs a track in three
