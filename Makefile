@@ -33,6 +33,7 @@ bench:
 include flow/flow.mk
 include flow/eco.mk
 include flow/spare_trial.mk
+include flow/meco1.mk
 include scripts/checks.mk
 
 # what CI runs on every landing
@@ -41,9 +42,10 @@ ci:
 
 # Every level from a clean checkout to GDS, then the sign-off command at each level and the project's own scripts.
 # It takes hours. The partition's sign-off runs beside the top's flow and then the checks that read only the flow's
-# results; the top's sign-off reads the partition's sign-off report and so comes after it, and the checks that read
-# sign-off's netlists and parasitics come last. Every step runs even after a failure, and the target fails if any
-# did. Sub-makes of the flow run one job at a time (-j1); NUM_CORES sets each tool's threads.
+# results. The partition's Liberty views are then written from its sign-off run, and the top's sign-off reads them and
+# the partition's sign-off report, so it comes after both. The checks that read sign-off's netlists and parasitics
+# come last. Every step runs even after a failure, and the target fails if any did. Sub-makes of the flow run one job
+# at a time (-j1); NUM_CORES sets each tool's threads.
 .PHONY: signoff-head_group signoff-verifier signoff-top-flow
 signoff-head_group:
 	signoff run signoff/head_group.toml
@@ -82,25 +84,46 @@ signoff: source-stamps
 	$(MAKE) -j1 --no-print-directory final-head_group || status=1; \
 	$(MAKE) -j1 --no-print-directory eco-head_group || status=1; \
 	$(MAKE) -k -j2 --no-print-directory signoff-head_group signoff-top-flow-checks || status=1; \
+	$(MAKE) -j3 --no-print-directory views-head_group-liberty || status=1; \
 	$(MAKE) -k --no-print-directory signoff-verifier || status=1; \
 	$(MAKE) -k --no-print-directory checks-signed || status=1; \
 	exit $$status
 
-# Release 1.2: the whole sign-off, then both levels side by side against the release bars, then the hand-off views of
-# both levels. The release runs write beside the sign-off runs, and the top's reads the partition's sign-off run for
-# its levels check. Releases 1.0 and 1.1 are made from their own commits (README).
-.PHONY: release release-head_group release-verifier
+# Release 1.2's own sign-off: the whole sign-off, then both levels side by side against the release bars, then the
+# rest of the hand-off views of both levels. The partition's Liberty views come from make signoff and are not written
+# again, so the top's release run and its views read the files that its sign-off read.
+.PHONY: release-1.2 release-head_group release-verifier
 release-head_group:
 	signoff run signoff/head_group.toml --release --out build/signoff/release_head_group
 
 release-verifier:
 	signoff run signoff/verifier.toml --release --out build/signoff/release_verifier
 
-release:
+release-1.2:
 	status=0; \
 	$(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) -k -j2 --no-print-directory release-head_group release-verifier || status=1; \
 	$(MAKE) -j4 --no-print-directory views || status=1; \
+	exit $$status
+
+# Release 1.3: release 1.2's layout of both levels, the metal-only change on its partition (flow/meco1.mk) beside the
+# top's flow, then each changed level at the sign-off and release bars side by side. The partition's Liberty views are
+# written from its sign-off run before the top's runs, which read them and the partition's sign-off report. The
+# checks that read only layouts run beside the top's sign-off, those on sign-off's netlists and parasitics after it,
+# and the hand-off views last. Releases 1.0 to 1.2 are made from their own commits (README).
+.PHONY: release
+release: source-stamps
+	status=0; \
+	$(MAKE) -j1 --no-print-directory final-head_group || status=1; \
+	$(MAKE) -j1 --no-print-directory eco-head_group || status=1; \
+	$(MAKE) -j1 --no-print-directory meco1-synth || status=1; \
+	$(MAKE) -k -j2 --no-print-directory meco1-head_group signoff-top-flow || status=1; \
+	$(MAKE) -j1 --no-print-directory meco1-verifier || status=1; \
+	$(MAKE) -k -j2 --no-print-directory signoff-head_group_meco1 release-head_group_meco1 || status=1; \
+	$(MAKE) --no-print-directory views-meco1-liberty || status=1; \
+	$(MAKE) -k -j3 --no-print-directory signoff-verifier_meco1 release-verifier_meco1 checks-layout-meco1 || status=1; \
+	$(MAKE) -k --no-print-directory checks-signed-meco1 || status=1; \
+	$(MAKE) -k -j2 --no-print-directory meco1-paths views-meco1 || status=1; \
 	exit $$status
 
 include scripts/views.mk

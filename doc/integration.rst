@@ -265,7 +265,9 @@ of the partition) and from the netlists and parasitics that the two sign-off run
 ``make views-verifier`` and ``make views-head_group`` make one level each. The target runs no step of the flow, and
 none of the views is committed. The chip integrates the views of ``verifier``. Those of ``head_group`` are there
 because release 1.2 changes the partition as well, and because flat timing of the top needs the partition's netlist
-and SPEF.
+and SPEF. The partition's Liberty views are the only timing views of the partition outside the flow. ``make signoff``
+writes them right after the partition's sign-off run (``make views-head_group-liberty``), and the top's sign-off, the
+top's own views and the checks below all read them from build/views/head_group.
 
 ============================================= =====================================================================
 File in build/views                           Contents
@@ -283,8 +285,6 @@ verifier_slow.lib, _typ.lib, _fast.lib        timing model of the top at slow_1p
 verifier.v                                    final netlist, with the scan chains and antenna diodes, whose names
                                               match the SPEF
 verifier_CORNER.spef                          the parasitics that sign-off extracted at each of the three corners
-head_group_slow.lib, _typ.lib, _fast.lib      the partition's views that the top was signed off with, by which its
-                                              netlist times the four partitions
 verifier_MODE_CORNER.sdc                      constraints for ``func`` and ``shift`` at each corner
 reports/gds_check.txt, sdc_readback.txt       the two checks below
 MANIFEST                                      size and SHA-256 of every other file, the partition's folder left out
@@ -340,11 +340,27 @@ rd_clk     0.846 to 1.020   0.543 to 0.662   0.385 to 0.457
 wr_clk     0.754 to 0.943   0.484 to 0.614   0.343 to 0.423
 ========== ================ ================ ================
 
-Note that the partition's views in build/views and those in build/views/head_group differ. The ones in build/views are
-the flow's abstracts, which the top's flow and sign-off read, and they were written on the flow's own parasitics with
-the partition's input drivers in place, so their early core_clk insertion at slow is 2.129 ns against 1.781 ns in the
-partition's own view (views_levels_1). The top's netlist must be timed with the abstracts, as sign-off timed it, and
-the partition alone with its own views.
+The top's netlist is timed with the partition's views in build/views/head_group, as the top's sign-off timed it.
+Up to release 1.2 the top's sign-off read the flow's abstracts instead, which are written on the flow's parasitics
+with the partition's input drivers in place. On release 1.2's partition their early core_clk insertion at slow is
+2.147 ns against 1.812 ns in the hand-off view (views_single_1). The flow's abstracts now serve only the top's own
+flow, its placement, clock balance and ECO rounds, so the top's layout does not change.
+
+Another variant of the partition gets its views in a folder of its own, from its own sign-off run, and the top's
+configuration for it names that folder in ``partition_views``, for example::
+
+    make -j3 views-head_group-liberty HEAD_GROUP_VARIANT=meco1 \
+      VIEWS_SIGNOFF_head_group=build/signoff/head_group_meco1 VIEWS=build/views_meco1
+
+``make views-crosscheck CORNER=slow`` (also typ and fast, and in ``make signoff``) compares the clock tree path arcs
+of the partition's view with flat timing of both levels' sign-off netlists and SPEF. For each group and for core_clk,
+rd_clk and wr_clk, the insertion from the partition's pin to its registers, early and late on both edges, must agree
+within 50 ps, the hold uncertainty of the constraints. The top's part of each clock is its flat arrival at the
+partition's first clock cells, less the partition's own wire to them as the partition alone times it. The views of
+release 1.2's partition read 20 to 41 ps below flat timing at slow, 11 to 24 ps at typical and 6 to 14 ps at fast
+(views_crosscheck_1). The view takes the slew at the partition's pin as ideal and cannot follow the slew that the top
+gives it, which is most of the difference. The flow's abstract fails at slow, its early rising core_clk insertion
+2.147 ns against 1.844 ns flat (302.8 ps, views_crosscheck_negative_1).
 
 ``make views`` fails unless every view of both levels passes four checks.
 

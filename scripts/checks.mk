@@ -5,8 +5,9 @@ CHECKS_WORK ?= build/checks
 LEVEL ?= head_group
 CORNER ?= slow
 CHECK_TIMEOUT ?= 7200
-# the top's sign-off run, whose netlist and parasitics the checks on sign-off results read
+# the sign-off runs of the top and the partition, whose netlists and parasitics the checks on sign-off results read
 TOP_SIGNOFF ?= verifier
+PARTITION_SIGNOFF ?= head_group
 # the top's synthesized netlist, and a final database for the top's layout checks in place of its placed one
 TOP_SYNTH_NETLIST ?= build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v
 TOP_CHECK_ODB ?=
@@ -53,7 +54,7 @@ flat-timing:
 	mkdir -p $(FLAT_RUN_WORK)
 	@for level in head_group verifier; do \
 	  results=build/$$level/results/ihp-sg13g2/$$level/$$([ $$level = head_group ] && echo $(HEAD_GROUP_VARIANT) || echo $(VERIFIER_VARIANT)); \
-	  signoff=build/signoff/$$([ $$level = head_group ] && echo head_group || echo $(TOP_SIGNOFF)); \
+	  signoff=build/signoff/$$([ $$level = head_group ] && echo $(PARTITION_SIGNOFF) || echo $(TOP_SIGNOFF)); \
 	  netlist=$(FLAT_RUN_WORK)/$${level}_$(FLAT_STAGE).v; \
 	  rm -f $$netlist; \
 	  if [ "$(FLAT_STAGE)" = 6_final ]; then \
@@ -69,17 +70,49 @@ flat-timing:
 	PARTITION_NETLIST=$(FLAT_RUN_WORK)/head_group_$(FLAT_STAGE).v TOP_NETLIST=$(FLAT_RUN_WORK)/verifier_$(FLAT_STAGE).v \
 	  PARTITION_SPARES_PLAN=$(call spares_plan,head_group) TOP_SPARES_PLAN=$(call spares_plan,verifier) \
 	  CORNER=$(CORNER) FLOW_HOME=$(FLOW_HOME) LIBERTY_SOURCE=$(LIBERTY_SOURCE) TOP_SIGNOFF=$(TOP_SIGNOFF) \
+	  PARTITION_SIGNOFF=$(PARTITION_SIGNOFF) \
 	  $(if $(filter 1,$(DRY_RUN)),ALLOW_MISSING_SPEF=1 IDEAL_CLOCKS=1) \
 	  FLAT_WORK=$(FLAT_RUN_WORK) timeout $(CHECK_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl 2>&1 \
 	  | tee $(FLAT_WORK)/flat_timing_$(CORNER)$(if $(filter kit,$(LIBERTY_SOURCE)),_kit).log; \
 	  exit $${PIPESTATUS[0]}
+
+# The partition's Liberty views against flat timing, at CORNER slow, typ or fast: the insertion of core_clk, rd_clk
+# and wr_clk from the partition's pin to its registers in each group, as the two levels' sign-off netlists and SPEF
+# time it flat with the top's functional constraints, must agree with the view's clock tree path arcs within
+# CROSSCHECK_TOLERANCE. CROSSCHECK_VIEWS names another folder of views (the views folder's own by default).
+# The limit is the constraints' hold uncertainty (0.05 ns), since a view further off than that moves the top's hold at
+# the partitions' pins by more than the margin that the constraints keep.
+CROSSCHECK_VIEWS ?= $(VIEWS_DIR_head_group)
+CROSSCHECK_TOLERANCE ?= 0.05
+CROSSCHECK_WORK = $(CHECKS_WORK)/views_crosscheck
+CROSSCHECK_CORNER = $(filter $(CORNER)_%,$(VIEWS_CORNERS))
+CROSSCHECK_LOG = $(CROSSCHECK_WORK)/crosscheck_$(CORNER).log
+CROSSCHECK_LIBERTY = $(call views_libraries,head_group,$(CROSSCHECK_CORNER)) \
+  $(VIEWS_SRAM_KIT)/lib/$(VIEWS_SRAM_verifier)_$(subst m40C,m55C,$(CROSSCHECK_CORNER)).lib
+.PHONY: views-crosscheck
+views-crosscheck:
+	@[ -n "$(CROSSCHECK_CORNER)" ] || { echo "views-crosscheck: FAIL: no corner '$(CORNER)' among $(VIEWS_CORNERS)"; exit 1; }
+	mkdir -p $(CROSSCHECK_WORK)
+	set -o pipefail; status=0; \
+	VIEWS_LIBERTY="$(CROSSCHECK_LIBERTY)" VIEWS_VIEW=$(CROSSCHECK_VIEWS)/head_group_$(CORNER).lib \
+	  VIEWS_PARTITION_NETLIST=$(VIEWS_SIGNOFF_head_group)/layout/final.v \
+	  VIEWS_PARTITION_SPEF=$(VIEWS_SIGNOFF_head_group)/parasitics/$(CROSSCHECK_CORNER).spef \
+	  VIEWS_PARTITION_CONSTRAINTS=flow/head_group/flow.sdc VIEWS_TOP_NETLIST=build/signoff/$(TOP_SIGNOFF)/layout/final.v \
+	  VIEWS_TOP_SPEF=build/signoff/$(TOP_SIGNOFF)/parasitics/$(CROSSCHECK_CORNER).spef \
+	  VIEWS_TOP_CONSTRAINTS=constraints/verifier_func.sdc VIEWS_CORNER=$(CROSSCHECK_CORNER) \
+	  VIEWS_TOLERANCE=$(CROSSCHECK_TOLERANCE) VIEWS_WORK=$(CROSSCHECK_WORK) \
+	  timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads 1 -exit scripts/views_crosscheck.tcl 2>&1 \
+	  | tee $(CROSSCHECK_LOG) || status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^views-crosscheck: PASS' $(CROSSCHECK_LOG); then exit 0; fi; \
+	grep -q '^views-crosscheck: FAIL' $(CROSSCHECK_LOG) || echo "views-crosscheck: FAIL: sta ended with exit status $$status and no verdict"; \
+	exit 1
 
 # scan_en into every scan-enable pin of both levels, in shift mode with scan_en released and given the chip's budget.
 # The netlists are sign-off's exports, as for flat timing. TOP_SIGNOFF (or SCAN_ENABLE_TOP_SIGNOFF) takes the top's
 # files from another sign-off run (SCAN_ENABLE_PARTITION_SIGNOFF the partition's), and SCAN_ENABLE_LEVEL=head_group
 # times the partition alone with its own shift SDC.
 SCAN_ENABLE_LEVEL ?= verifier
-SCAN_ENABLE_PARTITION_SIGNOFF ?= build/signoff/head_group
+SCAN_ENABLE_PARTITION_SIGNOFF ?= build/signoff/$(PARTITION_SIGNOFF)
 SCAN_ENABLE_TOP_SIGNOFF ?= build/signoff/$(TOP_SIGNOFF)
 SCAN_ENABLE_WORK = $(CHECKS_WORK)/scan_enable
 SCAN_ENABLE_RUN = $(SCAN_ENABLE_LEVEL)_$(CORNER)$(if $(filter kit,$(LIBERTY_SOURCE)),_kit)
@@ -121,7 +154,7 @@ stop-restart-table:
 # insertion delay and skew across both levels' trees at the slow corner, the spare flops among the sinks
 clock-tree:
 	$(PYTHON) scripts/clock_tree_check.py --timeout $(CHECK_TIMEOUT) --work $(CHECKS_WORK)/clock_tree \
-	  --top-signoff $(TOP_SIGNOFF) --partition-plan $(call spares_plan,head_group) \
+	  --top-signoff $(TOP_SIGNOFF) --partition-signoff $(PARTITION_SIGNOFF) --partition-plan $(call spares_plan,head_group) \
 	  --top-plan $(call spares_plan,verifier)
 
 # channels between the partitions in the top's placed database (CHECK_ODB to name another)
@@ -174,21 +207,34 @@ antenna-report-self-test:
 # with the run RUN named; a spare missing, resized, more than SPARE_DISTANCE um from its cluster, off its clock or
 # reset tree, or untied fails. The placed database keeps the reset nets of the plan, in case the repairs renamed them.
 # The self-test damages a copy of the database, one spare for each fault, and expects every one named.
+# SPARE_USED lists the spares that a metal-only change wired (PARTITION_SPARES_USED and TOP_SPARES_USED in the checks
+# of both levels). Each must be wired and keep its cell, place and orientation from the release's table
+# SPARE_REFERENCE. With a list the table goes to the work folder, since the default table is that reference, and the
+# self-test also wires the listed spares in a copy and expects a pass, then a fail with one moved and one with an
+# unlisted gate wired.
+PARTITION_SPARES_USED ?=
+TOP_SPARES_USED ?=
+SPARE_USED ?= $(if $(filter verifier,$(LEVEL)),$(TOP_SPARES_USED),$(PARTITION_SPARES_USED))
+SPARE_REFERENCE ?= runs/spares_$(LEVEL).csv
 SPARE_ODB ?= $(LEVEL_FINAL_ODB)
 SPARE_PLAN ?= $(call spares_plan,$(LEVEL))
 SPARE_PLAN_ODB ?= $(LEVEL_BASE)/3_3_place_gp.odb
-SPARE_TABLE ?= runs/spares_$(LEVEL).csv
+SPARE_TABLE ?= $(if $(SPARE_USED),$(CHECKS_WORK)/spares/spares_$(LEVEL)_used.csv,runs/spares_$(LEVEL).csv)
 SPARE_DISTANCE ?= 60
 SPARE_CHECK = timeout $(CHECK_TIMEOUT) openroad -python -no_splash -threads 1 -exit scripts/spare_table.py \
   --level $(LEVEL) --odb $(SPARE_ODB) --plan $(SPARE_PLAN) --max-distance $(SPARE_DISTANCE)
+SPARE_USED_OPTIONS = $(if $(SPARE_USED),--used $(SPARE_USED) --reference $(SPARE_REFERENCE))
 SPARE_STATUS = || { status=$$?; [ $$status -eq 1 ] || echo "spare-table: FAIL: openroad ended with exit status $$status"; \
   exit 1; }
 spare-table:
-	$(SPARE_CHECK) --output $(SPARE_TABLE) $(if $(RUN),--run $(RUN)) \
+	$(SPARE_CHECK) --output $(SPARE_TABLE) $(if $(RUN),--run $(RUN)) $(SPARE_USED_OPTIONS) \
 	  $(if $(wildcard $(SPARE_PLAN_ODB)),--plan-odb $(SPARE_PLAN_ODB)) $(SPARE_STATUS)
 
 spare-table-self-test:
 	$(SPARE_CHECK) --self-test --work $(CHECKS_WORK)/spares_self_test/$(LEVEL) $(SPARE_STATUS)
+	$(if $(SPARE_USED),$(SPARE_CHECK) --self-test $(SPARE_USED_OPTIONS) \
+	  --work $(CHECKS_WORK)/spares_used_self_test/$(LEVEL) \
+	  $(if $(wildcard $(SPARE_PLAN_ODB)),--plan-odb $(SPARE_PLAN_ODB)) $(SPARE_STATUS))
 
 # the levels with their spare clusters boxed in red, from the final DEF (SPARES_DEF), into runs/<level>_spares.png
 SPARES_DEF ?= $(patsubst %.odb,%.def,$(LEVEL_FINAL_ODB))
@@ -209,7 +255,7 @@ LAYOUT_CHECKS = check-xprop-rtl check-xprop-netlist check-scan-head_group check-
   check-floorplan-top check-utilization check-antenna check-antenna-head_group check-antenna-report-head_group \
   check-antenna-report-verifier check-spares-head_group check-spares-verifier
 SIGNED_CHECKS = check-flat-slow check-flat-fast check-flat-slow-kit check-flat-fast-kit check-clock-tree \
-  check-scan-enable-slow check-scan-enable-fast
+  check-scan-enable-slow check-scan-enable-fast check-views-slow check-views-typ check-views-fast
 .PHONY: checks-layout checks-signed $(LAYOUT_CHECKS) $(SIGNED_CHECKS)
 check-xprop-rtl:
 	$(MAKE) --no-print-directory xprop
@@ -253,6 +299,12 @@ check-scan-enable-slow:
 	$(MAKE) --no-print-directory scan-enable CORNER=slow
 check-scan-enable-fast:
 	$(MAKE) --no-print-directory scan-enable CORNER=fast
+check-views-slow:
+	$(MAKE) --no-print-directory views-crosscheck CORNER=slow
+check-views-typ:
+	$(MAKE) --no-print-directory views-crosscheck CORNER=typ
+check-views-fast:
+	$(MAKE) --no-print-directory views-crosscheck CORNER=fast
 
 checks-layout:
 	$(MAKE) -k -j$(CHECK_JOBS) -Otarget --no-print-directory $(LAYOUT_CHECKS)

@@ -33,6 +33,13 @@ function_checks=lock,design,bench,mutants,coverage
  echo "$passed $failed" >build/ci/verifier.count) &
 
 step model-selftest python3 model/selftest.py
+
+# the same on release 1.3's patched sources, whose model and bench carry the new rewrite rule
+step meco1-sources make meco1-sources
+(passed=0; failed=0
+ step signoff-verifier_meco1 signoff run signoff/verifier_meco1.toml --only $function_checks
+ echo "$passed $failed" >build/ci/verifier_meco1.count) &
+step model-selftest-meco1 python3 build/meco1/model/selftest.py --cases tests/cases/pairs.memh
 step antenna-self-test make antenna-self-test
 step ci-place make ci-place NUM_CORES=8
 step check-floorplan make check-floorplan CHECK_STAGE=3_3_place_gp
@@ -42,7 +49,7 @@ step early-verifier signoff run signoff/verifier.toml --early build/verifier/res
 step signoff-head_group signoff run signoff/head_group.toml --only $function_checks
 
 wait
-for job in verifier; do
+for job in verifier verifier_meco1; do
   if ! read job_passed job_failed <build/ci/$job.count; then
     echo "FAIL  $job: its steps left no count"
     job_passed=0

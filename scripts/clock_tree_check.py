@@ -175,6 +175,8 @@ def main():
                         help="measure the partition's own tree alone, which is a test and not the check")
     parser.add_argument("--top-signoff", default="verifier",
                         help="sign-off run of the top under build/signoff, whose parasitics must then exist")
+    parser.add_argument("--partition-signoff", default="head_group",
+                        help="sign-off run of the partition under build/signoff, whose parasitics must then exist")
     parser.add_argument("--partition-plan", help="the partition's spares_plan.json, else its placement's")
     parser.add_argument("--top-plan", help="the top's spares_plan.json, else its placement's")
     parser.add_argument("--work", default="build/checks/clock_tree")
@@ -193,7 +195,7 @@ def main():
     work.mkdir(parents=True)
 
     partition_odb = database("head_group", args.partition_odb)
-    partition_netlist, partition_spef = export("head_group", partition_odb, work, args.timeout, "head_group")
+    partition_netlist, partition_spef = export("head_group", partition_odb, work, args.timeout, args.partition_signoff)
     if args.partition_only:
         clocks = PARTITION_CLOCKS
         top = "head_group"

@@ -3,7 +3,7 @@
 # The views read the flow's final results and sign-off's own outputs of both levels (make signoff), and never run the
 # flow. Each timing session loads one corner, and each tool runs with one thread: make -j4 views.
 VIEWS = build/views
-VIEWS_WORK = build/views_work
+VIEWS_WORK = $(VIEWS)_work
 VIEWS_TIMEOUT ?= 3600
 VIEWS_LEVELS = head_group verifier
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -32,10 +32,13 @@ views_database = $(VIEWS_RESULTS_$(1))/6_final.odb
 
 # slow_1p08V_125C gives slow; the SRAMs' fast corner is characterized at -55 C
 views_short = $(firstword $(subst _, ,$(1)))
-# a level's cells at a corner, and for the top the partition's views from folder $(3)
+# the partition's Liberty view of a corner
+views_partition_lib = $(VIEWS_DIR_head_group)/head_group_$(call views_short,$(1)).lib
+# a level's cells at a corner, and for the top the partition's view
 views_libraries = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_$(2).lib \
   $(VIEWS_SRAM_KIT)/lib/$(VIEWS_SRAM_$(1))_$(subst m40C,m55C,$(2)).lib \
-  $(if $(filter verifier,$(1)),$(3)/head_group_$(call views_short,$(2)).lib)
+  $(if $(filter verifier,$(1)),$(call views_partition_lib,$(2)))
+views_partition_libs = $(if $(filter verifier,$(1)),$(call views_partition_lib,$(2)))
 
 views_sdcs = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_$(1))/$(1)_$(mode)_$(corner).sdc))
 views_readbacks = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK_$(1))/readback_$(mode)_$(corner).slack))
@@ -43,27 +46,30 @@ views_files = $(addprefix $(VIEWS_DIR_$(1))/,$(1).gds $(1).lef $(1).v reports/gd
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_$(1))/$(1)_$(call views_short,$(corner)).lib $(VIEWS_DIR_$(1))/$(1)_$(corner).spef) \
   $(call views_sdcs,$(1))
 
-# The top's folder also holds the partition's views that the top was signed off with (the flow's abstracts), by
-# which its netlist times the four partitions.
-VIEWS_SIGNED_PARTITION_LIBS = $(foreach corner,slow typ fast,$(VIEWS)/head_group_$(corner).lib)
-VIEWS_FILES_verifier = $(call views_files,verifier) $(VIEWS_SIGNED_PARTITION_LIBS)
+VIEWS_FILES_verifier = $(call views_files,verifier)
 VIEWS_FILES_head_group = $(call views_files,head_group)
 
-.PHONY: views views-head_group views-verifier
+.PHONY: views views-head_group views-verifier views-head_group-liberty
 views: views-head_group views-verifier
 
+# The partition's Liberty views are written as soon as its sign-off run exists, since the top's sign-off reads them
+# ([vars] partition_views). Another variant goes to a folder of its own, for example
+# make -j3 views-head_group-liberty HEAD_GROUP_VARIANT=meco1 VIEWS_SIGNOFF_head_group=build/signoff/head_group_meco1 \
+#   VIEWS=build/views_meco1
+views-head_group-liberty: $(foreach corner,$(VIEWS_CORNERS),$(call views_partition_lib,$(corner)))
+
 # Before the manifest, every copy must equal its origin, and every origin be a file that the level's sign-off run
-# read or wrote, so that the netlists and parasitics belong to these very databases and views.
+# read or wrote, so that the netlists and parasitics belong to these very databases and views. The top's run must
+# have read the partition's Liberty views in the partition's folder, byte for byte.
 VIEWS_INPUTS_verifier = $(call views_database,verifier) $(VERIFIER_SIGNED)/6_final.gds $(HEAD_GROUP_SIGNED)/6_final.gds \
-  $(foreach corner,slow typ fast,$(HEAD_GROUP_SIGNED)/head_group_$(corner).lib) \
+  $(foreach corner,$(VIEWS_CORNERS),$(call views_partition_lib,$(corner))) \
   constraints/verifier_func.sdc constraints/verifier_shift.sdc
 VIEWS_INPUTS_head_group = $(call views_database,head_group) $(HEAD_GROUP_SIGNED)/6_final.gds \
   constraints/head_group_func.sdc constraints/head_group_shift.sdc
 views_copies = $(VIEWS_DIR_$(1))/$(1).gds=$(VIEWS_RESULTS_$(1))/6_final.gds \
   $(VIEWS_DIR_$(1))/$(1).v=$(VIEWS_SIGNOFF_$(1))/layout/final.v \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_$(1))/$(1)_$(corner).spef=$(VIEWS_SIGNOFF_$(1))/parasitics/$(corner).spef)
-VIEWS_COPIES_verifier = $(call views_copies,verifier) \
-  $(foreach corner,slow typ fast,$(VIEWS)/head_group_$(corner).lib=$(HEAD_GROUP_SIGNED)/head_group_$(corner).lib)
+VIEWS_COPIES_verifier = $(call views_copies,verifier)
 VIEWS_COPIES_head_group = $(call views_copies,head_group)
 VIEWS_INSIDE_verifier = --skip $(VIEWS_DIR_head_group)
 
@@ -136,17 +142,18 @@ $$(VIEWS_DIR_$(1))/reports/sdc_readback.txt: $(call views_readbacks,$(1)) script
 endef
 
 # parasitics as sign-off extracted them, and timing views one corner a session
-# Each view is written from the level's flow constraints (scan_en free, as the flow times it) without drivers.
+# Each view is written from the level's flow constraints (scan_en free, as the flow times it) without drivers. The
+# top's reads the partition's view of the corner.
 define views_corner
 $$(VIEWS_DIR_$(1))/$(1)_$(2).spef: $$(VIEWS_SIGNOFF_$(1))/parasitics/$(2).spef
 	mkdir -p $$(@D)
 	cp $$< $$@
 
 $$(VIEWS_DIR_$(1))/$(1)_$(call views_short,$(2)).lib: $(call views_report,$(1)) $$(VIEWS_SIGNOFF_$(1))/parasitics/$(2).spef \
-    flow/$(1)/flow.sdc scripts/views_liberty.tcl
+    flow/$(1)/flow.sdc scripts/views_liberty.tcl $(call views_partition_libs,$(1),$(2))
 	mkdir -p $$(@D) $$(VIEWS_WORK_$(1))
 	rm -f $$@.partial*
-	set -o pipefail; VIEWS_LIBERTY="$(call views_libraries,$(1),$(2),$(HEAD_GROUP_SIGNED))" \
+	set -o pipefail; VIEWS_LIBERTY="$(call views_libraries,$(1),$(2))" \
 	  VIEWS_ODB=$(call views_database,$(1)) VIEWS_SPEF=$$(VIEWS_SIGNOFF_$(1))/parasitics/$(2).spef \
 	  VIEWS_CONSTRAINTS=flow/$(1)/flow.sdc VIEWS_CORNER=$(2) VIEWS_LIBRARY=$(1)_$(call views_short,$(2)) \
 	  VIEWS_OUTPUT=$$@.partial timeout $$(VIEWS_TIMEOUT) openroad -no_splash -no_init -threads 1 -exit \
@@ -160,10 +167,10 @@ endef
 # session's worst slacks are the reference for the read-back below.
 define views_sdc
 $$(VIEWS_DIR_$(1))/$(1)_$(2)_$(3).sdc: $(call views_report,$(1)) $$(VIEWS_SIGNOFF_$(1))/parasitics/$(3).spef \
-    constraints/$(1)_$(2).sdc scripts/views_sdc.tcl
+    constraints/$(1)_$(2).sdc scripts/views_sdc.tcl $(call views_partition_libs,$(1),$(3))
 	mkdir -p $$(@D) $$(VIEWS_WORK_$(1))
 	rm -f $$@.partial* $$(VIEWS_WORK_$(1))/reference_$(2)_$(3).slack
-	set -o pipefail; VIEWS_LIBERTY="$(call views_libraries,$(1),$(3),$(HEAD_GROUP_SIGNED))" \
+	set -o pipefail; VIEWS_LIBERTY="$(call views_libraries,$(1),$(3))" \
 	  VIEWS_ODB=$(call views_database,$(1)) VIEWS_SPEF=$$(VIEWS_SIGNOFF_$(1))/parasitics/$(3).spef \
 	  VIEWS_CONSTRAINTS=constraints/$(1)_$(2).sdc VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_SDC=$$@.partial \
 	  VIEWS_SLACK=$$(VIEWS_WORK_$(1))/reference_$(2)_$(3).slack \
@@ -174,10 +181,10 @@ $$(VIEWS_DIR_$(1))/$(1)_$(2)_$(3).sdc: $(call views_report,$(1)) $$(VIEWS_SIGNOF
 # The hand-off files alone, in sta: the SDC, the netlist, the SPEF and at the top the partition's views, with the
 # kit's cells. The functional read-back also reads the level's own view of the corner.
 $$(VIEWS_WORK_$(1))/readback_$(2)_$(3).slack: $$(VIEWS_DIR_$(1))/$(1)_$(2)_$(3).sdc $$(VIEWS_DIR_$(1))/$(1).v \
-    $$(VIEWS_DIR_$(1))/$(1)_$(3).spef $(filter $(VIEWS)/%,$(call views_libraries,$(1),$(3),$(VIEWS))) \
+    $$(VIEWS_DIR_$(1))/$(1)_$(3).spef $(call views_partition_libs,$(1),$(3)) \
     $(if $(filter func,$(2)),$(VIEWS_DIR_$(1))/$(1)_$(call views_short,$(3)).lib) scripts/views_readback.tcl
 	rm -f $$@
-	set -o pipefail; VIEWS_LIBERTY="$(call views_libraries,$(1),$(3),$(VIEWS))" VIEWS_DESIGN=$(1) \
+	set -o pipefail; VIEWS_LIBERTY="$(call views_libraries,$(1),$(3))" VIEWS_DESIGN=$(1) \
 	  VIEWS_NETLIST=$$(VIEWS_DIR_$(1))/$(1).v VIEWS_SPEF=$$(VIEWS_DIR_$(1))/$(1)_$(3).spef \
 	  VIEWS_SDC=$$(VIEWS_DIR_$(1))/$(1)_$(2)_$(3).sdc VIEWS_MODE=$(2) VIEWS_CORNER=$(3) \
 	  VIEWS_VIEW=$(if $(filter func,$(2)),$(VIEWS_DIR_$(1))/$(1)_$(call views_short,$(3)).lib) VIEWS_SLACK=$$@ \
@@ -190,11 +197,6 @@ $(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call 
 $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
   $(eval $(call views_sdc,$(level),$(mode),$(corner))))))
 
-# the partition's views that the top was signed off with
-$(VIEWS)/head_group_%.lib: $(call views_report,verifier)
-	mkdir -p $(@D)
-	cp $(HEAD_GROUP_SIGNED)/head_group_$*.lib $@
-
 # Two bad copies of the functional SDC at the slow corner: one whose port delays lost their reference pins, as the
 # sign-off constraints read before the clock tree, and one that names a register that does not exist. The first
 # must be read and then change the slacks, and the second must stop the read-back.
@@ -202,8 +204,7 @@ VIEWS_SELF_TEST_CORNER = slow_1p08V_125C
 define views_sdc_self_test
 .PHONY: views-sdc-self-test-$(1)
 views-sdc-self-test-$(1): $$(VIEWS_DIR_$(1))/$(1)_func_$(VIEWS_SELF_TEST_CORNER).sdc $$(VIEWS_DIR_$(1))/$(1).v \
-    $$(VIEWS_DIR_$(1))/$(1)_$(VIEWS_SELF_TEST_CORNER).spef \
-    $(filter $(VIEWS)/%,$(call views_libraries,$(1),$(VIEWS_SELF_TEST_CORNER),$(VIEWS)))
+    $$(VIEWS_DIR_$(1))/$(1)_$(VIEWS_SELF_TEST_CORNER).spef $(call views_partition_libs,$(1),$(VIEWS_SELF_TEST_CORNER))
 	rm -rf $$(VIEWS_WORK_$(1))/sdc_self_test
 	mkdir -p $$(VIEWS_WORK_$(1))/sdc_self_test
 	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $$< >$$(VIEWS_WORK_$(1))/sdc_self_test/unreferenced.sdc
@@ -223,7 +224,7 @@ views-sdc-self-test-$(1): $$(VIEWS_DIR_$(1))/$(1)_func_$(VIEWS_SELF_TEST_CORNER)
 	test ! -e $$(VIEWS_WORK_$(1))/sdc_self_test/misnamed.slack
 	@echo "views-sdc-self-test: PASS on $(1), both bad copies were caught"
 endef
-views_self_test_readback = VIEWS_LIBERTY="$(call views_libraries,$(1),$(VIEWS_SELF_TEST_CORNER),$(VIEWS))" \
+views_self_test_readback = VIEWS_LIBERTY="$(call views_libraries,$(1),$(VIEWS_SELF_TEST_CORNER))" \
   VIEWS_DESIGN=$(1) VIEWS_NETLIST=$(VIEWS_DIR_$(1))/$(1).v VIEWS_SPEF=$(VIEWS_DIR_$(1))/$(1)_$(VIEWS_SELF_TEST_CORNER).spef \
   VIEWS_MODE=func VIEWS_CORNER=$(VIEWS_SELF_TEST_CORNER) timeout $(VIEWS_TIMEOUT) sta -no_init -no_splash -threads 1 \
   -exit scripts/views_readback.tcl

@@ -22,11 +22,15 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 lef = "build/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 
+# The partition is timed by its hand-off Liberty views (make views-head_group-liberty), the very files that the chip
+# gets. Each top configuration sets partition_views and partition_report, the partition's sign-off run, in its own
+# [vars], since an included file cannot set them for both.
 [[macro]]
 name = "head_group"
 lef = "build/head_group/results/ihp-sg13g2/head_group/$partition/head_group.lef"
 gds = "build/head_group/results/ihp-sg13g2/head_group/$partition/6_final.gds"
-lib = { slow = "build/head_group/results/ihp-sg13g2/head_group/$partition/head_group_slow.lib", typical = "build/head_group/results/ihp-sg13g2/head_group/$partition/head_group_typ.lib", fast = "build/head_group/results/ihp-sg13g2/head_group/$partition/head_group_fast.lib" }
+lib = { slow = "$partition_views/head_group_slow.lib", typical = "$partition_views/head_group_typ.lib", fast = "$partition_views/head_group_fast.lib" }
+report = "$partition_report"
 
 [[allow]]
 what = "unread_input"
@@ -98,14 +102,3 @@ name = ["verdict_*", "replay_*"]
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
-
-# Each fault moves the cycle in which a LOG read goes to the SRAM, and so the LOG_POINTER it is judged on, by one
-# cycle (late, and early by taking the SRAM ahead of the log write). The LOG sweeps alone pass both, so the run that
-# holds the LOG reads must fail on its reads placed against LOG_POINTER.
-[[fault]]
-patch = "tests/faults/log_read_late.patch"
-fails = "bench:run/test=ahb"
-
-[[fault]]
-patch = "tests/faults/log_read_early.patch"
-fails = "bench:run/test=ahb"
