@@ -11,7 +11,8 @@ the partition's first run on that outline was at its clock tree, so T5 changed t
 review of the plan for release 1.1, the ECO that makes a LOG read of an unwritten entry return 0, read against the
 built design's register port, count log and sign-off configuration. E5 was found afterwards by reading release 1.0's
 flat timing against the fix of E1. The review of release 1.2, which lays both levels out again with spare cells and
-antenna margin, has a table of its own below, whose S1 to S4 are not those of the plan's second review.
+antenna margin, has a table of its own below, whose S1 to S4 are not those of the plan's second review, and so has the
+review of release 1.3's metal-only change, whose T1 to T4 are not those of the floorplan review.
 
 .. list-table::
    :header-rows: 1
@@ -287,4 +288,61 @@ steps.
        the stream logic beside them.
      - clock_10 in make_release_3 (the spare sinks of each clock against the insertion and skew targets), scan_spares_2 (the 72 and 24
        spare flops named off the chains)
+
+Release 1.3: the metal-only change
+----------------------------------
+
+This review read the plan for release 1.3 against the RTL, the specification, the flow, the sign-off configurations and
+the record of the spare trial. The runs below are those of the stage-by-stage build of release 1.3 on release 1.2's
+databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - T1
+     - Routed incrementally, the change would move far more than its own nets: the spare trial freed five nets and
+       sign-off counted 175 rerouted, since the detailed router also moves neighbours and clock trunks whatever their
+       wire type. Untouched nets would then move under margins of +0.035 ns (partition hold) and +0.017 ns (flat
+       setup with the kit's later Liberty).
+     - high
+     - Only the changed nets are routed, in a scratch session from the DEF with every other net held as special
+       wiring, and their wiring is spliced into release 1.2's database (flow/head_group/meco1.py). A held net that the
+       router cannot clear is released and routed beside them, within the goal of 40.
+     - meco1_route_1 (14 nets routed, 0 violations), hg_meco1_signoff_1 (frozen and the goals), meco1_compare_1
+       (every other net's wiring and all 2,555 clock nets as in release 1.2; the trial's database fails the same
+       comparison on 183 nets, 152 of them clock nets, meco1_compare_negative_1)
+   * - T2
+     - Without a design file of its own, the top's sign-off would run the old rule and its levels check would find a
+       partition run on other RTL; with release 1.2's netlist as files.synth, equivalence would fail on the skid
+       buffer's and held register's next state.
+     - medium
+     - Both configurations name their own design files with the patched verdict former, bench and model, the top's
+       head_group macro names the changed partition's LEF, GDS, views and sign-off report, and files.synth of the
+       partition is a synthesis of the patched RTL.
+     - hg_meco1_signoff_1 (equiv), verifier_meco1_signoff_1 (bench, mutants, levels), bench13_2 (the new case fails
+       at the top on release 1.2's RTL)
+   * - T3
+     - Two nand2, a nor2 and an inverter cannot build the five-input function, and a nor of the two nand outputs
+       rewrites only when both counts are 3.
+     - low
+     - The cluster's a21oi takes count0[1], count0[0] and the old rewrite, one nand2 gives not(count1 == 3) and the
+       other nand2 joins both into the new rewrite. The inverters stay free.
+     - hg_meco1_signoff_1 (equivalence of the changed netlist with the patched RTL), bench13_1 (count0 alone and count1
+       alone at 3)
+   * - T4
+     - The counts stay set until the next grade, 70 cycles later. A term past the entry select would give a refused
+       pair or a pair whose copy a wr_clk stop cut a replay bit after a count-3 grade, so a slot would replay a cut copy
+       or a link would send nothing.
+     - medium
+     - The new rewrite takes every load of the old rewrite net, which lies ahead of the entry select on the graded
+       entry's path into the held register and the skid buffer. The held and lost legs keep their function.
+     - bench13_1 and bench13_3 (a refused pair and wr_clk-cut pairs right after count-3 grades at thresholds 4 to 7),
+       faults13_1 (the term carried into the lost leg is caught), hg_meco1_signoff_1 (equivalence, and the bench on
+       the changed netlist in gatesim)
 

@@ -158,3 +158,18 @@ checks-meco1:
 	$(MAKE) --no-print-directory checks-layout-meco1 || status=1; \
 	$(MAKE) --no-print-directory checks-signed-meco1 || status=1; \
 	exit $$status
+
+# every other net's wiring and the clock nets against release 1.2's
+.PHONY: meco1-compare
+meco1-compare:
+	set -o pipefail; timeout $(CHECK_TIMEOUT) openroad -python -no_splash -exit flow/head_group/meco1_compare.py \
+	  $(MECO1_SOURCE)/6_final.odb $(MECO1_RESULTS)/6_final.odb $(MECO1_RESULTS)/wiring.json \
+	  | tee $(MECO1_WORK)/compare.log
+	grep -q "^meco1-compare: PASS" $(MECO1_WORK)/compare.log
+
+# picture of the changed region, the wired spares filled in red
+.PHONY: image-meco1-region
+image-meco1-region:
+	$(PYTHON_EXE) flow/common/region_image.py $(MECO1_RESULTS)/6_final.def runs/head_group_meco1_region.png 900 \
+	  "^($$(tail -n +3 eco/used_spares.csv | cut -d, -f1 | paste -sd'|'))$$" $(PLATFORM_LEF)/sg13g2_tech.lef \
+	  $(PLATFORM_LEF)/sg13g2_stdcell.lef build/macros/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
