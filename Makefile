@@ -109,8 +109,10 @@ release-1.2:
 # Release 1.3: release 1.2's layout of both levels, the metal-only change on its partition (flow/meco1.mk) beside the
 # top's flow, then each changed level at the sign-off and release bars side by side. The partition's Liberty views are
 # written from its sign-off run before the top's runs, which read them and the partition's sign-off report. The
-# checks that read only layouts run beside the top's sign-off, those on sign-off's netlists and parasitics after it,
-# and the hand-off views last. Releases 1.0 to 1.2 are made from their own commits (README).
+# checks that read only layouts run beside the top's sign-off, those on sign-off's netlists and parasitics after it
+# with the comparison of every other net's wiring and the clock nets with release 1.2's, then the changed endpoints'
+# paths and the hand-off views, and the picture of the changed region last. Releases 1.0 to 1.2 are made from their
+# own commits (README).
 .PHONY: release
 release: source-stamps
 	status=0; \
@@ -122,8 +124,9 @@ release: source-stamps
 	$(MAKE) -k -j2 --no-print-directory signoff-head_group_meco1 release-head_group_meco1 || status=1; \
 	$(MAKE) --no-print-directory views-meco1-liberty || status=1; \
 	$(MAKE) -k -j3 --no-print-directory signoff-verifier_meco1 release-verifier_meco1 checks-layout-meco1 || status=1; \
-	$(MAKE) -k --no-print-directory checks-signed-meco1 || status=1; \
+	$(MAKE) -k --no-print-directory checks-signed-meco1 meco1-compare || status=1; \
 	$(MAKE) -k -j2 --no-print-directory meco1-paths views-meco1 || status=1; \
+	$(MAKE) --no-print-directory image-meco1-region || status=1; \
 	exit $$status
 
 include scripts/views.mk
