@@ -105,8 +105,16 @@ Releases
 Release 1.2 lays both levels out again from the RTL of release 1.1 and carries spare cells at both levels. Ports,
 pins, clocks, constraints and outlines are release 1.1's, and so is the function. A LOG read of an entry not yet
 written since the core reset returns 0 (the interface specification gives the rule, and how a read that meets a log
-write resolves). Every hand-off view changes with the new layout, the partition's too. Releases 1.0 and 1.1 are built
+write resolves). Every hand-off view changes with the new layout, the partition's too. Releases 1.0 to 1.2 are built
 from their own commits, which the README lists with their runs.
+
+Release 1.3 changes the rewrite rule by metal and via layers only, on release 1.2's final partition: a graded pair
+is also rewritten and replayed when count0 or count1 is 3, whatever the track's threshold (the specification's verdict
+rule, "Rewrite"). At thresholds 0 to 3 nothing changes; at 4 to 7 more pairs get the rewrite bit and are replayed,
+and REWRITES and the count log count them. Lost and refused verdicts, the verdict word's fields, ports, pins, clocks,
+constraints, registers and outlines are release 1.2's, and so are both levels' base layers and placement. The top's
+database is release 1.2's; only its GDS changes, with the changed partition merged in. The section "Release 1.3's
+metal-only change" below gives the change, the spares that it uses and the views.
 
 Spare cells
 -----------
@@ -151,6 +159,41 @@ to the new nets by wiring only, and the cells, their places, the fill and the ba
 that runs more than about 100 um into a spare's gate also joins one of the cluster's diodes. The level is then routed
 incrementally, and the frozen check of base layers and placement and the strict antenna reading of the GDS judge it.
 runs/spare_trial.rst records such a change tried on a scratch copy of the partition.
+
+Release 1.3's metal-only change
+-------------------------------
+
+The change builds the new term of the rewrite rule from three spares of cluster r2c8, the cluster nearest the verdict
+former, and a spare diode of the same cluster, and puts the result in place of the old rewrite net of the graded
+entry, ahead of the entry select. The held and lost legs of the verdict former are not touched, so a lost or refused
+verdict is formed as before. eco/used_spares.csv lists the spares, which the spare table accepts as wired while they
+stay at their place and size:
+
+================== ================ ======= ==============================================================
+Instance           Cell             Cluster New function
+================== ================ ======= ==============================================================
+spare_r2c8_a21oi0  sg13g2_a21oi_1   r2c8    Y = not((count0[1] and count0[0]) or rewrite)
+spare_r2c8_nand21  sg13g2_nand2_2   r2c8    Y = not(count1[1] and count1[0])
+spare_r2c8_nand20  sg13g2_nand2_2   r2c8    new rewrite = not(a21oi0.Y and nand21.Y)
+spare_r2c8_diode0  sg13g2_antennanp r2c8    antenna diode on count1[1]
+================== ================ ======= ==============================================================
+
+A count is 2 bits wide, so count0[1] and count0[0] is count0 = 3, and the new rewrite is the old one
+or either count at 3. The inputs that the three gates take are cut from their tie nets; the rest of the cluster stays
+tied. ``make meco1`` makes the change: flow/head_group/meco1.py reads release 1.2's final partition DEF into a scratch
+session, holds every net but the changed ones as special wiring, routes only the changed nets, releases a held net
+that the router cannot clear and routes it beside them, and splices the new wiring into a copy of release 1.2's final
+database as flow variant meco1. It fails if the spares that it wires differ from the list in eco/. No cell is added,
+removed, resized or moved, filler cells included, and no diode is inserted. The flow draws no metal fill on this
+platform, so there is none to draw again. ``make meco1-compare`` compares every other net's wiring and every clock net
+of the changed partition with release 1.2's, and fails on any difference.
+
+The partition's timing views of release 1.3 are written once, from the partition's sign-off parasitics without
+driving cells and with one corner per session (``make views-meco1-liberty``, into build/views_meco1/head_group). The
+top's sign-off (signoff/verifier_meco1.toml), flat timing's cross-check of the views and the hand-off all read these
+files, and ``make views-meco1`` writes the rest of both levels' views into build/views_meco1 (the files of the
+section "Hand-off views"). A chip that integrated release 1.2 takes the new GDS and views of the top; the top's LEF,
+netlist, SPEF and constraints are release 1.2's, since its database is unchanged.
 
 AHB
 ---
