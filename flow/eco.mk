@@ -18,6 +18,10 @@ ECO_SETTINGS_verifier = ECO_ROUTE_LAYERS_TCL=flow/verifier/route_layers.tcl ECO_
   ECO_SETUP_MARGIN=0.3 ECO_CAP_MARGIN=30 ECO_SLEW_MARGIN=20
 ECO_SIGNOFF_VAR_head_group = partition
 ECO_SIGNOFF_VAR_verifier = top
+# The top's extraction names the partition's Liberty views only because sign-off loads every corner's libraries; the
+# SPEF does not depend on them. The top's ECO rounds belong to release 1.2's layout, whose flow times the partition by
+# the flow's abstracts, so the extraction names those and needs no partition sign-off before it.
+ECO_SIGNOFF_ARGS_verifier = -D partition_views=build/head_group/results/ihp-sg13g2/head_group/eco
 
 # A round reads the database of SOURCE and writes the variant VARIANT. The top takes a second round on its first
 # round's database and sign-off parasitics, because the nets that a round adds are timed without wires, and the
@@ -29,7 +33,8 @@ $(1)_$(4)_PARASITICS = build/signoff/$(1)_$(3)/parasitics
 $(1)_$(4)_RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/$(4)
 
 $$($(1)_$(4)_PARASITICS)/slow_1p08V_125C.spef: build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.gds
-	signoff run signoff/$(1).toml -D $$(ECO_SIGNOFF_VAR_$(1))=$(3) --only parasitics --out build/signoff/$(1)_$(3)
+	signoff run signoff/$(1).toml -D $$(ECO_SIGNOFF_VAR_$(1))=$(3) $$(ECO_SIGNOFF_ARGS_$(1)) --only parasitics \
+	  --out build/signoff/$(1)_$(3)
 	test -f $$($(1)_$(4)_PARASITICS)/slow_1p08V_125C.spef -a -f $$($(1)_$(4)_PARASITICS)/fast_1p32V_m40C.spef
 
 $$($(1)_$(4)_RESULTS)/6_1_fill.odb: $$($(1)_$(4)_PARASITICS)/slow_1p08V_125C.spef $$(ECO_SCRIPT) $$(ECO_EDIT_$(1)_$(4))

@@ -57,9 +57,11 @@ $(MECO1_RESULTS)/6_1_fill.odb: $(MECO1_RESULTS)/wiring.json eco/used_spares.csv
 	cp $(MECO1_SOURCE)/6_final.sdc $(MECO1_RESULTS)/6_1_fill.sdc
 	mv $@.partial $@
 
+# The report writes 6_final.def, which the GDS merge reads, so the two run one after the other even under make -j.
 $(MECO1_RESULTS)/6_final.gds: $(MECO1_RESULTS)/6_1_fill.odb
 	cp $(MECO1_RESULTS)/6_1_fill.sdc $(MECO1_RESULTS)/6_final.sdc
-	$(MECO1_FLOW) do-6_report do-gds
+	$(MECO1_FLOW) do-6_report
+	$(MECO1_FLOW) do-gds
 
 .PHONY: meco1-head_group
 meco1-head_group: $(MECO1_SYNTH) $(MECO1_RESULTS)/6_final.gds
