@@ -160,6 +160,11 @@ def placement(block):
             for inst in block.getInsts()}
 
 
+# opcodes of a wire's data (OpenDB's dbWireOpCodes, the low five bits)
+RECT_OPCODE = 14
+OPERAND_OPCODE = 11
+
+
 # wiring as a list of the decoder's steps, by names, so that another database can encode it again
 def decode(net):
     wire = net.getWire()
@@ -193,12 +198,18 @@ def decode(net):
         elif opcode == odb.dbWireDecoder.VIA:
             steps.append(["via", decoder.getJunctionId(), decoder.getVia().getName()])
         elif opcode == odb.dbWireDecoder.RECT:
-            # The decoder returns a patch only by reference, so its box comes from the wire and is made relative
-            # to the last point again.
-            shape = odb.dbShape()
-            wire.getShape(decoder.getJunctionId(), shape)
-            steps.append(["rect", decoder.getJunctionId(), shape.xMin() - last[0], shape.yMin() - last[1],
-                          shape.xMax() - last[0], shape.yMax() - last[1]])
+            # The decoder returns a patch only by reference, and dbWire.getShape gives an empty box for it, so the
+            # patch's four offsets from the last point are read from the wire's data: the RECT opcode with the first
+            # and three operands after it. A patch without area fails, since the splice would then drop the metal
+            # that the router added for minimum area.
+            junction = decoder.getJunctionId()
+            codes = [wire.getOpcode(junction + k) & 0x1F for k in range(4)]
+            if codes != [RECT_OPCODE, OPERAND_OPCODE, OPERAND_OPCODE, OPERAND_OPCODE]:
+                fail(f"{net.getName()}: patch at {junction} has opcodes {codes}")
+            box = [wire.getData(junction + k) for k in range(4)]
+            if box[0] >= box[2] or box[1] >= box[3]:
+                fail(f"{net.getName()}: patch at {junction} has no area: {box}")
+            steps.append(["rect", junction, *box])
         elif opcode == odb.dbWireDecoder.ITERM:
             iterm = decoder.getITerm()
             steps.append(["iterm", iterm.getInst().getName(), iterm.getMTerm().getName()])
@@ -264,6 +275,8 @@ def encode(block, net, steps):
                 fail(f"no via {step[2]} in the database")
             junctions[step[1]] = encoder.addVia(via)
         elif kind == "rect":
+            if step[2] >= step[4] or step[3] >= step[5]:
+                fail(f"{net.getName()}: patch at {step[1]} has no area: {step[2:6]}")
             junctions[step[1]] = encoder.addRect(*step[2:6])
         elif kind == "iterm":
             iterm = pin(block, step[1], step[2])
