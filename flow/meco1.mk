@@ -145,7 +145,8 @@ views-meco1:
 # Every project check on the changed top, in a work folder of its own. The used spares are listed in eco/.
 MECO1_CHECK_SETTINGS = CHECKS_WORK=build/checks_meco1 HEAD_GROUP_VARIANT=$(MECO1_VARIANT) \
   VERIFIER_VARIANT=$(MECO1_VARIANT) TOP_SIGNOFF=verifier_meco1 PARTITION_SIGNOFF=head_group_meco1 \
-  XPROP_DESIGN=eco/verifier_meco1.json XPROP_BENCH=$(MECO1_WORK)/tb PARTITION_SPARES_USED=eco/used_spares.csv \
+  XPROP_DESIGN=eco/verifier_meco1.json XPROP_BENCH=$(MECO1_WORK)/tb XPROP_PARTITION_NETLIST=$(MECO1_SYNTH) \
+  PARTITION_SPARES_USED=eco/used_spares.csv \
   TOP_CHECK_ODB=$(MECO1_TOP_RESULTS)/6_final.odb VIEWS=build/views_meco1 \
   VIEWS_SIGNOFF_head_group=build/signoff/head_group_meco1 VIEWS_SIGNOFF_verifier=build/signoff/verifier_meco1
 .PHONY: checks-layout-meco1 checks-signed-meco1 checks-meco1

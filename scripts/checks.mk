@@ -259,8 +259,9 @@ SIGNED_CHECKS = check-flat-slow check-flat-fast check-flat-slow-kit check-flat-f
 .PHONY: checks-layout checks-signed $(LAYOUT_CHECKS) $(SIGNED_CHECKS)
 check-xprop-rtl:
 	$(MAKE) --no-print-directory xprop
+# XPROP_PARTITION_NETLIST names another synthesis of the partition than release 1.2's (a metal-only release's)
 check-xprop-netlist:
-	$(MAKE) --no-print-directory xprop NETLIST=$(TOP_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory xprop NETLIST="$(strip $(TOP_SYNTH_NETLIST) $(XPROP_PARTITION_NETLIST))"
 check-scan-head_group:
 	$(MAKE) --no-print-directory scan-shift LEVEL=head_group UNSCANNED="$(SPARE_UNSCANNED)"
 check-scan-verifier:
