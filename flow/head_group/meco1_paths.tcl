@@ -20,6 +20,10 @@ read_liberty [dict get $libraries partition_sram]
 read_verilog $::env(NETLIST)
 link_design head_group
 read_spef $::env(SPEF)
+# The constraints count the port budgets from the mean clock arrival at the registers, which the sign-off tool's helper
+# measures on the built tree only when this is declared before they are read (as flat timing does); without it every
+# input's hold path starts at the ideal clock edge and reads about 0.55 ns short at fast.
+set ::clock_tree_built 1
 read_sdc $::env(ROOT)/constraints/head_group_func.sdc
 set_propagated_clock [all_clocks]
 
