@@ -293,8 +293,8 @@ Release 1.3: the metal-only change
 ----------------------------------
 
 This review read the plan for release 1.3 against the RTL, the specification, the flow, the sign-off configurations and
-the record of the spare trial. The runs below are those of the stage-by-stage build of release 1.3 on release 1.2's
-databases.
+the record of the spare trial. meco1_route_1 and meco1_compare_1 ran on a first build of release 1.3 that was lost
+with its machine; every other run below is of make_release_5's build (runs/make_release_5.rst, runs/meco1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -314,9 +314,9 @@ databases.
      - Only the changed nets are routed, in a scratch session from the DEF with every other net held as special
        wiring, and their wiring is spliced into release 1.2's database (flow/head_group/meco1.py). A held net that the
        router cannot clear is released and routed beside them, within the goal of 40.
-     - meco1_route_1 (14 nets routed, 0 violations), hg_meco1_signoff_1 (frozen and the goals), meco1_compare_1
-       (every other net's wiring and all 2,555 clock nets as in release 1.2; the trial's database fails the same
-       comparison on 183 nets, 152 of them clock nets, meco1_compare_negative_1)
+     - meco1_route_1 and meco1_route_2 (14 nets routed, 0 violations), hg_meco1_signoff_3 (frozen and the goals),
+       meco1_compare_2 (every other net's wiring and all 2,555 clock nets as in release 1.2; the trial's database
+       fails the same comparison on 183 nets, 152 of them clock nets, meco1_compare_negative_1)
    * - T2
      - Without a design file of its own, the top's sign-off would run the old rule and its levels check would find a
        partition run on other RTL; with release 1.2's netlist as files.synth, equivalence would fail on the skid
@@ -325,7 +325,7 @@ databases.
      - Both configurations name their own design files with the patched verdict former, bench and model, the top's
        head_group macro names the changed partition's LEF, GDS, views and sign-off report, and files.synth of the
        partition is a synthesis of the patched RTL.
-     - hg_meco1_signoff_1 (equiv), verifier_meco1_signoff_1 (bench, mutants, levels), bench13_2 (the new case fails
+     - hg_meco1_signoff_3 (equiv), verifier_meco1_signoff_1 (bench, mutants, levels), bench13_2 (the new case fails
        at the top on release 1.2's RTL)
    * - T3
      - Two nand2, a nor2 and an inverter cannot build the five-input function, and a nor of the two nand outputs
@@ -333,7 +333,7 @@ databases.
      - low
      - The cluster's a21oi takes count0[1], count0[0] and the old rewrite, one nand2 gives not(count1 == 3) and the
        other nand2 joins both into the new rewrite. The inverters stay free.
-     - hg_meco1_signoff_1 (equivalence of the changed netlist with the patched RTL), bench13_1 (count0 alone and count1
+     - hg_meco1_signoff_3 (equivalence of the changed netlist with the patched RTL), bench13_1 (count0 alone and count1
        alone at 3)
    * - T4
      - The counts stay set until the next grade, 70 cycles later. A term past the entry select would give a refused
@@ -343,6 +343,6 @@ databases.
      - The new rewrite takes every load of the old rewrite net, which lies ahead of the entry select on the graded
        entry's path into the held register and the skid buffer. The held and lost legs keep their function.
      - bench13_1 and bench13_3 (a refused pair and wr_clk-cut pairs right after count-3 grades at thresholds 4 to 7),
-       faults13_1 (the term carried into the lost leg is caught), hg_meco1_signoff_1 (equivalence, and the bench on
+       faults13_1 (the term carried into the lost leg is caught), hg_meco1_signoff_3 (equivalence, and the bench on
        the changed netlist in gatesim)
 

@@ -176,3 +176,17 @@ image-meco1-region:
 	$(PYTHON_EXE) flow/common/region_image.py $(MECO1_RESULTS)/6_final.def runs/head_group_meco1_region.png 900 \
 	  "^($$(tail -n +3 eco/used_spares.csv | cut -d, -f1 | paste -sd'|'))$$" $(PLATFORM_LEF)/sg13g2_tech.lef \
 	  $(PLATFORM_LEF)/sg13g2_stdcell.lef build/macros/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# The top's database of release 1.3 is release 1.2's: every file that make meco1-verifier copies must equal its
+# source by SHA-256. It stands in for sign-off's frozen check of verifier_meco1, which cannot compare a layout with
+# itself (signoff/pending). MECO1_TOP_REFERENCE names another variant to see it fail.
+MECO1_TOP_REFERENCE ?= $(MECO1_TOP_SOURCE)
+.PHONY: meco1-top-unchanged
+meco1-top-unchanged:
+	status=0; \
+	for file in 6_final.odb 6_final.def 6_final.sdc 6_final.v 6_final.spef; do \
+	  test -f $(MECO1_TOP_REFERENCE)/$$file -a -f $(MECO1_TOP_RESULTS)/$$file || { echo "meco1-top-unchanged: FAIL: $$file missing"; status=1; continue; }; \
+	  a=$$(sha256sum <$(MECO1_TOP_REFERENCE)/$$file | cut -c1-64); b=$$(sha256sum <$(MECO1_TOP_RESULTS)/$$file | cut -c1-64); \
+	  if [ "$$a" = "$$b" ]; then echo "meco1-top-unchanged: $$file $$b"; else echo "meco1-top-unchanged: FAIL: $$file $$b differs from $$a"; status=1; fi; \
+	done; \
+	[ $$status = 0 ] && echo "meco1-top-unchanged: PASS: the top's database and its files are release 1.2's"; exit $$status

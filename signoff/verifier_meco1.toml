@@ -16,30 +16,9 @@ synth = "build/verifier/results/ihp-sg13g2/verifier/base/1_2_yosys.v"
 odb = "build/verifier/results/ihp-sg13g2/verifier/$top/6_final.odb"
 gds = "build/verifier/results/ihp-sg13g2/verifier/$top/6_final.gds"
 
-[frozen]
-start = "build/verifier/results/ihp-sg13g2/verifier/eco3/6_final.odb"
-keep = ["netlist", "clock_tree", "placement", "base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "the top's own layout is release 1.2's; only the partitions inside it change, by metal"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# No [frozen] table and no goals on its figures: the top's database is release 1.2's byte for byte, and sign-off's
+# frozen check stops on a start that is the final layout itself. make meco1-top-unchanged checks the top's files
+# against release 1.2's by SHA-256 in its place (signoff/pending).
 
 # Release 1.2's count-log faults, planted in rtl/ and copied into the patched sources. Each moves the cycle in which
 # a LOG read goes to the SRAM by one, and only the run that holds the LOG reads can catch it.

@@ -14,16 +14,18 @@ The routed top of the new outline, drawn from its GDS with the four partitions a
 make_signoff_3 and signed off in make_signoff_4, after the top's three ECO rounds; runs/verifier_routed.png is the
 full-size picture). Group 0 is at the north, the east strip with the two turned log SRAMs on the right.
 
-**Status: release 1.2 released** (commit 0549290, run make_release_3; section "Release 1.2" below). Release 1.2
-lays both levels out again from release 1.1's RTL with spare cells (36 clusters in the partition, 12 in the top's
-east strip) and antenna margin, with release 1.1's function, ports, constraints, outlines and limits. `make release
-NUM_CORES=8` from a clean checkout of 0549290 with an empty build folder (make_release_3, 2 h 17 min, exit status 0)
-gave SIGNOFF PASS at both levels and at both release bars, every project check passing, and the hand-off views of
-both levels, with final databases byte for byte those of the stage-by-stage build layout_1_2. The strict antenna
-reading finds no gate over 200 on either level's GDS, and antenna_strict has left `signoff/pending`. The partition is
-2,400.00 um by 1,050.84 um and routes at 54.62% with its spares; four of them stack with the east strip into a top of
-2,827.68 um by 4,278.96 um (12.10 mm2, width over height 0.661). The targets table below gives release 1.1's
-figures; the section "Release 1.2" compares release 1.2's with them. RTL freeze is declared below.
+**Status: release 1.3 built and signed off at both changed levels; its clean-checkout run is open** (section
+"Release 1.3" below). Release 1.3 changes the rewrite rule by metal and via layers only, on release 1.2's final
+partition: a graded pair with a codeword at full correction (count 3) is rewritten and replayed at any threshold.
+Three spare gates and a spare diode of cluster r2c8 carry the new term; 14 nets are routed again, and no cell is
+added, removed, resized or moved at either level. head_group_meco1 and verifier_meco1 give SIGNOFF PASS at the sign-off
+and release bars, and every project check passes on the changed top (layout_1_3, the runs of runs/meco1.rst). The
+layout was built by `make release NUM_CORES=8` from a clean checkout of 6ee756c (make_release_5), which stopped at two
+faults of the release recipe; the rest of the chain then ran target by target in the same build at the fixed commits
+(runs/make_release_5.rst). A run of `make release` from a clean checkout of the release commit with an empty build
+folder has not been made. Release 1.2 (0549290, make_release_3) is the newest release made that way. The targets
+table below gives release 1.3's figures; the section "Release 1.3" compares them with release 1.2's. RTL freeze is
+declared below.
 
 ## Targets and results
 
@@ -67,6 +69,80 @@ gave the figure. Every figure comes from the new outline, from make_signoff_6 un
 
 Each release is built from its own commit into an empty build folder. Release 1.1's ECO machinery (eco/,
 signoff/verifier_eco1.toml) lives in its commit only, since its patches no longer apply to the RTL of the head.
+
+## Release 1.3
+
+Release 1.3 changes the specification's rewrite rule (the specification's verdict rule, "Rewrite"): a graded pair is
+also rewritten, and its written copy replayed, when count0 or count1 is 3, whatever the track's threshold. Thresholds 0
+to 3 behave as before; lost and refused verdicts, ports, registers, constraints, outlines and limits are release
+1.2's. rtl/ stays release 1.2's, so that release 1.2 rebuilds from the head (`make release-1.2`). The verdict former,
+bench and model change as patches in eco/ that make applies to a copy under build/meco1 (`make meco1-sources`).
+
+The change is made by metal and via layers on release 1.2's final partition (`make meco1`, flow variant meco1,
+flow/head_group/meco1.py): three spares of cluster r2c8 (an a21oi and two nand2) form the new rewrite from count0,
+count1 and the old rewrite, ahead of the entry select, and the cluster's diode joins count1[1]. Only the changed nets
+are routed, in a scratch session from the DEF with every other net held as special wiring, and the new wiring is
+spliced into a copy of release 1.2's database. The top's database is release 1.2's, with only its GDS merged again.
+eco/used_spares.csv lists the four spares; the integration notes (Release 1.3's metal-only change) describe them and
+the views. runs/meco1.rst records the runs, and runs/head_group_meco1_region.png shows the changed region with the
+wired spares in red.
+
+![changed region of the partition](runs/head_group_meco1_region.png)
+
+Its sign-off configurations are signoff/head_group_meco1.toml and signoff/verifier_meco1.toml, each with its own
+design file (eco/head_group_meco1.json, eco/verifier_meco1.json), a `[frozen]` table on release 1.2's final database
+and goals on the frozen figures. The partition's timing views are now written once, from the partition's sign-off
+parasitics without driving cells, one corner per session, and the top's sign-off, flat timing's cross-check and the
+hand-off read them (runs/views_single_1.rst).
+
+| Figure | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|
+| Cells added, removed, resized, moved | | 0, 0, 0, 0 at both levels | hg_meco1_signoff_3, verifier_meco1_signoff_1 |
+| Nets rerouted | | 13 in sign-off's count (goal at most 40): 14 nets routed, one of which, u_verdict_former.held[11], came back to its old wiring; every other net's wiring and all 2,555 clock nets of the partition as in release 1.2 | hg_meco1_signoff_3, meco1_compare_2 |
+| Spares used | none | 4 of the partition's 720 (spare_r2c8_a21oi0, _nand21, _nand20, _diode0), none of the top's 240; both spare tables pass | spare_table13_10, spare_table13_11 |
+| Partition setup (slow), hold (fast) | +0.124, +0.035 ns | +0.131, +0.035 ns | hg_signoff_14, hg_meco1_signoff_3 |
+| Top setup (slow), hold (fast) | +0.334, +0.055 ns (flow abstracts); the same with the hand-off views | TBD_TOP | verifier_signoff_13, top_views_signoff_1, verifier_meco1_signoff_1 |
+| Changed endpoints, slow setup | 33 register inputs behind the 14 nets, worst +0.610 ns | worst +0.605 ns; largest loss 0.485 ns, at +5.992 ns | meco1_paths_2 |
+| Changed endpoints, fast hold | the same 33, worst +0.175 ns | worst +0.175 ns; no hold fix, no spare buffer used | meco1_paths_2 |
+| Flat, platform Liberty | slow +0.166 and +0.206, fast +2.645 and +0.049 ns | TBD_FLAT | flat_11, flat_meco1_1 |
+| Flat, kit Liberty 0.1.4 | slow +0.017 and +0.154, fast +2.561 and +0.020 ns | TBD_FLATKIT | same |
+| Recovery, removal (worst) | +2.109, +0.209 ns | TBD_RR | same |
+| core_clk insertion, skew | 2.906 to 3.550 ns, 0.644 ns | TBD_CLK | clock_10, clock_meco1_1 |
+| wr_clk, rd_clk, hclk skew | 0.120, 0.063, 0.015 ns | TBD_CLK2 | same |
+| scan_en setup (slow), hold (fast) | +6.367, +0.668 ns | TBD_SE | scan_enable_5, scan_enable_meco1_1 |
+| Power, partition and whole | 43.55 mW, 200.75 mW | 43.55 mW, TBD_POWER | hg_signoff_14, verifier_signoff_13, hg_meco1_signoff_3, verifier_meco1_signoff_1 |
+| Synthesized cells, partition and top | 40,593 and 13,295 | 40,625 (the patched RTL's synthesis, for equivalence) and TBD_TOPCELLS | same |
+| OpenROAD antenna report, worst gate | 189.27 and 189.07 | 189.27 and 189.07; the changed nets' worst 109.23 with the spare diode (192.03 without it) | antenna_report_5, antenna_report_6, antenna_report_meco1_1, meco1_route_2 |
+| Strict reading, gates over 200 | none on either level's GDS | none on either changed level's GDS | antenna_head_group_3, antenna_verifier_11, antenna_meco1_1 |
+| Partition utilization, hold buffers | 54.62% | 54.62%; 3,134 hold buffers (5.14% of cell area), the same cells as release 1.2's | utilization_spares_2, utilization_meco1_1, hold_buffers_5 |
+| Mutants, top and partition | 30 of 30 and 29 of 30 | TBD_MUT | mutants_1, hg_mutants_1, verifier_meco1_signoff_1, hg_meco1_signoff_3 |
+| Coverage, top lines and branches | 99.69%, 97.30% | TBD_COV | same |
+| Release bars | head_group 30, verifier 32 | TBD_BARS | release_hg_5, release_verifier_2, release_hg_meco1_3, release_verifier_meco1_1 |
+
+Closed for release 1.3: the lock of both metal-only configurations; the specification's new rule, the patches of the
+verdict former, bench and model (the new case fails on release 1.2's RTL, bench13_2 and bench13_3, and passes on the
+patched RTL, bench13_1; six planted faults of the new term are caught at both levels, faults13_1 and hg13_1); the
+metal-only change on release 1.2's spares with no cell added, removed, resized or moved, its comparison with release
+1.2's wiring and clock tree, its antennas met by a spare diode and routing alone, the list of used spares with the
+spare table's acceptance of it (spare_table13_1 to spare_table13_11), the changed endpoints' slacks before and after;
+one set of partition views read by the top's sign-off, the views' cross-check and the hand-off (views_single_1,
+views_crosscheck_1, top_views_signoff_1); TBD_SIGNOFF_CLOSED. Open, with their reasons:
+
+* No run of `make release` from a clean checkout of the release commit with an empty build folder has been made.
+  make_release_5, from a clean checkout of 6ee756c, found two faults of the release recipe and was stopped; the
+  chain then ran target by target in the same build at the commits that fixed them and at those that fixed two
+  faults found on the way (the splice's lost patches, the endpoint report's constraints), so release 1.3 is not marked
+  released. Release 1.2's own chain at the head (`make release-1.2`, `make signoff`) shares the fixed ECO extraction
+  and has not been run since the views changed.
+* Two variants of the new term that the bench does not tell apart survive as planted faults (faults13_0, not in the
+  fault list): the term on the lost verdict's rewrite bit, which is always 1 there, and on the refused entry's slot
+  bit, where it differs for one cycle. No input at the ports tells the first apart.
+* flow/head_group/meco1.py names nets of release 1.2's partition netlist (count0[1], net17680, net17662, net14092)
+  and fails by its assertions on any other netlist, so a later layout needs the script's names again.
+* The platform has no metal fill rule set, so the flow draws no metal fill at either level; only filler cells, which
+  the change leaves in place. There was no fill to draw again.
+* The partition's views read up to 40.9 ps below flat insertion at slow against the cross-check's 50 ps
+  (views_crosscheck_1), since a Liberty view takes the slew at the pin as ideal.
 
 ## Release 1.2
 
