@@ -124,7 +124,7 @@ release: source-stamps
 	$(MAKE) -k -j2 --no-print-directory signoff-head_group_meco1 release-head_group_meco1 || status=1; \
 	$(MAKE) --no-print-directory views-meco1-liberty || status=1; \
 	$(MAKE) -k -j3 --no-print-directory signoff-verifier_meco1 release-verifier_meco1 checks-layout-meco1 || status=1; \
-	$(MAKE) -k --no-print-directory checks-signed-meco1 meco1-compare || status=1; \
+	$(MAKE) -k --no-print-directory checks-signed-meco1 meco1-compare meco1-top-unchanged || status=1; \
 	$(MAKE) -k -j2 --no-print-directory meco1-paths views-meco1 || status=1; \
 	$(MAKE) --no-print-directory image-meco1-region || status=1; \
 	exit $$status
