@@ -325,7 +325,7 @@ with its machine; every other run below is of make_release_5's build (runs/make_
      - Both configurations name their own design files with the patched verdict former, bench and model, the top's
        head_group macro names the changed partition's LEF, GDS, views and sign-off report, and files.synth of the
        partition is a synthesis of the patched RTL.
-     - hg_meco1_signoff_3 (equiv), verifier_meco1_signoff_1 (bench, mutants, levels), bench13_2 (the new case fails
+     - hg_meco1_signoff_3 (equiv), verifier_meco1_signoff_2 (bench, mutants, levels), bench13_2 (the new case fails
        at the top on release 1.2's RTL)
    * - T3
      - Two nand2, a nor2 and an inverter cannot build the five-input function, and a nor of the two nand outputs

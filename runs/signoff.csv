@@ -16,6 +16,23 @@ head_group,setup_slack_ns,0.123666
 head_group,synth_cells,40593
 head_group,timed_endpoints,38904
 head_group,wire_length_um,3.09283e+06
+head_group_meco1,bench_chien_positions,4
+head_group_meco1,bench_grade_interval_cycles,70
+head_group_meco1,bench_resume_cycles_max,0
+head_group_meco1,bench_verdict_latency_cycles,78
+head_group_meco1,cell_area_um2,995792
+head_group_meco1,core_area_um2,2.47678e+06
+head_group_meco1,die_area_um2,2.52202e+06
+head_group_meco1,excepted_endpoints,660
+head_group_meco1,exceptions,17
+head_group_meco1,hold_slack_ns,0.034959
+head_group_meco1,max_delays_ns,8.333
+head_group_meco1,period_ns,8.333
+head_group_meco1,power_mw,43.5522
+head_group_meco1,setup_slack_ns,0.131447
+head_group_meco1,synth_cells,40625
+head_group_meco1,timed_endpoints,38904
+head_group_meco1,wire_length_um,3.09416e+06
 verifier,bench_chien_positions,4
 verifier,bench_grade_interval_cycles,70
 verifier,bench_resume_cycles_max,0
@@ -36,20 +53,23 @@ verifier,synth_cells,13295
 verifier,timed_endpoints,13283
 verifier,verdict_latency_excess_cycles,-2
 verifier,wire_length_um,1.66449e+06
-head_group_meco1,bench_chien_positions,4
-head_group_meco1,bench_grade_interval_cycles,70
-head_group_meco1,bench_resume_cycles_max,0
-head_group_meco1,bench_verdict_latency_cycles,78
-head_group_meco1,cell_area_um2,995792
-head_group_meco1,core_area_um2,2.47678e+06
-head_group_meco1,die_area_um2,2.52202e+06
-head_group_meco1,excepted_endpoints,660
-head_group_meco1,exceptions,17
-head_group_meco1,hold_slack_ns,0.034959
-head_group_meco1,max_delays_ns,8.333
-head_group_meco1,period_ns,8.333
-head_group_meco1,power_mw,43.5522
-head_group_meco1,setup_slack_ns,0.131447
-head_group_meco1,synth_cells,40625
-head_group_meco1,timed_endpoints,38904
-head_group_meco1,wire_length_um,3.09416e+06
+verifier_meco1,bench_chien_positions,4
+verifier_meco1,bench_grade_interval_cycles,70
+verifier_meco1,bench_resume_cycles_max,0
+verifier_meco1,bench_verdict_latency_cycles,78
+verifier_meco1,cell_area_um2,288927
+verifier_meco1,core_area_um2,1.20199e+07
+verifier_meco1,die_area_um2,1.20995e+07
+verifier_meco1,die_aspect,0.660833
+verifier_meco1,excepted_endpoints,4356
+verifier_meco1,exceptions,15
+verifier_meco1,grade_interval_excess_cycles,0
+verifier_meco1,hold_slack_ns,0.054591
+verifier_meco1,max_delays_ns,8.333
+verifier_meco1,period_ns,8.333
+verifier_meco1,power_mw,200.75
+verifier_meco1,setup_slack_ns,0.333876
+verifier_meco1,synth_cells,13295
+verifier_meco1,timed_endpoints,13283
+verifier_meco1,verdict_latency_excess_cycles,-2
+verifier_meco1,wire_length_um,1.66425e+06

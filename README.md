@@ -17,47 +17,50 @@ full-size picture). Group 0 is at the north, the east strip with the two turned 
 **Status: release 1.3 built and signed off at both changed levels; its clean-checkout run is open** (section
 "Release 1.3" below). Release 1.3 changes the rewrite rule by metal and via layers only, on release 1.2's final
 partition: a graded pair with a codeword at full correction (count 3) is rewritten and replayed at any threshold.
-Three spare gates and a spare diode of cluster r2c8 carry the new term; 14 nets are routed again, and no cell is
-added, removed, resized or moved at either level. head_group_meco1 and verifier_meco1 give SIGNOFF PASS at the sign-off
-and release bars, and every project check passes on the changed top (layout_1_3, the runs of runs/meco1.rst). The
-layout was built by `make release NUM_CORES=8` from a clean checkout of 6ee756c (make_release_5), which stopped at two
-faults of the release recipe; the rest of the chain then ran target by target in the same build at the fixed commits
-(runs/make_release_5.rst). A run of `make release` from a clean checkout of the release commit with an empty build
-folder has not been made. Release 1.2 (0549290, make_release_3) is the newest release made that way. The targets
-table below gives release 1.3's figures; the section "Release 1.3" compares them with release 1.2's. RTL freeze is
-declared below.
+Three spare gates and a spare diode of cluster r2c8 carry the new term, 14 nets are routed again (13 in sign-off's
+count), and no cell is added, removed, resized or moved; the top's database is release 1.2's byte for byte.
+head_group_meco1 (hg_meco1_signoff_3) and verifier_meco1 (verifier_meco1_signoff_2) give SIGNOFF PASS, TBD_BARS_STATUS,
+and every project check passes on the changed top (runs/meco1.rst). verifier_meco1 has no `[frozen]` table, since
+sign-off's frozen check stops on a start that is the final layout itself; `make meco1-top-unchanged` stands in for it
+(signoff/pending). The layout was built by `make release NUM_CORES=8` from a clean checkout of 6ee756c
+(make_release_5), which stopped at two faults of the release recipe; the rest of the chain then ran target by target
+in the same build at the fixing commits (runs/make_release_5.rst). No run of `make release` from a clean checkout of
+the release commit with an empty build folder has been made, so release 1.3 is not marked released; release 1.2
+(0549290, make_release_3) is the newest release made that way. The targets table below gives release 1.3's figures;
+the section "Release 1.3" compares them with release 1.2's. RTL freeze is declared below.
 
 ## Targets and results
 
 P (Chien positions per cycle) is 4. "Run" names a record in runs/ (runs.csv lists every run) or the sign-off run that
-gave the figure. Every figure comes from the new outline, from make_signoff_6 unless a row says otherwise.
+gave the figure. Every figure is release 1.3's, from the runs of make_release_5's build (runs/make_release_5.rst,
+runs/meco1.rst), unless a row says otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | hg_signoff_9, verifier_signoff_7 |
+| Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | hg_meco1_signoff_3, verifier_meco1_signoff_2 |
 | Verdict latency | 20 + 240/P = 80 core cycles | 78 | same |
-| Bench on RTL | every run passes | every run passes at both levels: 12 at the top with slot_reuse, the partition's 12 in mutants_hg_4 and its 11 in hg_signoff_7 | verifier_signoff_5, mutants_hg_4, hg_signoff_7 |
-| Stop-restart simulation | passes on RTL and both netlists; service within 64 cycles of the restart | 35 stop cases pass on RTL and on the top's synthesized and final netlists with the partitions' in them (eight gate-level runs each), and in the partition's own gate-level runs (280 case lines); service resumes on the restart edge (0 of 64 cycles); doc/stop_restart.rst | verifier_signoff_5, hg_signoff_7 |
-| Resets | each reset alone, in traffic, with an access on the first cycle after it; no transfer taken in reset | checked in the resets, ahb and stop runs (doc/stop_restart.rst) | verifier_bench_2 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 29 and 19; five survivors, none of which any input at the ports tells apart, doc/mutants.rst | hg_signoff_9, verifier_signoff_7, mutants_hg_4, mutants_top_4 |
-| Coverage | 90% of lines and branches | top 99.68% of lines and 97.24% of branches, partition 99.59% and 97.40% | verifier_signoff_7, hg_signoff_9 |
-| Setup and hold, partition | 0 ns at every corner and mode | setup +0.180 ns (slow), hold +0.040 ns (fast); with the kit's later Liberty (0.1.4) alone, +0.06 ns slow setup, and flat with it setup +0.056 ns (slow) and hold +0.015 ns (fast) | hg_signoff_9, kit_lib_hg_1, flat_7 |
-| Setup and hold, top and flat | 0 ns | top setup +0.210 ns (slow), hold +0.044 ns (fast); flat across both levels setup +0.210 ns and hold +0.141 ns at slow, setup +2.619 ns and hold +0.044 ns at fast | verifier_signoff_7, flat_7 |
-| Recovery and removal | met on every reset at both corners | met on all 35 reset sources, recovery +3.092 ns (slow) and +6.178 ns (fast), removal +0.618 ns (slow) and +0.219 ns (fast); table by source in doc/reset_timing.rst | flat_7 |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.856 to 3.546 ns, skew 0.690 ns, across both levels' 27,492 registers | clock_6 |
-| wr_clk, rd_clk, hclk skew | 0.5 ns | wr_clk 0.119 ns (1.649 to 1.768 ns); rd_clk 0.087 to 0.088 ns in each group (1.025 to 1.116 ns); hclk 0.011 ns (0.516 to 0.527 ns) | clock_6 |
-| Partition clock-pin slew | 150 ps at typical | every pin under 150 ps (`clocks` 22 of 22) with the ECO's buffers on the 8 clock pins over 500 um from their drivers; 152.81 ps on one pin without them | hg_signoff_9, make_signoff_2 |
-| Partition utilization | 54% over the placeable area (53% to 55%) | 54.04% routed (1,823,107 um2 placeable) | utilization in make_signoff_6 |
-| Partition outline | at most 2.59 mm2 | 2,400.00 x 1,050.84 um, 2.522 mm2 | hg_signoff_9 |
-| Top outline | at most 12.8 mm2, width over height 0.6 to 0.75 | 2,827.68 x 4,278.96 um, 12.10 mm2, 0.661 | verifier_signoff_7 |
-| Hold buffers | | partition 3,133 (5.19% of cell area) against 4,220 (6.93%) in the first layout, on make_signoff_3's ECO; by cause in runs/hold_buffers.rst | hold_buffers_4, hold_buffers_1 |
-| Channels between partitions | at most 25 um | 20 um, no cells | channels in make_signoff_6 |
-| Static IR drop | 2% partition, 1% top | partition 0.091%, top 0.137%, ideal supplies on the TopMetal2 pins | hg_signoff_9, verifier_signoff_7 |
-| DRC and LVS | clean | both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | hg_signoff_9, verifier_signoff_7 |
-| Antennas | the kit's ratios | sign-off's check passes at both levels; the project's stricter reading of the top's GDS passes at 220 and lists three gates over 200, 201.67 and 200.85 inside the partition and 200.10 in the east strip, which OpenROAD reads at 199.22, 198.40 and 199.52; the kit's deck finds none; the first layout had 231.8, 219.4, 211.1, 200.3 and 273.0 | hg_signoff_9, verifier_signoff_7, antenna_verifier_7, antenna_nets_1, antenna_kit_1 |
-| Power | | 42.97 mW per partition and 196.38 mW for the whole verifier on the workload | hg_signoff_9, verifier_signoff_7 |
-| Partition size | about 17,000 instances, planned 37,600 logic cells | 37,672 logic cells, 40,593 with buffers and ties | hg_signoff_9 |
-| Top size | about 14,000 instances, planned 13,000 | 12,996 synthesized cells | verifier_signoff_7 |
+| Bench on RTL | every run passes | every run passes at both levels on the patched RTL, the full-correction case inside the errors run: 12 at the top; it fails on release 1.2's RTL at both levels | hg_meco1_signoff_3, verifier_meco1_signoff_2, bench13_2, bench13_3 |
+| Stop-restart simulation | passes on RTL and both netlists; service within 64 cycles of the restart | the stop cases pass on RTL and in the gate-level runs on the changed netlists at both levels; service resumes on the restart edge (0 of 64 cycles); doc/stop_restart.rst | hg_meco1_signoff_3, verifier_meco1_signoff_2 |
+| Resets | each reset alone, in traffic, with an access on the first cycle after it; no transfer taken in reset | checked in the resets, ahb and stop runs (doc/stop_restart.rst) | verifier_meco1_signoff_2 |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 30 and 19; doc/mutants.rst | hg_meco1_signoff_3, verifier_meco1_signoff_2 |
+| Coverage | 90% of lines and branches | top 99.69% of lines and 97.30% of branches, partition 99.59% and 97.40% | verifier_meco1_signoff_2, hg_meco1_signoff_3 |
+| Setup and hold, partition | 0 ns at every corner and mode | setup +0.131 ns (slow), hold +0.035 ns (fast); flat with the kit's later Liberty (0.1.4) setup +0.017 ns (slow) and hold +0.020 ns (fast) | hg_meco1_signoff_3, flat_meco1_1 |
+| Setup and hold, top and flat | 0 ns | top setup +0.334 ns (slow), hold +0.055 ns (fast), timed with the changed partition's single set of views; flat across both levels setup +0.174 ns and hold +0.206 ns at slow, setup +2.645 ns and hold +0.049 ns at fast | verifier_meco1_signoff_2, flat_meco1_1 |
+| Recovery and removal | met on every reset at both corners | met on all 35 reset sources and the 312 spare flops, recovery +2.109 ns (slow) and +5.881 ns (fast), removal +0.621 ns (slow) and +0.209 ns (fast) | flat_meco1_1 |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.906 to 3.550 ns, skew 0.644 ns, across both levels' 27,774 registers | clock_meco1_1 |
+| wr_clk, rd_clk, hclk skew | 0.5 ns | wr_clk 0.120 ns (1.645 to 1.766 ns); rd_clk 0.063 ns in each group (1.047 to 1.114 ns); hclk 0.015 ns (0.443 to 0.457 ns) | clock_meco1_1 |
+| Partition clock-pin slew | 150 ps at typical | every pin under 150 ps (`clocks` 22 of 22) | hg_meco1_signoff_3 |
+| Partition utilization | 54% over the placeable area (53% to 55%) | 54.62% with the spare cells | utilization_meco1_1 |
+| Partition outline | at most 2.59 mm2 | 2,400.00 x 1,050.84 um, 2.522 mm2 | hg_meco1_signoff_3 |
+| Top outline | at most 12.8 mm2, width over height 0.6 to 0.75 | 2,827.68 x 4,278.96 um, 12.10 mm2, 0.661 | verifier_meco1_signoff_2 |
+| Hold buffers | | partition 3,134 (5.14% of cell area), release 1.2's cells; by cause in runs/runs.csv | hold_buffers_5 |
+| Channels between partitions | at most 25 um | 20 um, no cells | checks_layout_meco1_1 |
+| Static IR drop | 2% partition, 1% top | partition 0.085%, top 0.187%, ideal supplies on the TopMetal2 pins | hg_meco1_signoff_3, verifier_meco1_signoff_2 |
+| DRC and LVS | clean | both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | hg_meco1_signoff_3, verifier_meco1_signoff_2 |
+| Antennas | the kit's ratios | sign-off's check passes at both levels; OpenROAD's report has no gate over 196 (worst 189.27 in the partition, 189.07 at the top; the changed nets' worst 109.23 with a spare diode); the strict reading of both GDS finds no gate over 200 | hg_meco1_signoff_3, verifier_meco1_signoff_2, antenna_report_meco1_1, antenna_meco1_1, meco1_route_2 |
+| Power | | 43.55 mW per partition and 200.75 mW for the whole verifier on the workload | hg_meco1_signoff_3, verifier_meco1_signoff_2 |
+| Partition size | about 17,000 instances, planned 37,600 logic cells | 37,675 logic cells, 40,625 with buffers and ties (the patched RTL's synthesis) | hg_meco1_signoff_3 |
+| Top size | about 14,000 instances, planned 13,000 | 13,295 synthesized cells | verifier_meco1_signoff_2 |
 
 ## Releases
 
@@ -66,8 +69,10 @@ gave the figure. Every figure comes from the new outline, from make_signoff_6 un
 | 1.0 | e5181b6 | make_signoff_4, rebuilt in make_signoff_7 | `git checkout e5181b6`, then `make signoff NUM_CORES=8`, `signoff run --release` at both levels and `make -j4 views` |
 | 1.1 | cc93a88 | make_release_1, rebuilt in make_release_2 (at 2e30006) | `git checkout cc93a88`, then `make release NUM_CORES=8` |
 | 1.2 | 0549290 | make_release_3 | `git checkout 0549290`, then `make release NUM_CORES=8` |
+| 1.3 (not released) | TBD_COMMIT | make_release_5 and the steps after it in the same build (runs/make_release_5.rst); no clean-checkout run yet | `git checkout TBD_COMMIT`, then `make release NUM_CORES=8` (not yet run from a clean checkout) |
 
-Each release is built from its own commit into an empty build folder. Release 1.1's ECO machinery (eco/,
+Each release is built from its own commit into an empty build folder. At the head, `make release` builds release
+1.3 on release 1.2's layout, and `make release-1.2` release 1.2's own chain. Release 1.1's ECO machinery (eco/,
 signoff/verifier_eco1.toml) lives in its commit only, since its patches no longer apply to the RTL of the head.
 
 ## Release 1.3
@@ -97,27 +102,27 @@ hand-off read them (runs/views_single_1.rst).
 
 | Figure | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|
-| Cells added, removed, resized, moved | | 0, 0, 0, 0 at both levels | hg_meco1_signoff_3, verifier_meco1_signoff_1 |
+| Cells added, removed, resized, moved | | 0, 0, 0, 0 in the partition (sign-off's frozen check); the top's database is release 1.2's byte for byte | hg_meco1_signoff_3, top_unchanged_1 |
 | Nets rerouted | | 13 in sign-off's count (goal at most 40): 14 nets routed, one of which, u_verdict_former.held[11], came back to its old wiring; every other net's wiring and all 2,555 clock nets of the partition as in release 1.2 | hg_meco1_signoff_3, meco1_compare_2 |
 | Spares used | none | 4 of the partition's 720 (spare_r2c8_a21oi0, _nand21, _nand20, _diode0), none of the top's 240; both spare tables pass | spare_table13_10, spare_table13_11 |
 | Partition setup (slow), hold (fast) | +0.124, +0.035 ns | +0.131, +0.035 ns | hg_signoff_14, hg_meco1_signoff_3 |
-| Top setup (slow), hold (fast) | +0.334, +0.055 ns (flow abstracts); the same with the hand-off views | TBD_TOP | verifier_signoff_13, top_views_signoff_1, verifier_meco1_signoff_1 |
+| Top setup (slow), hold (fast) | +0.334, +0.055 ns (flow abstracts); the same with the hand-off views | +0.334, +0.055 ns, the partition timed by its release 1.3 views | verifier_signoff_13, top_views_signoff_1, verifier_meco1_signoff_2 |
 | Changed endpoints, slow setup | 33 register inputs behind the 14 nets, worst +0.610 ns | worst +0.605 ns; largest loss 0.485 ns, at +5.992 ns | meco1_paths_2 |
 | Changed endpoints, fast hold | the same 33, worst +0.175 ns | worst +0.175 ns; no hold fix, no spare buffer used | meco1_paths_2 |
-| Flat, platform Liberty | slow +0.166 and +0.206, fast +2.645 and +0.049 ns | TBD_FLAT | flat_11, flat_meco1_1 |
-| Flat, kit Liberty 0.1.4 | slow +0.017 and +0.154, fast +2.561 and +0.020 ns | TBD_FLATKIT | same |
-| Recovery, removal (worst) | +2.109, +0.209 ns | TBD_RR | same |
-| core_clk insertion, skew | 2.906 to 3.550 ns, 0.644 ns | TBD_CLK | clock_10, clock_meco1_1 |
-| wr_clk, rd_clk, hclk skew | 0.120, 0.063, 0.015 ns | TBD_CLK2 | same |
-| scan_en setup (slow), hold (fast) | +6.367, +0.668 ns | TBD_SE | scan_enable_5, scan_enable_meco1_1 |
-| Power, partition and whole | 43.55 mW, 200.75 mW | 43.55 mW, TBD_POWER | hg_signoff_14, verifier_signoff_13, hg_meco1_signoff_3, verifier_meco1_signoff_1 |
-| Synthesized cells, partition and top | 40,593 and 13,295 | 40,625 (the patched RTL's synthesis, for equivalence) and TBD_TOPCELLS | same |
+| Flat, platform Liberty | slow +0.166 and +0.206, fast +2.645 and +0.049 ns | slow +0.174 and +0.206, fast +2.645 and +0.049 ns | flat_11, flat_meco1_1 |
+| Flat, kit Liberty 0.1.4 | slow +0.017 and +0.154, fast +2.561 and +0.020 ns | slow +0.017 and +0.154, fast +2.561 and +0.020 ns | same |
+| Recovery, removal (worst) | +2.109, +0.209 ns | +2.109, +0.209 ns, the 312 spare flops among the endpoints | same |
+| core_clk insertion, skew | 2.906 to 3.550 ns, 0.644 ns | 2.906 to 3.550 ns, 0.644 ns (spare sinks 3.173 to 3.473 ns) | clock_10, clock_meco1_1 |
+| wr_clk, rd_clk, hclk skew | 0.120, 0.063, 0.015 ns | 0.120, 0.063, 0.015 ns | same |
+| scan_en setup (slow), hold (fast) | +6.367, +0.668 ns | +6.367, +0.668 ns | scan_enable_5, scan_enable_meco1_1 |
+| Power, partition and whole | 43.55 mW, 200.75 mW | 43.55 mW, 200.75 mW | hg_signoff_14, verifier_signoff_13, hg_meco1_signoff_3, verifier_meco1_signoff_2 |
+| Synthesized cells, partition and top | 40,593 and 13,295 | 40,625 (the patched RTL's synthesis, for equivalence) and 13,295 | same |
 | OpenROAD antenna report, worst gate | 189.27 and 189.07 | 189.27 and 189.07; the changed nets' worst 109.23 with the spare diode (192.03 without it) | antenna_report_5, antenna_report_6, antenna_report_meco1_1, meco1_route_2 |
 | Strict reading, gates over 200 | none on either level's GDS | none on either changed level's GDS | antenna_head_group_3, antenna_verifier_11, antenna_meco1_1 |
 | Partition utilization, hold buffers | 54.62% | 54.62%; 3,134 hold buffers (5.14% of cell area), the same cells as release 1.2's | utilization_spares_2, utilization_meco1_1, hold_buffers_5 |
-| Mutants, top and partition | 30 of 30 and 29 of 30 | TBD_MUT | mutants_1, hg_mutants_1, verifier_meco1_signoff_1, hg_meco1_signoff_3 |
-| Coverage, top lines and branches | 99.69%, 97.30% | TBD_COV | same |
-| Release bars | head_group 30, verifier 32 | TBD_BARS | release_hg_5, release_verifier_2, release_hg_meco1_3, release_verifier_meco1_1 |
+| Mutants, top and partition | 30 of 30 and 29 of 30 | 30 of 30 and 29 of 30 (control 19 of 20 and 18 of 20) | mutants_1, hg_mutants_1, verifier_meco1_signoff_2, hg_meco1_signoff_3 |
+| Coverage, top lines and branches | 99.69%, 97.30% | 99.69%, 97.30%; partition 99.59%, 97.40% | same |
+| Release bars | head_group 30, verifier 32 | TBD_BARS | release_hg_5, release_verifier_2, release_hg_meco1_4, release_verifier_meco1_1 |
 
 Closed for release 1.3: the lock of both metal-only configurations; the specification's new rule, the patches of the
 verdict former, bench and model (the new case fails on release 1.2's RTL, bench13_2 and bench13_3, and passes on the
@@ -126,7 +131,7 @@ metal-only change on release 1.2's spares with no cell added, removed, resized o
 1.2's wiring and clock tree, its antennas met by a spare diode and routing alone, the list of used spares with the
 spare table's acceptance of it (spare_table13_1 to spare_table13_11), the changed endpoints' slacks before and after;
 one set of partition views read by the top's sign-off, the views' cross-check and the hand-off (views_single_1,
-views_crosscheck_1, top_views_signoff_1); TBD_SIGNOFF_CLOSED. Open, with their reasons:
+views_crosscheck_1, top_views_signoff_1); both configurations' sign-off (hg_meco1_signoff_3, verifier_meco1_signoff_2) and every project check on the changed top (checks_layout_meco1_1, xprop_meco1_2, checks_signed_meco1_1, meco1_compare_2, top_unchanged_1); the integration notes and the design review's T1 to T4. Open, with their reasons:
 
 * No run of `make release` from a clean checkout of the release commit with an empty build folder has been made.
   make_release_5, from a clean checkout of 6ee756c, found two faults of the release recipe and was stopped; the
@@ -134,6 +139,11 @@ views_crosscheck_1, top_views_signoff_1); TBD_SIGNOFF_CLOSED. Open, with their r
   faults found on the way (the splice's lost patches, the endpoint report's constraints), so release 1.3 is not marked
   released. Release 1.2's own chain at the head (`make release-1.2`, `make signoff`) shares the fixed ECO extraction
   and has not been run since the views changed.
+* verifier_meco1 carries no `[frozen]` table and no goals on the frozen figures (signoff/pending, 'tool:'): the
+  top's database is release 1.2's byte for byte, and sign-off's frozen check stops with "frozen.start is the final
+  layout itself", which a pending row does not turn into an open item (verifier_meco1_signoff_1,
+  frozen_pending_test_1). `make meco1-top-unchanged` stands in by SHA-256 of the top's database, DEF, netlist, SPEF
+  and SDC (top_unchanged_1) and fails against another round's files (top_unchanged_negative_1).
 * Two variants of the new term that the bench does not tell apart survive as planted faults (faults13_0, not in the
   fault list): the term on the lost verdict's rewrite bit, which is always 1 there, and on the refused entry's slot
   bit, where it differs for one cycle. No input at the ports tells the first apart.
