@@ -38,10 +38,18 @@ release 1.2's top (base, eco, eco2, eco3)   rebuilt at 02e852d (21:30 to 22:11);
                                             d09394e2409464bb..., make_release_3's
 the change (meco1_route_2)                  at 7cdd835: 14 nets routed, worst gate ratio 109.23 with one spare diode, 38
                                             patches kept, 0 violations of the router; meco1_compare_2 passes
-partition sign-off and release bars         TBD_HG_STEPS
-top sign-off and release bars               TBD_TOP_STEPS
-project checks on the changed top           TBD_CHECK_STEPS
+partition sign-off and release bars         hg_meco1_signoff_2 failed on the lost patches; hg_meco1_signoff_3 (--record)
+                                            SIGNOFF PASS, 31 passed; release bars: release_hg_meco1_1 and _2 failed
+                                            (patches, then the record row not yet written), _3 was killed by the
+                                            out-of-memory killer, release_hg_meco1_4 SIGNOFF PASS, 32 passed
+top sign-off and release bars               verifier_meco1_signoff_1 stopped on the frozen check (the top's database is
+                                            its start); verifier_meco1_signoff_2 (--record, no [frozen]) SIGNOFF PASS,
+                                            31 passed; release_verifier_meco1_1 SIGNOFF PASS, 32
+                                            passed
+project checks on the changed top           checks_layout_meco1_1, xprop_meco1_2, checks_signed_meco1_1,
+                                            meco1_compare_2 and top_unchanged_1: all pass
 changed endpoints (meco1_paths_2)           33 endpoints at each corner: slow setup worst +0.610 -> +0.605 ns, fast hold
                                             worst +0.175 -> +0.175 ns (runs/meco1.rst)
-hand-off views (views_meco1_1)              TBD_VIEWS_STEP
+hand-off views (views_meco1_1)              make views-meco1: the top's 17 files and the partition's 17 in
+                                            build/views_meco1; GDS checks, SDC read-back and inputs pass
 =========================================== ==============================================================================

@@ -19,7 +19,7 @@ full-size picture). Group 0 is at the north, the east strip with the two turned 
 partition: a graded pair with a codeword at full correction (count 3) is rewritten and replayed at any threshold.
 Three spare gates and a spare diode of cluster r2c8 carry the new term, 14 nets are routed again (13 in sign-off's
 count), and no cell is added, removed, resized or moved; the top's database is release 1.2's byte for byte.
-head_group_meco1 (hg_meco1_signoff_3) and verifier_meco1 (verifier_meco1_signoff_2) give SIGNOFF PASS, TBD_BARS_STATUS,
+head_group_meco1 (hg_meco1_signoff_3) and verifier_meco1 (verifier_meco1_signoff_2) give SIGNOFF PASS, and both pass the release bars (release_hg_meco1_4, 32 passed; release_verifier_meco1_1, 32 passed),
 and every project check passes on the changed top (runs/meco1.rst). verifier_meco1 has no `[frozen]` table, since
 sign-off's frozen check stops on a start that is the final layout itself; `make meco1-top-unchanged` stands in for it
 (signoff/pending). The layout was built by `make release NUM_CORES=8` from a clean checkout of 6ee756c
@@ -69,7 +69,7 @@ runs/meco1.rst), unless a row says otherwise.
 | 1.0 | e5181b6 | make_signoff_4, rebuilt in make_signoff_7 | `git checkout e5181b6`, then `make signoff NUM_CORES=8`, `signoff run --release` at both levels and `make -j4 views` |
 | 1.1 | cc93a88 | make_release_1, rebuilt in make_release_2 (at 2e30006) | `git checkout cc93a88`, then `make release NUM_CORES=8` |
 | 1.2 | 0549290 | make_release_3 | `git checkout 0549290`, then `make release NUM_CORES=8` |
-| 1.3 (not released) | TBD_COMMIT | make_release_5 and the steps after it in the same build (runs/make_release_5.rst); no clean-checkout run yet | `git checkout TBD_COMMIT`, then `make release NUM_CORES=8` (not yet run from a clean checkout) |
+| 1.3 (not released) | the head of main | make_release_5 and the steps after it in the same build (runs/make_release_5.rst); no clean-checkout run yet | `make release NUM_CORES=8` at the head (not yet run from a clean checkout) |
 
 Each release is built from its own commit into an empty build folder. At the head, `make release` builds release
 1.3 on release 1.2's layout, and `make release-1.2` release 1.2's own chain. Release 1.1's ECO machinery (eco/,
@@ -122,7 +122,7 @@ hand-off read them (runs/views_single_1.rst).
 | Partition utilization, hold buffers | 54.62% | 54.62%; 3,134 hold buffers (5.14% of cell area), the same cells as release 1.2's | utilization_spares_2, utilization_meco1_1, hold_buffers_5 |
 | Mutants, top and partition | 30 of 30 and 29 of 30 | 30 of 30 and 29 of 30 (control 19 of 20 and 18 of 20) | mutants_1, hg_mutants_1, verifier_meco1_signoff_2, hg_meco1_signoff_3 |
 | Coverage, top lines and branches | 99.69%, 97.30% | 99.69%, 97.30%; partition 99.59%, 97.40% | same |
-| Release bars | head_group 30, verifier 32 | TBD_BARS | release_hg_5, release_verifier_2, release_hg_meco1_4, release_verifier_meco1_1 |
+| Release bars | head_group 30, verifier 32 | head_group_meco1 32, verifier_meco1 32 | release_hg_5, release_verifier_2, release_hg_meco1_4, release_verifier_meco1_1 |
 
 Closed for release 1.3: the lock of both metal-only configurations; the specification's new rule, the patches of the
 verdict former, bench and model (the new case fails on release 1.2's RTL, bench13_2 and bench13_3, and passes on the
