@@ -53,3 +53,6 @@ changed endpoints (meco1_paths_2)           33 endpoints at each corner: slow se
 hand-off views (views_meco1_1)              make views-meco1: the top's 17 files and the partition's 17 in
                                             build/views_meco1; GDS checks, SDC read-back and inputs pass
 =========================================== ==============================================================================
+
+For a later rebuild: the changed partition's 6_final.odb has SHA-256 fb70418e0e14fb1d... and its 6_final.gds 8785f0ce15941ca5...; the
+top's merged GDS of variant meco1 e3c418c5f89fac46... (read off this build after the steps above).
