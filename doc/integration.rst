@@ -105,7 +105,7 @@ Releases
 Release 1.2 lays both levels out again from the RTL of release 1.1 and carries spare cells at both levels. Ports,
 pins, clocks, constraints and outlines are release 1.1's, and so is the function. A LOG read of an entry not yet
 written since the core reset returns 0 (the interface specification gives the rule, and how a read that meets a log
-write resolves). Every hand-off view changes with the new layout, the partition's too. Releases 1.0 to 1.2 are built
+write resolves). Every hand-off view changes with the new layout, the partition's too. Releases 1.0 to 1.3 are built
 from their own commits, which the README lists with their runs.
 
 Release 1.3 changes the rewrite rule by metal and via layers only, on release 1.2's final partition: a graded pair

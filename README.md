@@ -14,26 +14,26 @@ The routed top of the new outline, drawn from its GDS with the four partitions a
 make_signoff_3 and signed off in make_signoff_4, after the top's three ECO rounds; runs/verifier_routed.png is the
 full-size picture). Group 0 is at the north, the east strip with the two turned log SRAMs on the right.
 
-**Status: release 1.3 built and signed off at both changed levels; its clean-checkout run is open** (section
-"Release 1.3" below). Release 1.3 changes the rewrite rule by metal and via layers only, on release 1.2's final
-partition: a graded pair with a codeword at full correction (count 3) is rewritten and replayed at any threshold.
-Three spare gates and a spare diode of cluster r2c8 carry the new term, 14 nets are routed again (13 in sign-off's
-count), and no cell is added, removed, resized or moved; the top's database is release 1.2's byte for byte.
-head_group_meco1 (hg_meco1_signoff_3) and verifier_meco1 (verifier_meco1_signoff_2) give SIGNOFF PASS, and both pass the release bars (release_hg_meco1_4, 32 passed; release_verifier_meco1_1, 32 passed),
-and every project check passes on the changed top (runs/meco1.rst). verifier_meco1 has no `[frozen]` table, since
-sign-off's frozen check stops on a start that is the final layout itself; `make meco1-top-unchanged` stands in for it
-(signoff/pending). The layout was built by `make release NUM_CORES=8` from a clean checkout of 6ee756c
-(make_release_5), which stopped at two faults of the release recipe; the rest of the chain then ran target by target
-in the same build at the fixing commits (runs/make_release_5.rst). No run of `make release` from a clean checkout of
-the release commit with an empty build folder has been made, so release 1.3 is not marked released; release 1.2
-(0549290, make_release_3) is the newest release made that way. The targets table below gives release 1.3's figures;
-the section "Release 1.3" compares them with release 1.2's. RTL freeze is declared below.
+**Status: release 1.3 released** (3a0d050, make_release_6; section "Release 1.3" below). Release 1.3 changes the
+rewrite rule by metal and via layers only, on release 1.2's final partition: a graded pair with a codeword at full
+correction (count 3) is rewritten and replayed at any threshold. Three spare gates and a spare diode of cluster r2c8
+carry the new term, 14 nets are routed again (13 in sign-off's count), and no cell is added, removed, resized or moved;
+the top's database is release 1.2's byte for byte. `make release NUM_CORES=8` from a clean checkout of 3a0d050 with an
+empty build folder (make_release_6, 01:14 to 06:49 UTC, exit status 0) rebuilt release 1.2's layout, applied the
+change, gave SIGNOFF PASS for head_group_meco1 and verifier_meco1 at the sign-off and release bars (32 passed each),
+passed every project check on the changed top and wrote the hand-off views of both levels (runs/make_release_6.rst).
+Its databases are byte for byte those of make_release_5's build, whose runs the records were taken from
+(runs/make_release_5.rst, runs/meco1.rst). verifier_meco1 has no `[frozen]` table, since sign-off's frozen check stops
+on a start that is the final layout itself; `make meco1-top-unchanged` stands in for it (signoff/pending). The targets
+table below gives release 1.3's figures; the section "Release 1.3" compares them with release 1.2's. RTL freeze is
+declared below.
 
 ## Targets and results
 
 P (Chien positions per cycle) is 4. "Run" names a record in runs/ (runs.csv lists every run) or the sign-off run that
 gave the figure. Every figure is release 1.3's, from the runs of make_release_5's build (runs/make_release_5.rst,
-runs/meco1.rst), unless a row says otherwise.
+runs/meco1.rst), unless a row says otherwise; make_release_6 rebuilt the same databases from a clean checkout and its
+sign-off runs read the same figures (runs/make_release_6.rst).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -69,7 +69,7 @@ runs/meco1.rst), unless a row says otherwise.
 | 1.0 | e5181b6 | make_signoff_4, rebuilt in make_signoff_7 | `git checkout e5181b6`, then `make signoff NUM_CORES=8`, `signoff run --release` at both levels and `make -j4 views` |
 | 1.1 | cc93a88 | make_release_1, rebuilt in make_release_2 (at 2e30006) | `git checkout cc93a88`, then `make release NUM_CORES=8` |
 | 1.2 | 0549290 | make_release_3 | `git checkout 0549290`, then `make release NUM_CORES=8` |
-| 1.3 (not released) | the head of main | make_release_5 and the steps after it in the same build (runs/make_release_5.rst); no clean-checkout run yet | `make release NUM_CORES=8` at the head (not yet run from a clean checkout) |
+| 1.3 | 3a0d050 | make_release_6 (runs/make_release_6.rst); records from make_release_5's build (runs/make_release_5.rst, runs/meco1.rst) | `git checkout 3a0d050`, then `make release NUM_CORES=8` |
 
 Each release is built from its own commit into an empty build folder. At the head, `make release` builds release
 1.3 on release 1.2's layout, and `make release-1.2` release 1.2's own chain. Release 1.1's ECO machinery (eco/,
@@ -95,8 +95,9 @@ wired spares in red.
 ![changed region of the partition](runs/head_group_meco1_region.png)
 
 Its sign-off configurations are signoff/head_group_meco1.toml and signoff/verifier_meco1.toml, each with its own
-design file (eco/head_group_meco1.json, eco/verifier_meco1.json), a `[frozen]` table on release 1.2's final database
-and goals on the frozen figures. The partition's timing views are now written once, from the partition's sign-off
+design file (eco/head_group_meco1.json, eco/verifier_meco1.json). The partition's has a `[frozen]` table on release
+1.2's final database and goals on the frozen figures; the top's has neither, since its database is release 1.2's
+itself (signoff/pending). The partition's timing views are now written once, from the partition's sign-off
 parasitics without driving cells, one corner per session, and the top's sign-off, flat timing's cross-check and the
 hand-off read them (runs/views_single_1.rst).
 
@@ -131,18 +132,14 @@ metal-only change on release 1.2's spares with no cell added, removed, resized o
 1.2's wiring and clock tree, its antennas met by a spare diode and routing alone, the list of used spares with the
 spare table's acceptance of it (spare_table13_1 to spare_table13_11), the changed endpoints' slacks before and after;
 one set of partition views read by the top's sign-off, the views' cross-check and the hand-off (views_single_1,
-views_crosscheck_1, top_views_signoff_1); both configurations' sign-off (hg_meco1_signoff_3, verifier_meco1_signoff_2) and every project check on the changed top (checks_layout_meco1_1, xprop_meco1_2, checks_signed_meco1_1, meco1_compare_2, top_unchanged_1); the integration notes and the design review's T1 to T4. Open, with their reasons:
+views_crosscheck_1, top_views_signoff_1); the release run from a clean checkout of the release commit (make_release_6); both configurations' sign-off (hg_meco1_signoff_3, verifier_meco1_signoff_2) and every project check on the changed top (checks_layout_meco1_1, xprop_meco1_2, checks_signed_meco1_1, meco1_compare_2, top_unchanged_1); the integration notes and the design review's T1 to T4. Open, with their reasons:
 
-* No run of `make release` from a clean checkout of the release commit with an empty build folder has been made.
-  make_release_5, from a clean checkout of 6ee756c, found two faults of the release recipe and was stopped; the
-  chain then ran target by target in the same build at the commits that fixed them and at those that fixed two
-  faults found on the way (the splice's lost patches, the endpoint report's constraints), so release 1.3 is not marked
-  released. Release 1.2's own chain at the head (`make release-1.2`, `make signoff`) shares the fixed ECO extraction
-  and has not been run since the views changed.
+* Release 1.2's own chain at the head (`make release-1.2`, `make signoff`) shares the ECO extraction fixed in 02e852d
+  and has not been run since the partition's views changed; release 1.2 is made from its own commit.
 * verifier_meco1 carries no `[frozen]` table and no goals on the frozen figures (signoff/pending, 'tool:'): the
   top's database is release 1.2's byte for byte, and sign-off's frozen check stops with "frozen.start is the final
   layout itself", which a pending row does not turn into an open item (verifier_meco1_signoff_1,
-  frozen_pending_test_1). `make meco1-top-unchanged` stands in by SHA-256 of the top's database, DEF, netlist, SPEF
+  frozen_pending_test_1; again with signoff 1.6d in frozen_retry_1). `make meco1-top-unchanged` stands in by SHA-256 of the top's database, DEF, netlist, SPEF
   and SDC (top_unchanged_1) and fails against another round's files (top_unchanged_negative_1).
 * Two variants of the new term that the bench does not tell apart survive as planted faults (faults13_0, not in the
   fault list): the term on the lost verdict's rewrite bit, which is always 1 there, and on the refused entry's slot
