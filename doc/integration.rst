@@ -24,9 +24,9 @@ hclk         50 MHz          the AHB fabric clock
 ============ =============== ===========================================================================================
 
 All four kinds of clock are mutually asynchronous, and the block needs no phase relation between them. A west clock must
-never run faster than 20 MHz. The block decides that a west clock has stopped from the intervals between its edges, so a
-period that grows by more than half from one edge to the next is taken as a stop. The pairs in flight on that clock are
-then lost and rewritten. Speed changes that follow the tape are far slower and pass unnoticed.
+never run faster than 20 MHz. The block decides that a west clock has stopped from the intervals between its edges. A
+gap of one missing edge or more is always taken as a stop, and a period that grows by more than half may be. The pairs
+in flight on that clock are then lost and rewritten. Speed changes that follow the tape are far slower and pass unnoticed.
 
 In scan shift every clock pin is driven at 25 MHz, with ``test_mode`` and ``scan_en`` at 1. Both must be 0 in
 functional operation.
@@ -93,8 +93,10 @@ so valid never depends on ready in the same cycle.
   between the words of a pair, but no other pair's word comes between them.
 * A group's replays follow the order of its verdicts, and each leaves after its verdict. The order between the two links
   and between groups is free.
-* Ready may be held low for less than a pair time (about 2,900 core_clk cycles at 20 MHz) without loss. If it is held low
-  longer, the block runs out of slots and new pairs get lost verdicts without replay.
+* Without loss, ready may be low for at most 1,100 of any 4,100 consecutive core_clk cycles, the bound at 20 MHz with
+  every pair failing and readback at the longest distance. Held low longer or more often, the block runs out of slots
+  and new pairs get lost verdicts without replay. Every pair still gets exactly one verdict as long as each link is
+  ready in at least 100 of any 2,100 consecutive cycles.
 
 With every pair of all 32 tracks failing, the replay link is busy for about 2,100 of the 2,886 cycles of a pair time at
 20 MHz, so the rewrite scheduler must accept replay words at close to one a cycle.

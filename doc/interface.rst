@@ -68,7 +68,7 @@ Verdicts
 --------
 
 Every written pair of an enabled group gets exactly one verdict, whether it was graded, lost or refused a slot, as
-long as neither east link is held not ready for more than 2,000 core_clk cycles at a time.
+long as each east link is ready in at least 100 of any 2,100 consecutive core_clk cycles.
 
 ====== ============ =============================================================================
 Bits   Field        Meaning
@@ -87,8 +87,8 @@ Bits   Field        Meaning
 23:22  group        head group
 ====== ============ =============================================================================
 
-``rewrite`` is set when ``lost``, ``fail0``, ``fail1``, ``miscorrect0`` or ``miscorrect1`` is set, or when
-count0 + count1 is at least the track's threshold. ``replay`` is set on a rewrite whenever the pair's written copy is
+``rewrite`` is set when ``lost``, ``fail0``, ``fail1``, ``miscorrect0`` or ``miscorrect1`` is set, or when count0 or
+count1 is 3, or when count0 + count1 is at least the track's threshold. ``replay`` is set on a rewrite whenever the pair's written copy is
 complete and was stored. It is clear for a pair that found no free slot and for a pair whose written copy was cut by a
 ``wr_clk`` stop or ``wr_rst_n``.
 
@@ -114,9 +114,12 @@ Offset          Name                     Access Reset       Meaning
 =============== ======================== ====== =========== ================================================
 0x000           ID                       RO     0x52570001  identification
 0x004           CONTROL                  RW     0x0000000F  bits 3:0 enable group g
-0x008           STATUS                   RO     0           bits 3:0 rd_clk{g} stopped, bit 4 wr_clk stopped
+0x008           STATUS                   RO     0           bits 3:0 rd_clk{g} stopped, bit 4 wr_clk stopped (a
+                                                         clock that has not run since the core reset reads as
+                                                         running)
 0x00C           LOG_POINTER              RO     0           bits 8:0 next log entry written, bits 23:16 wrap count
-0x100 + 0x20g   GRADED{g}                RW     0           verdicts of group g
+0x100 + 0x20g   GRADED{g}                RW     0           every verdict of group g, lost and refused ones
+                                                         included
 + 0x04          REWRITES{g}              RW     0           verdicts with rewrite
 + 0x08          DECODE_FAILURES{g}       RW     0           verdicts with fail0 or fail1
 + 0x0C          MISCORRECTIONS{g}        RW     0           verdicts with miscorrect0 or miscorrect1
@@ -131,8 +134,10 @@ The counters count up and wrap at 2^32. A write of any value clears a counter. A
 clearing write is counted, so the counter then reads 1. A write to a read-only register is ignored. A read of an unmapped
 offset returns 0 and a write to it is ignored, both with an OKAY response.
 
-A disabled group takes no new pairs. Its written headers take no slot and get no verdict, and its readback is ignored.
-Pairs already in flight when the enable falls finish normally. A threshold is read when the verdict is formed.
+A disabled group takes no new pairs. Its written headers take no slot and get no verdict. Pairs already being read back
+or graded when the enable falls finish normally. A readback header that comes while the group is disabled matches
+nothing and is not counted, so its written pair is lost with replay by ageing. A threshold is read when the verdict is
+formed.
 
 The count log holds the last 512 verdicts. Entry e holds {wrap count[7:0], verdict_data[23:0]} of a verdict, written at
 LOG_POINTER, which then advances and wraps to 0 after 511 (incrementing the wrap count). An entry not yet written since

@@ -133,11 +133,12 @@ Result              decodes, count 2, positions agree       decodes, count 1, po
 The sum 2 + 1 = 3 reaches the threshold, so rewrite and replay are set. The partition's verdict word is 0x30352C, and
 the top adds the group to give 0xB0352C. With a threshold of 4 the same pair gives 0x80352C at the top and no replay.
 Had codeword 0 a third error, its count would be 3 and the pair would be rewritten and replayed at every threshold,
-0xB0392C at the top. Releases before 1.3 give 0x80392C for it at thresholds 5 to 7.
+0xB03D2C at the top. Releases before 1.3 give 0x803D2C for it at thresholds 5 to 7.
 
 If instead codeword 0 of the readback is the written codeword plus another codeword of weight 7 (the last seven bytes, m
 = 233 to 239), its syndromes are all zero and it decodes with no roots. Its recorded positions are 233, 234 and 235 and
-its differing count saturates at 4, so it is miscorrected, and the verdict is 0x32052C in the partition.
+its differing count saturates at 4, so it is miscorrected. Codeword 1 keeps its error at byte 38 (count1 = 1), and the verdict is 0x32252C in the
+partition.
 
 Partition units
 ---------------
@@ -170,9 +171,10 @@ times faster than the writer, so a FIFO never fills, and the writing side needs 
 written into the FIFO by the rd_clk edge that samples it, with no input register in front.
 
 The track unit holds the running syndromes and recorded positions of the pair it is reading. At the end of a pair they
-move to the track's holding register, so the next pair can start at once. A holding register is always empty again long
-before its track ends another pair. The worst wait is eight decoder passes, 560 cycles at P = 4, and two pairs of one
-track end at least one pair time (2,886 cycles at 20 MHz) apart.
+move to the track's holding register, so the next pair can start at once. While the verdict link is ready, a holding
+register is empty again long before its track ends another pair. The worst wait is eight decoder passes, 560 cycles at
+P = 4, and two pairs of one track end at least one pair time (2,886 cycles at 20 MHz) apart. If it is still full, which
+only a held verdict link causes, the pair that ends is lost with replay.
 
 Decoder schedule
 ~~~~~~~~~~~~~~~~
@@ -373,6 +375,13 @@ is larger. Note that at the longest distance a readback has to keep pace with th
 slower, the pair is still reading when the stalled ageing comes and is lost with replay, so it is rewritten but never
 lost without replay.
 
+A held east link costs slots, not verdicts, as long as refused pairs can still leave. A backed-up block refuses at most
+32 pairs a pair time (2,886 cycles at 20 MHz), and each refused pair needs one verdict cycle before its track's next
+``wr_start``, since a track holds one refused verdict. A link ready in at least 100 of any 2,100 consecutive core cycles
+gives about 137 ready cycles a pair time, and it also bounds each hold to 2,000 cycles. A bound on each hold alone is not
+enough: 2,000 cycles low and one high, repeated, pass one verdict in 2,001 cycles, far fewer than the 32 refusals a pair
+time, and no design with bounded storage keeps up with that.
+
 Clock monitors
 ~~~~~~~~~~~~~~
 
@@ -380,7 +389,8 @@ Each partition has a monitor for its rd_clk and one for wr_clk. The monitor watc
 edges of the watched clock in Gray code, through two flops in core_clk. It measures the core cycles between changes of
 the sampled count and keeps the longest of the last four intervals, L. The clock is stopped when the count has not
 changed for floor(3L/2) core cycles. That limit is never above 32, and it is 32 while no interval is known, after a core
-reset or a restart. The clock is running again after two further changes.
+reset or a restart. The clock is running again after two further changes. Watching starts at the clock's first edge after
+the core reset, so a clock that has not run since then reads as running.
 
 For a clock of p core cycles per edge the sampled intervals lie within one cycle of p, so L is at most p + 1. One
 missing edge gives a gap of at least 2p - 1, which exceeds floor(3(p + 1)/2) for every p above 5, and p is 6 to 15.
@@ -393,8 +403,8 @@ Clock        p    Intervals        L    Limit  One missing edge
 ============ ==== ================ ==== ====== ============================
 
 A fixed limit of 32 would miss a stop of four edges at 20 MHz (24 cycles), and such a readback could be graded good. A
-period that grows by more than half from one edge to the next is also taken as a stop, which is safe because the pairs
-in flight are rewritten.
+gap of one missing edge or more is always taken as a stop, and a period that grows by more than half may be. Either is
+safe because the pairs in flight are rewritten.
 
 Stops
 ~~~~~
@@ -739,8 +749,9 @@ The models settled these points, which the rules above include:
 * A ``wr_start`` in the middle of a pair being written cuts that copy. The pair is lost without replay, and a new pair
   starts.
 * A group reset acts in stream order, after every entry written before it, because it travels in band with the data.
-* Each track holds one refused verdict, so the east links may be held not ready for at most 2,000 core cycles at a time.
-  Held longer, a second refused pair of a track could go without a verdict (model counterexample 3).
+* Each track holds one refused verdict, so exactly one verdict per pair needs each east link ready in at least 100 of
+  any 2,100 consecutive core cycles (Read distance). Held longer, a second refused pair of a track could go without a
+  verdict (model counterexample 3).
 * A verdict counts as issued once it is in the verdict former's output register or skid, and a stop leaves it alone.
 * Lost verdicts may leave in any order against graded ones. Graded verdicts leave in decoder-queue order, and each
   group's replays in the order of its verdicts.
