@@ -115,11 +115,11 @@ Offset          Name                     Access Reset       Meaning
 0x000           ID                       RO     0x52570001  identification
 0x004           CONTROL                  RW     0x0000000F  bits 3:0 enable group g
 0x008           STATUS                   RO     0           bits 3:0 rd_clk{g} stopped, bit 4 wr_clk stopped (a
-                                                         clock that has not run since the core reset reads as
-                                                         running)
+                                                            clock that has not run since the core reset reads as
+                                                            running)
 0x00C           LOG_POINTER              RO     0           bits 8:0 next log entry written, bits 23:16 wrap count
 0x100 + 0x20g   GRADED{g}                RW     0           every verdict of group g, lost and refused ones
-                                                         included
+                                                            included
 + 0x04          REWRITES{g}              RW     0           verdicts with rewrite
 + 0x08          DECODE_FAILURES{g}       RW     0           verdicts with fail0 or fail1
 + 0x0C          MISCORRECTIONS{g}        RW     0           verdicts with miscorrect0 or miscorrect1
