@@ -34,6 +34,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/spare_trial.mk
 include flow/meco1.mk
+include flow/eco2.mk
 include scripts/checks.mk
 
 # what CI runs on every landing
@@ -113,8 +114,9 @@ release-1.2:
 # with the comparison of every other net's wiring and the clock nets with release 1.2's, then the changed endpoints'
 # paths and the hand-off views, and the picture of the changed region last. Releases 1.0 to 1.2 are made from their
 # own commits (README).
-.PHONY: release
-release: source-stamps
+# It is kept as release 1.3's commit ran it (3a0d050); make release builds release 1.4.
+.PHONY: release-1.3
+release-1.3: source-stamps
 	status=0; \
 	$(MAKE) -j1 --no-print-directory final-head_group || status=1; \
 	$(MAKE) -j1 --no-print-directory eco-head_group || status=1; \
@@ -127,6 +129,27 @@ release: source-stamps
 	$(MAKE) -k --no-print-directory checks-signed-meco1 meco1-compare meco1-top-unchanged || status=1; \
 	$(MAKE) -k -j2 --no-print-directory meco1-paths views-meco1 || status=1; \
 	$(MAKE) --no-print-directory image-meco1-region || status=1; \
+	exit $$status
+
+# Release 1.4: release 1.3's layout, then the second functional ECO of the top (flow/eco2.mk) beside the partition's
+# sign-off. The partition's Liberty views are written from its sign-off run before the top's runs, which read them
+# and the partition's sign-off report. The new top goes to the sign-off and release bars beside the checks that read
+# only layouts, then the checks on sign-off's netlists and parasitics, the hand-off views of the top and the picture
+# of the changed region. Releases 1.0 to 1.3 are made from their own commits (README).
+.PHONY: release
+release: source-stamps
+	status=0; \
+	$(MAKE) -j1 --no-print-directory final-head_group || status=1; \
+	$(MAKE) -j1 --no-print-directory eco-head_group || status=1; \
+	$(MAKE) -j1 --no-print-directory meco1-synth eco2-synth || status=1; \
+	$(MAKE) -k -j2 --no-print-directory meco1-head_group signoff-top-flow || status=1; \
+	$(MAKE) -j1 --no-print-directory meco1-verifier || status=1; \
+	$(MAKE) -k -j2 --no-print-directory signoff-head_group_meco1 eco2 || status=1; \
+	$(MAKE) --no-print-directory views-meco1-liberty || status=1; \
+	$(MAKE) -k -j4 --no-print-directory signoff-verifier_eco2 release-verifier_eco2 release-head_group_meco1 \
+	  checks-layout-eco2 || status=1; \
+	$(MAKE) -k --no-print-directory checks-signed-eco2 || status=1; \
+	$(MAKE) -k -j2 --no-print-directory views-eco2 image-eco2-region || status=1; \
 	exit $$status
 
 include scripts/views.mk

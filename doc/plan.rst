@@ -242,6 +242,16 @@ An access gets an ERROR response when its address phase falls while the core is 
 while it waits. The slave learns the core reset through its own synchronizer. The core side ignores a request that is
 already high when the core reset ends until that request falls, so a stale request never performs an access.
 
+Neither reset of one side may change what the other side is still sampling. From release 1.4, ``hresetn`` clears only
+the slave's response and the access it holds for the AHB side. A request that is up when ``hresetn`` asserts stays up
+with its address, control and write data unchanged until the core acknowledges it, so the core carries it out whole,
+and the slave raises the next request, loading its word, only once the previous acknowledge has fallen. The two
+synchronizers into hclk are not reset by ``hresetn``. The core reset clears the acknowledge but not the read data, so an
+acknowledge already on its way to the slave still answers for the value read, and the slave drops its request
+without an acknowledge only while the core is not ready, when the core takes nothing from it. A read that the register
+file answered just before the core reset may therefore end OKAY with the value it read. Release 1.4's request rises
+in the first data-phase cycle for a read as for a write, one hclk cycle later for a read than in earlier releases.
+
 Latency budget
 --------------
 
@@ -449,8 +459,9 @@ rd_rst_n{g} rd_clk{g}             resets no register. Readback entries written  
 wr_rst_n    wr_clk, every group   resets no register. Written entries written   the first word after the release
                                   while it is low are discarded, and every
                                   group's pairs are lost as for a wr_clk stop
-hresetn     hclk                  the AHB slave only                            an access whose address phase is on
-                                                                                the first hclk edge after the release
+hresetn     hclk                  the AHB slave only. From release 1.4 a        an access whose address phase is on
+                                  request already up keeps its word and is      the first hclk edge after the release
+                                  carried out by the core
 =========== ===================== ============================================= ======================================
 
 The read channel, the write formatter and the AHB fabric release their resets synchronously on a rising edge of their
@@ -573,8 +584,11 @@ core_rst_n pin                                           pin, core_clk         r
 AHB request                                              hclk, core_clk        two flops (sync_cell)
 AHB acknowledge                                          core_clk, hclk        two flops (sync_cell)
 core reset state to the AHB slave                        core_clk, hclk        two flops (sync_cell)
-AHB address, control and write data                      hclk, core_clk        held while the request is high
-AHB read data and response                               core_clk, hclk        held while the acknowledge is high
+AHB address, control and write data                      hclk, core_clk        held while the request is high,
+                                                                               through hresetn too (release 1.4)
+AHB read data and response                               core_clk, hclk        held while the acknowledge is high,
+                                                                               through the core reset too (release
+                                                                               1.4)
 ======================================================== ===================== =====================================
 
 The in_reset bit is not a crossing. It is sampled in its own stream's domain, with the data and the same input budget.

@@ -26,15 +26,17 @@ ECO_SIGNOFF_ARGS_verifier = -D partition_views=build/head_group/results/ihp-sg13
 # A round reads the database of SOURCE and writes the variant VARIANT. The top takes a second round on its first
 # round's database and sign-off parasitics, because the nets that a round adds are timed without wires, and the
 # second round sees them routed (the first left -0.67 ns of setup and SRAM inputs over their slew limit).
+# The source's extraction has a folder of its own, apart from the configurations' sign-off folders (build/signoff/
+# verifier_eco2 is that of release 1.4's top).
 define eco_round
 $(1)_$(4)_FLOW = $$($(2)) FLOW_VARIANT=$(4) $$(ECO_SETTINGS_$(1)) $$(ECO_EDIT_SETTINGS_$(1)_$(4))
 $(1)_$(4)_SOURCE = build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.odb
-$(1)_$(4)_PARASITICS = build/signoff/$(1)_$(3)/parasitics
+$(1)_$(4)_PARASITICS = build/signoff/extraction_$(1)_$(3)/parasitics
 $(1)_$(4)_RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/$(4)
 
 $$($(1)_$(4)_PARASITICS)/slow_1p08V_125C.spef: build/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.gds
 	signoff run signoff/$(1).toml -D $$(ECO_SIGNOFF_VAR_$(1))=$(3) $$(ECO_SIGNOFF_ARGS_$(1)) --only parasitics \
-	  --out build/signoff/$(1)_$(3)
+	  --out build/signoff/extraction_$(1)_$(3)
 	test -f $$($(1)_$(4)_PARASITICS)/slow_1p08V_125C.spef -a -f $$($(1)_$(4)_PARASITICS)/fast_1p32V_m40C.spef
 
 $$($(1)_$(4)_RESULTS)/6_1_fill.odb: $$($(1)_$(4)_PARASITICS)/slow_1p08V_125C.spef $$(ECO_SCRIPT) $$(ECO_EDIT_$(1)_$(4))

@@ -34,12 +34,13 @@ function_checks=lock,design,bench,mutants,coverage
 
 step model-selftest python3 model/selftest.py
 
-# the same on release 1.3's patched sources, whose model and bench carry the new rewrite rule
-step meco1-sources make meco1-sources
+# the same on release 1.4's patched sources: release 1.3's rewrite rule in the model and bench, and the AHB slave and
+# register file that keep their handshake through a reset of either side
+step eco2-sources make eco2-sources
 (passed=0; failed=0
- step signoff-verifier_meco1 signoff run signoff/verifier_meco1.toml --only $function_checks
- echo "$passed $failed" >build/ci/verifier_meco1.count) &
-step model-selftest-meco1 python3 build/meco1/model/selftest.py --cases tests/cases/pairs.memh
+ step signoff-verifier_eco2 signoff run signoff/verifier_eco2.toml --only $function_checks
+ echo "$passed $failed" >build/ci/verifier_eco2.count) &
+step model-selftest-eco2 python3 build/eco2/model/selftest.py --cases tests/cases/pairs.memh
 step antenna-self-test make antenna-self-test
 step ci-place make ci-place NUM_CORES=8
 step check-floorplan make check-floorplan CHECK_STAGE=3_3_place_gp
@@ -49,7 +50,7 @@ step early-verifier signoff run signoff/verifier.toml --early build/verifier/res
 step signoff-head_group signoff run signoff/head_group.toml --only $function_checks
 
 wait
-for job in verifier verifier_meco1; do
+for job in verifier verifier_eco2; do
   if ! read job_passed job_failed <build/ci/$job.count; then
     echo "FAIL  $job: its steps left no count"
     job_passed=0

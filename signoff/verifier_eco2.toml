@@ -1,0 +1,23 @@
+include = ["signoff/verifier_eco2.limits.toml", "signoff/verifier_settings.toml", "signoff/eco2_faults.toml"]
+design = "eco/verifier_eco2.json"
+patience = 4
+
+# Release 1.4: release 1.3's top after its second functional ECO (flow/eco2.mk), with release 1.3's partition, timed
+# by the views written from the partition's sign-off run.
+[vars]
+partition = "meco1"
+top = "func_eco2"
+partition_views = "build/views_meco1/head_group"
+partition_report = "build/signoff/head_group_meco1/report.json"
+
+# The patched RTL is synthesized again, and equivalence compares the patched database with that netlist.
+[files]
+synth = "build/eco2/synth/results/ihp-sg13g2/verifier/base/1_2_yosys.v"
+odb = "build/verifier/results/ihp-sg13g2/verifier/$top/6_final.odb"
+gds = "build/verifier/results/ihp-sg13g2/verifier/$top/6_final.gds"
+
+[frozen]
+start = "build/verifier/results/ihp-sg13g2/verifier/eco3/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_ahb_slave.access_address_q*", "u_ahb_slave.launched_q*"]
+reason = "the round's eleven new registers, the AHB slave's access address and its request flag, join the AHB slave's own hclk leaves; every other sink, buffer and place of release 1.3's tree stays. Placement is judged by the goals, since the round removes the gates of the old cones and moves no start cell"
