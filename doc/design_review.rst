@@ -12,7 +12,8 @@ review of the plan for release 1.1, the ECO that makes a LOG read of an unwritte
 built design's register port, count log and sign-off configuration. E5 was found afterwards by reading release 1.0's
 flat timing against the fix of E1. The review of release 1.2, which lays both levels out again with spare cells and
 antenna margin, has a table of its own below, whose S1 to S4 are not those of the plan's second review, and so has the
-review of release 1.3's metal-only change, whose T1 to T4 are not those of the floorplan review.
+review of release 1.3's metal-only change, whose T1 to T4 are not those of the floorplan review. U1 to U3 are faults
+found in release 1.3 and mended in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +347,49 @@ with its machine; every other run below is of make_release_5's build (runs/make_
        faults13_1 (the term carried into the lost leg is caught), hg_meco1_signoff_3 (equivalence, and the bench on
        the changed netlist in gatesim)
 
+
+Release 1.4: faults found in release 1.3
+----------------------------------------
+
+These faults were found in release 1.3 by reading its RTL and scripts and by a sweep of the core reset over waiting
+register reads. Release 1.4 mends them, U1 and U2 by one change of the top, laid out as an ECO on release 1.3's top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - U1
+     - A read of THRESHOLD5 (written 7) waiting when core_rst_n falls 31.5 to 76.5 ns after its address phase can
+       end OKAY with 0 (9 of 48 reads on release 1.3's RTL, eco2_on_1_3_1). The core reset clears the register file's read data while an acknowledge raised just before it is
+       already in the slave's synchronizer, and the slave's view of the core's reset comes through a synchronizer of
+       the same depth.
+     - high
+     - The register file's read data has no reset, so an acknowledge on its way answers for the value read. Such a
+       read ends OKAY with that value, and the interface specification states when (Access timing).
+     - eco2_bench_1 (resets run: 48 reads, 10 ERROR, 13 OKAY with 7, none with another value); the same bench fails
+       on release 1.3's RTL with OKAY and 0 (eco2_on_1_3_1); planted fault eco2_read_data_core_reset
+   * - U2
+     - hresetn alone clears the slave's held address, direction and write data while the core may still sample them
+       after its synchronized request: CONTROL can be written 0, a threshold write can land in another threshold, a
+       LOG read can hang the port.
+     - high
+     - hresetn resets the slave's AHB side only. The request, its word and both synchronizers into hclk are not reset
+       by it, the request falls only on its acknowledge or while the core is not ready, and the next request and its
+       word come only after the previous acknowledge has fallen.
+     - eco2_bench_1 (resets run: 64 writes cut by hresetn land whole or not at all; ahb run: 72 LOG reads behind a log
+       write cut by hresetn, no hang); the register file's word check fails the simulation when the word changes
+       while the synchronized request is high (eco2_fault_address_1); planted faults eco2_write_data_hresetn,
+       eco2_address_hresetn, eco2_launched_hresetn, eco2_request_hresetn
+   * - U3
+     - Flat timing took the west inputs' zero minimum delay from the capture flop nearest the mean arrival, about
+       1.1 ns (rd_clk) and 1.7 ns (wr_clk) after the edge at the pin, and counted that as hold margin. Nothing failed
+       on a west insertion beyond the 1.4 ns and 2.2 ns that the partitions' hold delays cover.
+     - medium
+     - Flat timing adds a minimum delay of 0 from the clock at the top's pin on every west input and reports their
+       worst hold from there. The clock-tree check holds the built west insertion to 1.4 ns and 2.2 ns.
+     - west-hold-negative (both checks seen failing), the flat timing and clock-tree runs of release 1.4

@@ -126,3 +126,20 @@ image-eco2-region:
 	$(PYTHON_EXE) flow/common/region_image.py $(ECO2_RESULTS)/6_final.def runs/verifier_eco2_region.png 700 \
 	  '^(eco2_|u_ahb_slave\.(access_address_q|launched_q))' $(PLATFORM_LEF)/sg13g2_tech.lef \
 	  $(PLATFORM_LEF)/sg13g2_stdcell.lef build/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(MECO1_RESULTS)/head_group.lef
+
+# Release 1.4's bench on release 1.3's RTL: the resets and ahb runs must fail, and only they, so the target passes
+# when sign-off reports exactly those failures.
+ECO2_ON_1_3 = $(ECO2_WORK)/on_release_1_3
+.PHONY: eco2-bench-on-1.3
+eco2-bench-on-1.3: $(ECO2_WORK)/patched.stamp
+	rm -rf $(ECO2_ON_1_3)
+	mkdir -p $(ECO2_ON_1_3)
+	cp -r $(MECO1_WORK)/rtl $(ECO2_WORK)/tb $(ECO2_ON_1_3)/
+	sed 's|build/eco2/rtl/|$(ECO2_ON_1_3)/rtl/|; s|build/eco2/tb/|$(ECO2_ON_1_3)/tb/|' eco/verifier_eco2.json \
+	  >$(ECO2_ON_1_3)/design.json
+	sed -e 's|^design = .*|design = "$(ECO2_ON_1_3)/design.json"|' -e '/^\[frozen\]/,$$d' signoff/verifier_eco2.toml \
+	  >$(ECO2_ON_1_3)/verifier_eco2_on_1_3.toml
+	signoff run $(ECO2_ON_1_3)/verifier_eco2_on_1_3.toml --only lock,design,bench \
+	  --out build/signoff/eco2_on_release_1_3 || true
+	$(PYTHON) eco/eco2/expect_failures.py build/signoff/eco2_on_release_1_3/report.json \
+	  bench:run/test=resets bench:run/test=ahb
