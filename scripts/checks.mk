@@ -157,6 +157,29 @@ clock-tree:
 	  --top-signoff $(TOP_SIGNOFF) --partition-signoff $(PARTITION_SIGNOFF) --partition-plan $(call spares_plan,head_group) \
 	  --top-plan $(call spares_plan,verifier)
 
+# Both checks of the west inputs' hold seen failing. Flat timing with the west data changing FLAT_WEST_NEGATIVE_DELAY
+# before the edge at the pin, which stands for a west insertion that much longer, must fail on a west input; the
+# clock-tree check with its west hold bounds scaled by WEST_NEGATIVE_SCALE must fail on them.
+FLAT_WEST_NEGATIVE_DELAY ?= -1.5
+WEST_NEGATIVE_SCALE ?= 0.7
+.PHONY: west-hold-negative
+west-hold-negative:
+	mkdir -p $(CHECKS_WORK)/west_negative
+	if FLAT_WEST_MIN_DELAY=$(FLAT_WEST_NEGATIVE_DELAY) $(MAKE) --no-print-directory flat-timing CORNER=fast \
+	    CHECKS_WORK=$(CHECKS_WORK)/west_negative >$(CHECKS_WORK)/west_negative/flat.log 2>&1; then \
+	  echo "west-hold-negative: FAIL: flat timing passed with the west data $(FLAT_WEST_NEGATIVE_DELAY) ns early"; exit 1; \
+	fi
+	grep "flat-timing: west inputs" $(CHECKS_WORK)/west_negative/flat.log
+	grep -q "flat-timing: west inputs, hold from the pin: worst -" $(CHECKS_WORK)/west_negative/flat.log || \
+	  { echo "west-hold-negative: FAIL: flat timing failed, but not on a west input"; exit 1; }
+	if WEST_HOLD_BOUND_SCALE=$(WEST_NEGATIVE_SCALE) $(MAKE) --no-print-directory clock-tree \
+	    CHECKS_WORK=$(CHECKS_WORK)/west_negative >$(CHECKS_WORK)/west_negative/clock.log 2>&1; then \
+	  echo "west-hold-negative: FAIL: the clock-tree check passed with its west bounds scaled by $(WEST_NEGATIVE_SCALE)"; exit 1; \
+	fi
+	grep "west-input hold bound of" $(CHECKS_WORK)/west_negative/clock.log || \
+	  { echo "west-hold-negative: FAIL: the clock-tree check failed, but not on a west bound"; exit 1; }
+	echo "west-hold-negative: PASS: both checks fail on the west inputs' hold"
+
 # channels between the partitions in the top's placed database (CHECK_ODB to name another)
 channels:
 	CHECK_ODB=$(CHECK_ODB) timeout $(CHECK_TIMEOUT) openroad -python -exit scripts/channel_check.py

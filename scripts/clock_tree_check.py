@@ -33,6 +33,13 @@ CLOCKS = {
     "rd_clk3": (50.0, 2.7, 0.5),
     "hclk": (20.0, None, 0.5),
 }
+
+# West inputs launch on the clock as it is at our pin, and the partitions build their hold delay for an insertion from
+# the pin of at most 1.4 ns (rd_clk) and 2.2 ns (wr_clk), so the built insertion is held to these bounds too.
+# WEST_HOLD_BOUND_SCALE scales them, only to see the check fail.
+WEST_HOLD_SCALE = float(os.environ.get("WEST_HOLD_BOUND_SCALE", "1.0"))
+WEST_HOLD_BOUNDS = {name: WEST_HOLD_SCALE * (2.2 if name == "wr_clk" else 1.4) for name in CLOCKS
+                    if name.startswith(("rd_clk", "wr_clk"))}
 PARTITION_CLOCKS = {"core_clk": "core_clk", "wr_clk": "wr_clk", "rd_clk0": "rd_clk"}
 SPARE_SINK = re.compile(r"(^|/)spare_r\d+c\d+_dff\d+/CLK$")
 
@@ -252,8 +259,15 @@ def main():
         print(f"{name:10} {len(flops[name]):7d} {low[0]:9.3f} {high[0]:9.3f} {skew:9.3f} {limit_text:>12}")
         if limits[1] is not None and high[0] > limits[1]:
             failures.append(f"{name} insertion {high[0]:.3f} ns at {high[1]} is above {limits[1]} ns")
+        if name in WEST_HOLD_BOUNDS and high[0] > WEST_HOLD_BOUNDS[name]:
+            failures.append(f"{name} insertion {high[0]:.3f} ns at {high[1]} is above the west-input hold bound "
+                            f"of {WEST_HOLD_BOUNDS[name]:.3f} ns")
         if skew > limits[2]:
             failures.append(f"{name} skew {skew:.3f} ns ({low[1]} to {high[1]}) is above {limits[2]} ns")
+    for name, bound in WEST_HOLD_BOUNDS.items():
+        if name in clocks and flops[name]:
+            print(f"clock-tree: {name} west-input hold bound {bound:.3f} ns, insertion up to "
+                  f"{max(flops[name])[0]:.3f} ns")
     print("")
     print(f"{'clock':10} {'level':10} {'flops':>7} {'min (ns)':>9} {'max (ns)':>9}")
     for (name, region), arrivals in sorted(regions.items()):

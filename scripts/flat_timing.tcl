@@ -127,6 +127,30 @@ if {!$ideal} {
   set_propagated_clock [all_clocks]
 }
 
+# west inputs' hold at the pin
+# The top's SDC sets the west inputs' minimum delay from the clock at the mean arrival, which suits its own flow. The
+# chip keeps the west data still only until the edge reaches our pin, so a second minimum delay of 0 from the clock at
+# the top's pin (no reference pin) is added, and hold is timed from there. FLAT_WEST_MIN_DELAY moves that delay, only
+# to see the check fail: -0.5 stands for an insertion 0.5 ns longer.
+set west_min_delay [expr {[info exists ::env(FLAT_WEST_MIN_DELAY)] ? $::env(FLAT_WEST_MIN_DELAY) : 0.0}]
+set west_inputs [dict create \
+  rd_clk0 {rd_rst_n0 rd_data0[*] rd_valid0[*] rd_start0[*]} \
+  rd_clk1 {rd_rst_n1 rd_data1[*] rd_valid1[*] rd_start1[*]} \
+  rd_clk2 {rd_rst_n2 rd_data2[*] rd_valid2[*] rd_start2[*]} \
+  rd_clk3 {rd_rst_n3 rd_data3[*] rd_valid3[*] rd_start3[*]} \
+  wr_clk {wr_rst_n wr_data*[*] wr_valid* wr_start*[*]}]
+set west_ports {}
+dict for {clock patterns} $west_inputs {
+  set ports [get_ports $patterns]
+  if {[llength $ports] == 0} {
+    finish 1 "FAIL: no west input of $clock"
+  }
+  set_input_delay -clock [get_clocks $clock] -min $west_min_delay -add_delay $ports
+  lappend west_ports {*}$ports
+}
+puts "flat-timing: [llength $west_ports] west inputs timed for hold from the clock at the pin\
+  (minimum input delay $west_min_delay ns)"
+
 # crossings inside the partitions, under the top's clock names
 # The top's SDC times each partition by its Liberty view, so it carries none of the partition's own crossings.
 # These repeat the partition SDC's exceptions for each copy: Gray pointers into core_clk and the core reset
@@ -173,6 +197,19 @@ foreach side {max min} {
     incr violators($kind)
   }
 }
+
+# worst hold of the west inputs from the pin
+set west_worst ""
+foreach path_end [find_timing_paths -from $west_ports -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+  if {$west_worst eq "" || [$path_end slack] < $west_worst} {
+    set west_worst [$path_end slack]
+    set west_endpoint [get_full_name [[$path_end vertex] pin]]
+  }
+}
+if {$west_worst eq ""} {
+  finish 1 "FAIL: no hold check from a west input"
+}
+puts [format "flat-timing: west inputs, hold from the pin: worst %.3f ns at %s" [expr {$west_worst * 1e9}] $west_endpoint]
 
 puts ""
 puts "Flat timing of verifier at $corner"
