@@ -21,3 +21,26 @@ start = "build/verifier/results/ihp-sg13g2/verifier/eco3/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_ahb_slave.access_address_q*", "u_ahb_slave.launched_q*"]
 reason = "the round's eleven new registers, the AHB slave's access address and its request flag, join the AHB slave's own hclk leaves; every other sink, buffer and place of release 1.3's tree stays. Placement is judged by the goals, since the round removes the gates of the old cones and moves no start cell"
+
+# The round's own targets: the new cones with their ties, fanout buffers and the new registers' hclk branch (212
+# cells, and any antenna diodes the routing needs), the old cones' gates removed (150), no start cell resized or
+# moved, and the rerouted nets those whose pins changed (387) with the neighbours that the detailed router moves.
+[[goal]]
+figure = "cells_added"
+max = 260
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600

@@ -80,6 +80,65 @@ proc patch_add {master name} {
   return $inst
 }
 
+# Leaf signals: every net reached from the source through buffers carries the same value. A port's own net is left
+# out where it has a buffer, so that the port keeps its one load.
+proc patch_equivalents {net} {
+  set result {}
+  foreach candidate [patch_all_equivalents $net] {
+    if {[llength [$candidate getBTerms]] == 0} {
+      lappend result $candidate
+    }
+  }
+  if {[llength $result] == 0} {
+    return [list $net]
+  }
+  return $result
+}
+
+proc patch_all_equivalents {net} {
+  set result {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    lappend result $current
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [patch_is_buffer [$iterm getInst]]} {
+        set output [[$iterm getInst] findITerm X]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $result
+}
+
+proc patch_source_net {ref} {
+  if {[dict exists $ref reg]} {
+    set reg [dict get $ref reg]
+    if {![dict exists $::registers $reg]} {
+      error "handshake_edits.tcl: no register $reg in the top"
+    }
+    set iterm [[dict get $::registers $reg] findITerm [dict get $ref pin]]
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect [patch_new_net "[patch_escape $reg]_[dict get $ref pin]"]
+    }
+    return [$iterm getNet]
+  }
+  if {[dict exists $ref port]} {
+    set bterm [[ord::get_db_block] findBTerm [dict get $ref port]]
+    if {$bterm eq "NULL"} {
+      error "handshake_edits.tcl: no port [dict get $ref port]"
+    }
+    return [$bterm getNet]
+  }
+  if {[dict exists $ref inst]} {
+    set inst [[ord::get_db_block] findInst [patch_escape [dict get $ref inst]]]
+    return [[$inst findITerm [dict get $ref pin]] getNet]
+  }
+  error "handshake_edits.tcl: cannot read the reference $ref"
+}
+
 # registers by name without Yosys's cell-type suffix
 set registers [dict create]
 foreach inst [$patch_block getInsts] {
@@ -124,6 +183,7 @@ proc patch_old_cone {net} {
 
 set patch_cells {}
 set targets {}
+set kept 0
 foreach edit [dict get $cones registers] {
   set reg [dict get $edit reg]
   if {[dict exists $registers $reg]} {
@@ -137,6 +197,12 @@ foreach edit [dict get $cones registers] {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
       error "handshake_edits.tcl: [$inst getName] has no pin $pin"
+    }
+    # a pin already on its signal, through buffers, keeps its net
+    if {[$iterm getNet] ne "NULL" && ([dict exists $ref reg] || [dict exists $ref port])
+        && [lsearch -exact [patch_equivalents [patch_source_net $ref]] [$iterm getNet]] >= 0} {
+      incr kept
+      continue
     }
     if {[$iterm getNet] ne "NULL"} {
       patch_old_cone [$iterm getNet]
@@ -179,7 +245,7 @@ while {$changed} {
     }
   }
 }
-puts "ECO: $removed cells of the old cones removed"
+puts "ECO: $kept listed pins already on their signal, $removed cells of the old cones removed"
 
 # new gates and their nets
 set new_nets [dict create]
@@ -198,60 +264,6 @@ foreach gate [dict get $cones gates] {
   }
 }
 
-# Leaf signals: every net reached from the source through buffers carries the same value.
-proc patch_equivalents {net} {
-  set result {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    lappend result $current
-    foreach iterm [$current getITerms] {
-      if {[$iterm isInputSignal] && [patch_is_buffer [$iterm getInst]]} {
-        set output [[$iterm getInst] findITerm X]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $result
-}
-
-proc patch_source_net {ref} {
-  if {[dict exists $ref reg]} {
-    set reg [dict get $ref reg]
-    if {![dict exists $::registers $reg]} {
-      error "handshake_edits.tcl: no register $reg in the top"
-    }
-    set iterm [[dict get $::registers $reg] findITerm [dict get $ref pin]]
-    if {[$iterm getNet] eq "NULL"} {
-      $iterm connect [patch_new_net "[patch_escape $reg]_[dict get $ref pin]"]
-    }
-    return [$iterm getNet]
-  }
-  if {[dict exists $ref port]} {
-    set bterm [[ord::get_db_block] findBTerm [dict get $ref port]]
-    if {$bterm eq "NULL"} {
-      error "handshake_edits.tcl: no port [dict get $ref port]"
-    }
-    return [$bterm getNet]
-  }
-  if {[dict exists $ref inst]} {
-    set inst [[ord::get_db_block] findInst [patch_escape [dict get $ref inst]]]
-    return [[$inst findITerm [dict get $ref pin]] getNet]
-  }
-  error "handshake_edits.tcl: cannot read the reference $ref"
-}
-
-# placement anchors: the start cells on the registers' and leaves' nets
-proc patch_anchor {iterm} {
-  set inst [$iterm getInst]
-  if {[lsearch -exact $::patch_cells $inst] >= 0} {
-    return ""
-  }
-  return [$inst getLocation]
-}
-
 # Connect every reference. Leaf pins join their source net for the first placement and are then spread over the
 # signal's nets with room; constant pins are collected for tie cells.
 set leaf_pins [dict create]
@@ -264,7 +276,7 @@ foreach target $targets {
     dict lappend constant_pins [dict get $ref const] $iterm
   } else {
     set source [patch_source_net $ref]
-    $iterm connect $source
+    $iterm connect [lindex [patch_equivalents $source] 0]
     dict lappend leaf_pins [$source getName] $iterm
   }
 }
@@ -341,9 +353,6 @@ dict for {source_name pins} $leaf_pins {
       }
       set driver [patch_driver $net]
       set there [expr {$driver eq "" ? "" : [[$driver getInst] getLocation]}]
-      if {[llength [$net getBTerms]] > 0 && $driver eq ""} {
-        set there $here
-      }
       set distance [expr {$here eq "" || $there eq "" ? 0 : [patch_distance $here $there]}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
@@ -405,8 +414,10 @@ dict for {value pins} $constant_pins {
   }
 }
 
-# new nets over the fanout limit get buffers, each for the nearest group of loads
-foreach {name net} $new_nets {
+# new nets over the fanout limit get buffers, each for the nearest group of loads, in as many levels as it takes
+set pending [dict values $new_nets]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -421,13 +432,10 @@ foreach {name net} $new_nets {
     lassign [[$b getInst] getLocation] bx by
     expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
   }}} $loads]
-  set group_size [expr {$patch_fanout_limit - 1}]
-  for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
-    set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+  for {set first 0} {$first < [llength $loads]} {incr first $patch_fanout_limit} {
+    set group [lrange $loads $first [expr {$first + $patch_fanout_limit - 1}]]
     set buffered [patch_new_net eco2_fanout_$buffers]
     set buffer [patch_add sg13g2_buf_2 eco2_fanout_buffer_$buffers]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffered
     set x 0
     set y 0
     foreach iterm $group {
@@ -437,47 +445,67 @@ foreach {name net} $new_nets {
       incr x $pin_x
       incr y $pin_y
     }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
     $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $buffer setPlacementStatus PLACED
     incr buffers
   }
-  if {[patch_loads $net] > $patch_fanout_limit} {
-    error "handshake_edits.tcl: $name still drives [patch_loads $net] loads"
-  }
+  lappend pending $net
 }
 
-# the new registers join the least loaded hclk leaf of the AHB slave's registers
-set clock_leaves {}
+# The new registers get a branch of their own on the hclk tree, as deep as the others: the tree's eight leaves and
+# its first level are full (8 loads each), and its root net drives only the first level's buffer.
+set leaf ""
 dict for {reg inst} $registers {
   if {[string match u_ahb_slave.* $reg] && [lsearch -exact $patch_cells $inst] < 0} {
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL" && [lsearch -exact $clock_leaves $net] < 0} {
-      lappend clock_leaves $net
-    }
+    set leaf [[$inst findITerm CLK] getNet]
+    break
   }
 }
+set first_level [[patch_driver $leaf] getInst]
+set first_net [[$first_level findITerm A] getNet]
+set root_buffer [[patch_driver $first_net] getInst]
+set root_net [[$root_buffer findITerm A] getNet]
+set clock_master [[$first_level getMaster] getName]
+puts "ECO: hclk branch from [$root_net getName] ([patch_loads $root_net] loads) through two $clock_master"
+set new_registers {}
 foreach inst $patch_cells {
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL"} {
-    continue
+  if {[$inst findITerm CLK] ne "NULL"} {
+    lappend new_registers $inst
   }
-  set best ""
-  foreach net $clock_leaves {
-    if {[patch_loads $net] < $patch_fanout_limit && ($best eq "" || [patch_loads $net] < [patch_loads $best])} {
-      set best $net
-    }
+}
+set branch_net [patch_new_net eco2_clock_branch]
+set branch [patch_add $clock_master eco2_clock_buffer_0]
+[$branch findITerm A] connect $root_net
+[$branch findITerm X] connect $branch_net
+$branch setLocation {*}[$root_buffer getLocation]
+$branch setPlacementStatus PLACED
+set leaves [expr {([llength $new_registers] + $patch_fanout_limit - 1) / $patch_fanout_limit}]
+set per_leaf [expr {([llength $new_registers] + $leaves - 1) / $leaves}]
+for {set index 0} {$index < $leaves} {incr index} {
+  set group [lrange $new_registers [expr {$index * $per_leaf}] [expr {($index + 1) * $per_leaf - 1}]]
+  set leaf_net [patch_new_net eco2_clock_leaf_$index]
+  set leaf_buffer [patch_add $clock_master eco2_clock_buffer_[expr {$index + 1}]]
+  [$leaf_buffer findITerm A] connect $branch_net
+  [$leaf_buffer findITerm X] connect $leaf_net
+  set x 0
+  set y 0
+  foreach inst $group {
+    [$inst findITerm CLK] connect $leaf_net
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
   }
-  if {$best eq ""} {
-    error "handshake_edits.tcl: no hclk leaf of the AHB slave has room for [$inst getName]"
-  }
-  $clock connect $best
-  puts "ECO: [$inst getName] on clock leaf [$best getName] ([patch_loads $best] sinks)"
+  $leaf_buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  $leaf_buffer setPlacementStatus PLACED
+  puts "ECO: [llength $group] new registers on eco2_clock_leaf_$index"
 }
 
 # every new cell is connected on every pin it has
 foreach inst $patch_cells {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isSignal] && ([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] eq "NULL"} {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] eq "NULL"} {
       error "handshake_edits.tcl: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
     }
   }
@@ -489,4 +517,4 @@ foreach inst $patch_cells {
   }
 }
 puts "ECO: [llength $patch_cells] cells added ($registers_added registers, [dict size $gates] gates, $ties tie cells,\
-  $buffers buffers), $removed removed"
+  $buffers buffers, [expr {$leaves + 1}] clock buffers), $removed removed"
