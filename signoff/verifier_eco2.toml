@@ -19,8 +19,8 @@ gds = "build/verifier/results/ihp-sg13g2/verifier/$top/6_final.gds"
 [frozen]
 start = "build/verifier/results/ihp-sg13g2/verifier/eco3/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_ahb_slave.access_address_q*", "u_ahb_slave.launched_q*"]
-reason = "the round's eleven new registers, the AHB slave's access address and its request flag, join the AHB slave's own hclk leaves; every other sink, buffer and place of release 1.3's tree stays. Placement is judged by the goals, since the round removes the gates of the old cones and moves no start cell"
+except = ["u_ahb_slave.access_address_q*", "u_ahb_slave.launched_q*", "eco2_clock_buffer_*"]
+reason = "the round's eleven new registers, the AHB slave's access address and its request flag, hang on a branch of their own from the hclk root (eco2_clock_buffer_0 to _2), since the tree's leaves and first level are full; every other sink, buffer and place of release 1.3's tree stays. Placement is judged by the goals, since the round removes the gates of the old cones and moves no start cell"
 
 # The round's own targets: the new cones with their ties, fanout buffers and the new registers' hclk branch (212
 # cells, and any antenna diodes the routing needs), the old cones' gates removed (150), no start cell resized or
