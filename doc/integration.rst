@@ -270,23 +270,23 @@ clock arrival at the port registers. The block's clock insertion is at most 5.1 
 Scan enable
 -----------
 
-``scan_en`` drives the scan-enable pin of every scan flop and the test enable of every clock gate in the block, 32,579
-flops and 248 gates over both levels. Both sign-off modes hold it by case analysis, so ``make check-scan-enable-slow``
-and ``check-scan-enable-fast`` time it on its own, with both levels flat in shift mode and scan_en released. The chip
-must bring scan_en to the pin by 20.0 ns after the shift clock's mean arrival at the block's core_clk registers (half
-the 40 ns shift period, as for scan_in), and must not change it before that arrival. From the pin to the scan-enable
-pins the block takes 0.934 to 12.362 ns at the slow corner and 0.327 to 4.550 ns at the fast corner, which leaves
-6.547 ns of setup slack at slow and 0.598 ns of hold slack at fast (run scan_enable_1). A change of scan_en therefore
-need not wait a whole shift cycle before the capture edge, because a change launched on the last shift edge and at the
-pin within the budget is settled at every flop by the capture edge. The block's scan_en tree meets every slew and
-capacitance limit, the worst slew being 1.511 ns at slow against 2.507 ns (scan_enable_2). Release 1.1 leaves all of
-this unchanged (scan_enable_eco1_1).
+``scan_en`` drives the scan-enable pin of every scan flop and the test enable of every clock gate in the block, 32,581
+flops and 248 gates over both levels in release 1.3. Both sign-off modes hold it by case analysis, so ``make
+check-scan-enable-slow`` and ``check-scan-enable-fast`` time it on its own, with both levels flat in shift mode and
+scan_en released. The chip must bring scan_en to the pin by 20.0 ns after the shift clock's mean arrival at the block's
+core_clk registers (half the 40 ns shift period, as for scan_in), and must not change it before that arrival. In
+release 1.3, from the pin to the scan-enable pins the block takes 1.044 to 12.584 ns at the slow corner and 0.358 to
+4.633 ns at the fast corner, which leaves 6.367 ns of setup slack at slow and 0.668 ns of hold slack at fast (run
+scan_enable13_1). A change of scan_en therefore need not wait a whole shift cycle before the capture edge, because a
+change launched on the last shift edge and at the pin within the budget is settled at every flop by the capture edge.
+The block's scan_en tree meets every slew and capacitance limit, the worst slew being 1.509 ns at slow against
+2.507 ns (scan_enable13_1).
 
 ====== ============================== ================ ===============
 Corner Pin to scan-enable pins (ns)   Setup slack (ns) Hold slack (ns)
 ====== ============================== ================ ===============
-slow   0.934 to 12.362                6.547            1.406
-fast   0.327 to 4.550                 14.715           0.598
+slow   1.044 to 12.584                6.367            2.032
+fast   0.358 to 4.633                 14.649           0.668
 ====== ============================== ================ ===============
 
 Power
@@ -305,10 +305,11 @@ and check can count them. Where the cells behind a pin join its wire only above 
 diffusion areas are given by layer. The top's inputs reach only buffers, delay cells and antenna diodes inside the block
 (lef_antenna_1), and every input of a partition has an antenna diode beside it.
 
-The kit's antenna deck finds no violation in the block's GDS (antenna_kit_1). The project's stricter reading of the deck, which
-counts a net as protected only by a diode or driver already joined at each metal, finds three gates just over the
-kit's ratio of 200 (201.67, 200.85 and 200.10, mostly on Metal4). Sign-off's notes on the kit let a ratio up to 220
-stand in this reading.
+The kit's antenna deck found no violation in release 1.0's GDS of the top (antenna_kit_1). The project's stricter
+reading of the deck, which counts a net as protected only by a diode or driver already joined at each metal, finds no
+gate over the kit's ratio of 200 in release 1.3's GDS of either level (antenna_meco1_1), and OpenROAD's antenna report
+reads at most 189.27 in the partition and 189.07 at the top (antenna_report_meco1_1). Sign-off's notes on the kit let a
+ratio up to 220 stand in the stricter reading.
 
 Hand-off views
 --------------
