@@ -53,6 +53,26 @@ verifier,synth_cells,13295
 verifier,timed_endpoints,13283
 verifier,verdict_latency_excess_cycles,-2
 verifier,wire_length_um,1.66449e+06
+verifier_eco2,bench_chien_positions,4
+verifier_eco2,bench_grade_interval_cycles,70
+verifier_eco2,bench_resume_cycles_max,0
+verifier_eco2,bench_verdict_latency_cycles,78
+verifier_eco2,cell_area_um2,290048
+verifier_eco2,core_area_um2,1.20199e+07
+verifier_eco2,die_area_um2,1.20995e+07
+verifier_eco2,die_aspect,0.660833
+verifier_eco2,excepted_endpoints,4356
+verifier_eco2,exceptions,15
+verifier_eco2,grade_interval_excess_cycles,0
+verifier_eco2,hold_slack_ns,0.066028
+verifier_eco2,max_delays_ns,8.333
+verifier_eco2,period_ns,8.333
+verifier_eco2,power_mw,200.802
+verifier_eco2,setup_slack_ns,0.320568
+verifier_eco2,synth_cells,12920
+verifier_eco2,timed_endpoints,13264
+verifier_eco2,verdict_latency_excess_cycles,-2
+verifier_eco2,wire_length_um,1.67965e+06
 verifier_meco1,bench_chien_positions,4
 verifier_meco1,bench_grade_interval_cycles,70
 verifier_meco1,bench_resume_cycles_max,0
