@@ -243,7 +243,23 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -field
 # every reset network, by the clock of the registers it resets
 # A reset pin with no recovery check would be untimed, so the checked pins are counted against all reset pins.
 # Reset synchronizer stages fed from another clock are timed under their max_delay, in the path delay group.
-set async_pins [llength [all_registers -edge_triggered -async_pins]]
+# A reset pin held inactive by a tie cell (a register without reset, whose cell has the pin) has nothing to time and is
+# counted apart.
+set async_pins 0
+set tied_pins 0
+foreach pin [all_registers -edge_triggered -async_pins] {
+  set tied 0
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set tied 1
+    }
+  }
+  if {$tied} {
+    incr tied_pins
+  } else {
+    incr async_pins
+  }
+}
 set checked {}
 foreach path_end [find_timing_paths -path_delay min_max -path_group {asynchronous {path delay}} \
                     -group_path_count 1000000 -endpoint_path_count 1] {
@@ -277,7 +293,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   }
   puts [format "%-10s %10d %14s %14s" $clock $pins $recovery $removal]
 }
-puts "flat-timing: $recovery_pins of $async_pins register reset pins have a recovery check"
+puts "flat-timing: $recovery_pins of $async_pins register reset pins have a recovery check, and $tied_pins more are\
+  tied inactive"
 if {$recovery_pins < $async_pins} {
   puts "flat-timing: [expr {$async_pins - $recovery_pins}] reset pins have no recovery check"
   set failed 1
