@@ -113,12 +113,12 @@ checks-eco2:
 	$(MAKE) --no-print-directory checks-signed-eco2 || status=1; \
 	exit $$status
 
-# hand-off views of the new top beside release 1.3's partition views
+# hand-off views of the new top, with release 1.3's partition views, which the new top's sign-off read
 .PHONY: views-eco2
 views-eco2:
 	$(MAKE) -j4 --no-print-directory views-verifier HEAD_GROUP_VARIANT=$(MECO1_VARIANT) VERIFIER_VARIANT=$(ECO2_VARIANT) \
-	  VIEWS=build/views_eco2 VIEWS_SIGNOFF_head_group=build/signoff/head_group_meco1 \
-	  VIEWS_SIGNOFF_verifier=build/signoff/verifier_eco2
+	  VIEWS=build/views_eco2 VIEWS_DIR_head_group=build/views_meco1/head_group \
+	  VIEWS_SIGNOFF_head_group=build/signoff/head_group_meco1 VIEWS_SIGNOFF_verifier=build/signoff/verifier_eco2
 
 # picture of the region that the round changed, the new cells in red
 .PHONY: image-eco2-region
