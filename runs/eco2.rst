@@ -76,3 +76,19 @@ Planted faults                              8                                13 
 
 Release 1.3's column is verifier_meco1_signoff_2's; release 1.4's is verifier_eco2_signoff_3's. The antenna diodes
 that the round's routing added (18) are not among sign-off's added cells.
+
+Release bars and checks
+-----------------------
+
+``signoff run signoff/verifier_eco2.toml --release`` (release_verifier_eco2_1) gave SIGNOFF PASS verifier_eco2, 33
+passed, its record check comparing 22 figures with verifier_eco2_signoff_3's rows. Every project check passes on the
+new top (checks_layout_eco2_1, scan_eco2_1, flat_eco2_1, clock_eco2_1, scan_enable_eco2_1, views_crosscheck_eco2_1),
+and the top's hand-off views were written and checked (views_eco2_1). Flat timing first failed on the 52 reset pins
+that the round ties inactive, which have nothing to time; it now counts them apart (flat_eco2_0, flat_eco2_1):
+
+    flat-timing: west inputs, hold from the pin: worst 1.073 ns at u_group0/u_read_fifo/g_entry[4].stored[68]$_DFF_PN0_/D
+    hold              0.049        0.000          0
+    flat-timing: 32852 of 32852 register reset pins have a recovery check, and 52 more are tied inactive
+
+Release 1.3's partition was not run against the release bars again: that run (release_hg_meco1_6) was ended by the
+kernel's out-of-memory killer while seven runs shared the machine.

@@ -14,19 +14,17 @@ The routed top of the new outline, drawn from its GDS with the four partitions a
 make_signoff_3 and signed off in make_signoff_4, after the top's three ECO rounds; runs/verifier_routed.png is the
 full-size picture). Group 0 is at the north, the east strip with the two turned log SRAMs on the right.
 
-**Status: release 1.3 released** (3a0d050, make_release_6; section "Release 1.3" below). Release 1.3 changes the
-rewrite rule by metal and via layers only, on release 1.2's final partition: a graded pair with a codeword at full
-correction (count 3) is rewritten and replayed at any threshold. Three spare gates and a spare diode of cluster r2c8
-carry the new term, 14 nets are routed again (13 in sign-off's count), and no cell is added, removed, resized or moved;
-the top's database is release 1.2's byte for byte. `make release NUM_CORES=8` from a clean checkout of 3a0d050 with an
-empty build folder (make_release_6, 01:14 to 06:49 UTC, exit status 0) rebuilt release 1.2's layout, applied the
-change, gave SIGNOFF PASS for head_group_meco1 and verifier_meco1 at the sign-off and release bars (32 passed each),
-passed every project check on the changed top and wrote the hand-off views of both levels (runs/make_release_6.rst).
-Its databases are byte for byte those of make_release_5's build, whose runs the records were taken from
-(runs/make_release_5.rst, runs/meco1.rst). verifier_meco1 has no `[frozen]` table, since sign-off's frozen check stops
-on a start that is the final layout itself; `make meco1-top-unchanged` stands in for it (signoff/pending). The targets
-table below gives release 1.3's figures; the section "Release 1.3" compares them with release 1.2's. RTL freeze is
-declared below.
+**Status: release 1.4 built and signed off, not yet released** (section "Release 1.4" below). Release 1.4 mends three
+faults found in release 1.3: a register read waiting at the core reset could end OKAY with 0, `hresetn` alone could
+change the register word that the core was still sampling, and flat timing did not time the west inputs' hold from
+the pin. The top is changed by a functional ECO on release 1.3's routed top (212 cells added, 150 removed, none
+resized or moved); the partition is release 1.3's. The new top gives SIGNOFF PASS verifier_eco2, 32 passed
+(verifier_eco2_signoff_3), and at the release bars 33 passed (release_verifier_eco2_1), and every project check passes
+on it (runs/eco2.rst). It was built on release 1.3's layout rebuilt on this machine byte for byte (rebuild13_1) with its
+partition signed off again (hg_meco1_signoff_5). Release 1.4 is not released: no `make release` has run from a clean
+checkout of its commit, and the open items of the section below say what else is left. The released design is
+release 1.3 (3a0d050, make_release_6, section "Release 1.3"), and the targets table below gives its figures. RTL
+freeze is declared below.
 
 ## Targets and results
 
@@ -72,8 +70,90 @@ sign-off runs read the same figures (runs/make_release_6.rst).
 | 1.3 | 3a0d050 | make_release_6 (runs/make_release_6.rst); records from make_release_5's build (runs/make_release_5.rst, runs/meco1.rst) | `git checkout 3a0d050`, then `make release NUM_CORES=8` |
 
 Each release is built from its own commit into an empty build folder. At the head, `make release` builds release
-1.3 on release 1.2's layout, and `make release-1.2` release 1.2's own chain. Release 1.1's ECO machinery (eco/,
-signoff/verifier_eco1.toml) lives in its commit only, since its patches no longer apply to the RTL of the head.
+1.4 on release 1.3's layout, `make release-1.3` release 1.3's chain as 3a0d050 ran it, and `make release-1.2` release
+1.2's own chain. What release 1.3 ran on its top alone, which release 1.4's layout does not need, stays in the tree
+outside `make release` and CI and runs at 3a0d050: signoff/verifier_meco1.toml, `make release-1.3`,
+`meco1-top-unchanged`, `meco1-compare`, `meco1-paths`, `checks-meco1`, `views-meco1` and `image-meco1-region`.
+Release 1.1's ECO machinery (eco/*.patch of that commit, signoff/verifier_eco1.toml) lives in its commit only, since
+its patches no longer apply to the RTL of the head.
+
+## Release 1.4
+
+Release 1.4 mends three faults found in release 1.3 (the design review's U1 to U3). A reset of one side of the
+register handshake no longer changes what the other side is still sampling: the core reset leaves the register
+file's read data alone, and `hresetn` resets only the AHB slave's response and the access it holds, so a request
+that is up keeps its word until the core acknowledges it. Flat timing now times the west inputs' hold from the clock
+at the top's pin, and the clock-tree check holds the west insertion to 1.4 ns and 2.2 ns. The interface
+specification (Access timing) and the integration notes (Releases) give what the chip sees: a read takes one hclk
+cycle more, a read that the register file had answered when the core reset asserts ends OKAY with the value read,
+and a write waiting at `hresetn` lands whole or not at all. The partition is release 1.3's.
+
+rtl/ stays release 1.2's, and release 1.3's patches stay in eco/. The patches of the AHB slave, the register file
+and the bench are in eco/eco2/, applied on release 1.3's patched copy under build/eco2 (`make eco2-sources`). The
+patched top is synthesized again (`make eco2-synth`), eco/eco2/cones.py lists the changed registers' input cones from
+that netlist, and eco/eco2/handshake_edits.tcl builds them into release 1.3's top in a round of flow/common/eco.tcl
+with no repairs (`make eco2`, variant func_eco2): it cuts each changed pin from its old cone, removes the old gates that
+then drive nothing, and joins the new cones' inputs to the nearest net of the same signal with room under the fanout
+limit. The eleven new registers hang on an hclk branch of their own. Its sign-off configuration is
+signoff/verifier_eco2.toml, with its own design file (eco/verifier_eco2.json), a `[frozen]` table on release 1.3's
+top and goals on the frozen figures. runs/eco2.rst records the round, and runs/verifier_eco2_region.png shows the
+added cells in red.
+
+![region of the top that release 1.4 changed](runs/verifier_eco2_region.png)
+
+| Figure | Release 1.3 | Release 1.4 | Run |
+|---|---|---|---|
+| Bench | passes; the new cases fail on it (9 of 48 reads waiting at the core reset end OKAY with 0, a register reads 0 after hresetn cut a write) | every run passes; core reset against 48 waiting reads: 10 ERROR, 13 OKAY with the value written, none with another value; 64 writes and 72 LOG reads cut by hresetn: whole or not at all, no hang | eco2_on_1_3_1, eco2_bench_1 |
+| Register word while the synchronized request is high | not checked | never changes; the register file's check fails the bench on the planted fault that clears the address | eco2_bench_1, eco2_fault_address_1 |
+| Planted faults | 8 | 13 of 13 caught, five of them on the handshake | verifier_eco2_signoff_3 |
+| Cells added, removed, resized, moved | | 212, 150, 0, 0 (goals 260, 150, 0, 0), and 18 antenna diodes | verifier_eco2_signoff_3, eco2_round_2 |
+| Nets rerouted | | 583 (goal 600) | verifier_eco2_signoff_3 |
+| Top setup (slow), hold (fast) | +0.334, +0.055 ns | +0.321, +0.066 ns | verifier_meco1_signoff_2, verifier_eco2_signoff_3 |
+| Flat, platform Liberty | slow +0.174 and +0.206, fast +2.645 and +0.049 ns | slow +0.174 and +0.211, fast +2.645 and +0.049 ns | flat_meco1_1, flat_eco2_1 |
+| Flat, kit Liberty 0.1.4 | slow +0.017 and +0.154, fast +2.561 and +0.020 ns | slow +0.017 and +0.179, fast +2.557 and +0.020 ns | same |
+| West inputs' hold from the pin | not timed | +2.633 ns (slow), +1.073 ns (fast); kit 0.1.4 +2.580 and +1.047 ns | flat_eco2_1 |
+| Recovery, removal (worst) | +2.109, +0.209 ns | +2.080, +0.219 ns; 52 reset pins tied inactive and counted apart | flat_meco1_1, flat_eco2_1 |
+| West insertion against 1.4 ns and 2.2 ns | not held | rd_clk up to 1.114 ns, wr_clk up to 1.766 ns | clock_eco2_1 |
+| hclk insertion and skew | 0.443 to 0.457 ns, 0.015 ns | 0.400 to 0.474 ns, 0.073 ns (the new registers' branch is lighter) | clock_meco1_1, clock_eco2_1 |
+| core_clk insertion and skew | 2.906 to 3.550 ns, 0.644 ns | 2.905 to 3.550 ns, 0.645 ns | same |
+| Power of the whole verifier | 200.75 mW | 200.80 mW | verifier_meco1_signoff_2, verifier_eco2_signoff_3 |
+| Synthesized cells of the top | 13,295 | 12,920 | same |
+| Coverage, lines and branches | 99.69%, 97.30% | 99.69%, 97.33% | same |
+| Mutants, all and control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | same |
+| Layout checks | all pass | xprop on RTL and netlists, channels, floorplan, utilization 54.62%, scan shift at both levels (top chains 2206 and 55, the 11 new registers off them), antenna report (189.27 and 189.07), strict reading of both GDS (no gate over 200), spare tables (720 with the 4 listed wired, 240): all pass | checks_layout_eco2_1, scan_eco2_1 |
+| scan_en setup (slow), hold (fast) | +6.367, +0.668 ns | +6.366, +0.669 ns; pin to scan-enable pins 1.044 to 12.584 ns (slow), 0.358 to 4.633 ns (fast) | scan_enable13_1, scan_enable_eco2_1 |
+| Views against flat insertion | 40.9, 23.7, 13.5 ps | 40.7, 23.5, 13.4 ps (limit 50 ps) | views_crosscheck_meco1_2, views_crosscheck_eco2_1 |
+| Release bars | verifier_meco1 32 passed | SIGNOFF PASS verifier_eco2, 33 passed (record 22 of 22) | release_verifier_meco1_2, release_verifier_eco2_1 |
+| Hand-off views of the top | 17 files | 17 files; GDS check, SDC read-back (0.000 ps) and inputs pass; the partition's are release 1.3's | views_eco2_1 |
+
+The layout runs of release 1.4 were made on this machine one target at a time (runs/eco2.rst): release 1.3's layout
+rebuilt with the release chain's steps (rebuild13_1), the partition's sign-off (hg_meco1_signoff_5), the round
+(eco2_round_2), the new top's sign-off (verifier_eco2_signoff_3), every project check and the top's views. The
+release chain that `make release` now runs has not been run as a whole.
+
+Closed for release 1.4: the lock of verifier_eco2; the mends of U1 and U2 in the RTL and the specification, with the
+bench's new cases failing on release 1.3's RTL (eco2_on_1_3_1) and passing on the patched RTL (eco2_bench_1), the
+register file's check of the held word, and five planted faults of the handshake caught (verifier_eco2_signoff_3);
+U3, with flat timing of the west inputs' hold from the pin and the clock-tree check's west bounds, both seen failing
+(west_hold_negative_1); the round on release 1.3's top with its frozen table and goals; the new top's sign-off and
+release bars (verifier_eco2_signoff_3, release_verifier_eco2_1) and every project check on it; the top's hand-off views; the integration notes and the design review's U1 to U3. Open,
+with their reasons:
+
+* Release 1.4 is not released: `make release` has not run from a clean checkout of its commit.
+* Release 1.3's partition was not run against the release bars again on this machine: that run was ended by the
+  kernel's out-of-memory killer while seven runs shared the machine. The partition's database is release 1.3's byte
+  for byte (rebuild13_1), which passed them (release_hg_meco1_4, release_hg_meco1_5), and its sign-off passed again
+  (hg_meco1_signoff_5).
+* Two variants of the handshake fault are not caught at the ports at the bench's clocks: the acknowledge synchronizer
+  reset by `hresetn`, to 1 or to 0. They are not among the planted faults. The register file's word check is in the
+  RTL only, so the gate-level runs do not have it.
+* The bench's `hresetn` pulses are shorter than an hclk cycle, since the specification sets no minimum width; the
+  existing case with a pulse over several cycles is kept. The access after such a pulse took up to 12 hclk cycles in
+  the LOG sweep (eco2_bench_1); the interface specification bounds it at 24, a bound derived from two accesses, not
+  measured.
+* The new registers' hclk branch is lighter than the tree's other leaves, so hclk skew grows from 0.015 to 0.073 ns
+  against 0.5 ns (clock_eco2_1).
+* Release 1.3's open items below stand for the partition, which is release 1.3's.
 
 ## Release 1.3
 
@@ -303,7 +383,8 @@ release bars and the hand-off views. Open at release 1.1, both closed in release
 ## RTL freeze
 
 The RTL is frozen at commit 5845e50 ("Register the stream flushes"), the RTL of both routed levels. Release 1.2 puts
-release 1.1's count-log change into rtl/count_log.sv, the one change since (rtl_change_1_1). From there on an
+release 1.1's count-log change into rtl/count_log.sv, the one change since (rtl_change_1_1); releases 1.3 and 1.4
+change the RTL by patches in eco/ and eco/eco2/ (release 1.4's: rtl_change_1_4). From there on an
 RTL change needs a reason from a report, a review or a failing test, and is entered in runs/runs.csv. The outline of
 each level is fixed at the same point as a goal on die area in its sign-off configuration, and CI runs coverage with
 the bench and mutants. Coverage leaves these places unreached in one run of the bench, with no exclusion, since inputs
@@ -317,7 +398,8 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the
+It runs the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage` at both levels and
+on release 1.4's patched top (verifier_eco2, after `make eco2-sources`), the
 partition's flow through global placement with its spare cells and the flow's own checks (no unconstrained endpoint,
 no unmatched constraint, legal macros, connected supplies), the floorplan and scan check, and `signoff run --early` on
 both levels.
@@ -347,9 +429,12 @@ a buffer beside each SRAM input over 0.45 ns of slew and each SRAM output over 0
 net whose other inputs are over 1.9 ns. Once the top's flow has ended, the project's checks that read only flow
 results run beside the partition's sign-off. The top's whole sign-off run follows the partition's, since it reads that
 report, and the checks that read sign-off's netlists and parasitics come last. Within each group the checks run four
-at a time (`CHECK_JOBS`), each in a work folder of its own (`make checks` runs both groups). `make release` runs `make
+at a time (`CHECK_JOBS`), each in a work folder of its own (`make checks` runs both groups). `make release-1.2` runs `make
 signoff`, then both levels against the release bars (`signoff run --release`) side by side, then the hand-off views of
-both levels (`make views`).
+both levels (`make views`). `make release` builds release 1.4 on that layout (the Makefile gives its steps), and the
+release 1.4 targets alone are `make eco2-sources`, `eco2-synth`, `eco2`, `signoff-verifier_eco2`,
+`release-verifier_eco2`, `checks-eco2`, `views-eco2`, `image-eco2-region`, `eco2-bench-on-1.3` and
+`west-hold-negative`.
 
 A build folder outlives its checkout. `make signoff` first gives every tracked file whose content the build folder has
 already built the time it had then (`scripts/source_stamps.py`, which records content and time in
