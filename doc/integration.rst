@@ -121,8 +121,8 @@ metal-only change" below gives the change, the spares that it uses and the views
 Release 1.4 changes the top's register port by a functional ECO on release 1.3's routed top; the partition is release
 1.3's. A reset of one side no longer changes what the other side of the register handshake is still sampling. The
 chip sees three differences, all in the interface specification (Access timing). A read takes one hclk cycle more,
-since its request now rises in the first data-phase cycle as a write's does. A read that the register file has already
-answered when the core reset asserts ends OKAY with the value read instead of ERROR. A request that the slave had
+since its request now rises in the first data-phase cycle as a write's does. An access that the register file has
+already answered when the core reset asserts ends OKAY instead of ERROR, a read with the value read. A request that the slave had
 raised when ``hresetn`` asserts is carried out whole, so a write waiting at ``hresetn`` lands whole or not at all, and
 the first access after ``hresetn`` may wait for it. Ports, pins, clocks, constraints, registers and outlines are
 release 1.3's.

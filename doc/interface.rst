@@ -152,11 +152,11 @@ Access timing
 
 A register access holds ``hreadyout`` low while it crosses to core_clk and back. A read or write takes at most 12 hclk
 cycles at 120 MHz core_clk. An access gets an ERROR response (two cycles, the first with ``hreadyout`` low) when its
-address phase falls while the core is in reset, or when the core reset asserts while it waits. The one exception is a
-read that the register file has already answered when the core reset asserts, which ends OKAY with the value it read.
-With hclk at 50 MHz, a waiting read gets ERROR when the core reset asserts within two hclk cycles of its address phase,
-and may end either way when the reset asserts later (OKAY was seen from 46.5 ns after the address phase, run
-eco2_bench_1). It never ends OKAY with a value that the register did not hold.
+address phase falls while the core is in reset, or when the core reset asserts while it waits. The one exception is an
+access that the register file has already answered when the core reset asserts. It ends OKAY: a write was carried out
+before the reset, and a read returns the value it read. With hclk at 50 MHz, a waiting access gets ERROR when the core
+reset asserts within two hclk cycles of its address phase, and may end either way when the reset asserts later. A read
+never ends OKAY with a value that the register did not hold.
 
 ``hresetn`` resets only the AHB slave's response and the access it holds. A request that the slave has already raised
 is carried out whole by the core, and a write waiting when ``hresetn`` asserts therefore either lands whole or has no
@@ -193,8 +193,8 @@ AHB read of LOG_POINTER and a log write          A log write in the cycle of the
 Counter event and clearing write                 The counter reads 1 afterwards.
 A stop or reset while a pair is graded           The pair keeps its place and leaves with ``lost`` set. It gets
                                                  one verdict.
-Core reset during an AHB access                  The access ends with ERROR, or a read that the register file
-                                                 had answered ends OKAY with the value read (Access timing).
+Core reset during an AHB access                  The access ends with ERROR, or with OKAY if the register file
+                                                 had answered it (Access timing).
 Verdicts of four groups at the top               Round robin from the group after the last one granted, one verdict
                                                  a cycle.
 Replays of four groups at the top                Round robin per pair. A grant holds until ``replay_last`` is taken.

@@ -248,9 +248,9 @@ with its address, control and write data unchanged until the core acknowledges i
 and the slave raises the next request, loading its word, only once the previous acknowledge has fallen. The two
 synchronizers into hclk are not reset by ``hresetn``. The core reset clears the acknowledge but not the read data, so an
 acknowledge already on its way to the slave still answers for the value read, and the slave drops its request
-without an acknowledge only while the core is not ready, when the core takes nothing from it. A read that the register
-file answered just before the core reset may therefore end OKAY with the value it read. Release 1.4's request rises
-in the first data-phase cycle for a read as for a write, one hclk cycle later for a read than in earlier releases.
+without an acknowledge only while the core is not ready, when the core takes nothing from it. An access that the
+register file answered just before the core reset may therefore end OKAY, a read with the value it read. Release 1.4's
+request rises in the first data-phase cycle for a read as for a write, one hclk cycle later for a read than in earlier releases.
 
 Latency budget
 --------------

@@ -85,7 +85,7 @@ file's read data alone, and `hresetn` resets only the AHB slave's response and t
 that is up keeps its word until the core acknowledges it. Flat timing now times the west inputs' hold from the clock
 at the top's pin, and the clock-tree check holds the west insertion to 1.4 ns and 2.2 ns. The interface
 specification (Access timing) and the integration notes (Releases) give what the chip sees: a read takes one hclk
-cycle more, a read that the register file had answered when the core reset asserts ends OKAY with the value read,
+cycle more, an access that the register file had answered when the core reset asserts ends OKAY (a read with the value read),
 and a write waiting at `hresetn` lands whole or not at all. The partition is release 1.3's.
 
 rtl/ stays release 1.2's, and release 1.3's patches stay in eco/. The patches of the AHB slave, the register file
