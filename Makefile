@@ -132,11 +132,12 @@ release-1.3: source-stamps
 	exit $$status
 
 # Release 1.4: release 1.3's layout, then the second functional ECO of the top (flow/eco2.mk) beside the partition's
-# sign-off and release bars, which release 1.3's chain also ran side by side; no more than three sign-off runs share
-# the machine, since more ran out of its 47 GB. The partition's Liberty views are written from its sign-off run before
-# the top's runs, which read them and the partition's sign-off report. The new top goes to the sign-off and release
-# bars beside the checks that read only layouts, then the checks on sign-off's netlists and parasitics, the hand-off
-# views of the top and the picture of the changed region. Releases 1.0 to 1.3 are made from their own commits (README).
+# sign-off and release bars, which release 1.3's chain also ran side by side. The partition's Liberty views are written
+# from its sign-off run before the top's runs, which read them and the partition's sign-off report. The new top goes to
+# the sign-off bars beside the checks that read only layouts, then to the release bars beside the checks on sign-off's
+# netlists and parasitics, then the hand-off views of the top and the picture of the changed region. The top's two
+# sign-off runs do not share the machine: each simulates its 13 planted faults in parallel, and side by side they ran
+# out of its 47 GB (make_release_7). Releases 1.0 to 1.3 are made from their own commits (README).
 .PHONY: release
 release: source-stamps
 	status=0; \
@@ -147,8 +148,8 @@ release: source-stamps
 	$(MAKE) -j1 --no-print-directory meco1-verifier || status=1; \
 	$(MAKE) -k -j3 --no-print-directory signoff-head_group_meco1 release-head_group_meco1 eco2 || status=1; \
 	$(MAKE) --no-print-directory views-meco1-liberty || status=1; \
-	$(MAKE) -k -j3 --no-print-directory signoff-verifier_eco2 release-verifier_eco2 checks-layout-eco2 || status=1; \
-	$(MAKE) -k --no-print-directory checks-signed-eco2 || status=1; \
+	$(MAKE) -k -j2 --no-print-directory signoff-verifier_eco2 checks-layout-eco2 || status=1; \
+	$(MAKE) -k -j2 --no-print-directory release-verifier_eco2 checks-signed-eco2 || status=1; \
 	$(MAKE) -k -j2 --no-print-directory views-eco2 image-eco2-region || status=1; \
 	exit $$status
 
