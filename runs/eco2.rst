@@ -90,5 +90,6 @@ that the round ties inactive, which have nothing to time; it now counts them apa
     hold              0.049        0.000          0
     flat-timing: 32852 of 32852 register reset pins have a recovery check, and 52 more are tied inactive
 
-Release 1.3's partition was not run against the release bars again: that run (release_hg_meco1_6) was ended by the
-kernel's out-of-memory killer while seven runs shared the machine.
+Release 1.3's partition was not run against the release bars again in this build: that run (release_hg_meco1_6) was
+ended by the kernel's out-of-memory killer while seven runs shared the machine. It passed them in the release chain's
+run from a clean checkout (release_hg_meco1_7, SIGNOFF PASS head_group_meco1, 32 passed; runs/make_release_7.rst).

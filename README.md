@@ -21,8 +21,13 @@ the pin. The top is changed by a functional ECO on release 1.3's routed top (212
 resized or moved); the partition is release 1.3's. The new top gives SIGNOFF PASS verifier_eco2, 32 passed
 (verifier_eco2_signoff_3), and at the release bars 33 passed (release_verifier_eco2_1), and every project check passes
 on it (runs/eco2.rst). It was built on release 1.3's layout rebuilt on this machine byte for byte (rebuild13_1) with its
-partition signed off again (hg_meco1_signoff_5). Release 1.4 is not released: no `make release` has run from a clean
-checkout of its commit, and the open items of the section below say what else is left. The released design is
+partition signed off again (hg_meco1_signoff_5). `make release` then ran from a clean checkout of 975c81a into an
+empty build folder (make_release_7, runs/make_release_7.rst): both levels gave SIGNOFF PASS at the sign-off bars
+(hg_meco1_signoff_6, verifier_eco2_signoff_4) and the partition at the release bars (release_hg_meco1_7), every project
+check passed and every database equals the earlier build's, but the top's release run, beside its sign-off run, was
+ended by the out-of-memory killer, so the chain ended with exit status 2. That run passed alone in the same build
+(release_verifier_eco2_3, 33 passed). e8a3c99 runs the two one after the other; release 1.4 is not released until
+the mended chain has run whole from a clean checkout, and the open items of the section below say what else is left. The released design is
 release 1.3 (3a0d050, make_release_6, section "Release 1.3"), and the targets table below gives its figures. RTL
 freeze is declared below.
 
@@ -129,21 +134,24 @@ added cells in red.
 The layout runs of release 1.4 were made on this machine one target at a time (runs/eco2.rst): release 1.3's layout
 rebuilt with the release chain's steps (rebuild13_1), the partition's sign-off (hg_meco1_signoff_5), the round
 (eco2_round_2), the new top's sign-off (verifier_eco2_signoff_3), every project check and the top's views. The
-release chain that `make release` now runs has not been run as a whole.
+chain that `make release` runs was then run whole from a clean checkout (make_release_7, runs/make_release_7.rst) and
+failed only on memory, as the open items say.
 
 Closed for release 1.4: the lock of verifier_eco2; the mends of U1 and U2 in the RTL and the specification, with the
 bench's new cases failing on release 1.3's RTL (eco2_on_1_3_1) and passing on the patched RTL (eco2_bench_1), the
 register file's check of the held word, and five planted faults of the handshake caught (verifier_eco2_signoff_3);
 U3, with flat timing of the west inputs' hold from the pin and the clock-tree check's west bounds, both seen failing
 (west_hold_negative_1); the round on release 1.3's top with its frozen table and goals; the new top's sign-off and
-release bars (verifier_eco2_signoff_3, release_verifier_eco2_1) and every project check on it; the top's hand-off views; the integration notes and the design review's U1 to U3. Open,
-with their reasons:
+release bars (verifier_eco2_signoff_3, release_verifier_eco2_1) and every project check on it; the top's hand-off
+views; the integration notes and the design review's U1 to U3; the partition at the release bars from a clean
+checkout (release_hg_meco1_7, in make_release_7). Open, with their reasons:
 
-* Release 1.4 is not released: `make release` has not run from a clean checkout of its commit.
-* Release 1.3's partition was not run against the release bars again on this machine: that run was ended by the
-  kernel's out-of-memory killer while seven runs shared the machine. The partition's database is release 1.3's byte
-  for byte (rebuild13_1), which passed them (release_hg_meco1_4, release_hg_meco1_5), and its sign-off passed again
-  (hg_meco1_signoff_5).
+* Release 1.4 is not released. make_release_7, `make release` from a clean checkout of 975c81a, ended with exit
+  status 2: its top release run (release_verifier_eco2_2) was ended by the kernel's out-of-memory killer while the
+  top's sign-off run beside it simulated the same 13 faults. Every other step passed, and the release run passed
+  alone in the same build (release_verifier_eco2_3), but that is not one uninterrupted run. The mended chain
+  (e8a3c99) runs the top's two sign-off runs one after the other and has not yet run whole; make_release_7 took
+  5 h 33 min with the two side by side, and the release run alone took 21 minutes (release_verifier_eco2_3).
 * Two variants of the handshake fault are not caught at the ports at the bench's clocks: the acknowledge synchronizer
   reset by `hresetn`, to 1 or to 0. They are not among the planted faults. The register file's word check is in the
   RTL only, so the gate-level runs do not have it.
