@@ -92,4 +92,5 @@ that the round ties inactive, which have nothing to time; it now counts them apa
 
 Release 1.3's partition was not run against the release bars again in this build: that run (release_hg_meco1_6) was
 ended by the kernel's out-of-memory killer while seven runs shared the machine. It passed them in the release chain's
-run from a clean checkout (release_hg_meco1_7, SIGNOFF PASS head_group_meco1, 32 passed; runs/make_release_7.rst).
+run from a clean checkout (release_hg_meco1_7, SIGNOFF PASS head_group_meco1, 32 passed; runs/make_release_7.rst),
+and again in release 1.4's release run (release_hg_meco1_8; runs/make_release_8.rst).
