@@ -46,10 +46,12 @@ taken. A group reset may be held while its clock is stopped. ``wr_rst_n`` resets
 =========== =================================================================================================
 Reset       Effect seen by the chip
 =========== =================================================================================================
-core_rst_n  no verdicts for pairs in flight, counters cleared, AHB register accesses answered with ERROR
+core_rst_n  no verdicts for pairs in flight, counters cleared, AHB register accesses answered with ERROR but
+            those that the register file had already answered
 rd_rst_n{g} the group's pairs in flight get lost verdicts, with replay
 wr_rst_n    every group's pairs in flight get lost verdicts, replayed only where the written copy was complete
-hresetn     the AHB slave alone is reset
+hresetn     the AHB slave's response and the access it holds are reset; a request that it had raised is carried
+            out whole
 =========== =================================================================================================
 
 Write formatter
@@ -107,7 +109,7 @@ Releases
 Release 1.2 lays both levels out again from the RTL of release 1.1 and carries spare cells at both levels. Ports,
 pins, clocks, constraints and outlines are release 1.1's, and so is the function. A LOG read of an entry not yet
 written since the core reset returns 0 (the interface specification gives the rule, and how a read that meets a log
-write resolves). Every hand-off view changes with the new layout, the partition's too. Releases 1.0 to 1.3 are built
+write resolves). Every hand-off view changes with the new layout, the partition's too. Releases 1.0 to 1.4 are built
 from their own commits, which the README lists with their runs.
 
 Release 1.3 changes the rewrite rule by metal and via layers only, on release 1.2's final partition: a graded pair
@@ -211,8 +213,10 @@ AHB
 
 The register port is an AHB-Lite slave on hclk, with a 4 KB region (``haddr[11:0]``) and 32-bit accesses only. Other
 sizes get an ERROR response. An access holds ``hreadyout`` low while it crosses to core_clk and back, for at most 12
-hclk cycles. An access gets ERROR while the core is in reset, or when the core reset asserts while it waits. The fabric
-must therefore allow wait states on every access and handle ERROR around a core reset.
+hclk cycles. An access gets ERROR while the core is in reset, or when the core reset asserts while it waits, unless
+the register file has already answered it (the interface specification, Access timing). The fabric must therefore
+allow wait states on every access and handle ERROR around a core reset. After ``hresetn`` the first access may wait
+for the request that the reset left up, for at most 24 hclk cycles in all.
 
 Test
 ----
@@ -224,7 +228,9 @@ the resets directly.
 
 The count log's two registers of release 1.1, ``u_count_log.wrapped_q`` and ``u_count_log.unwritten_q``, are scan
 registers of the top's core_clk chain since release 1.2, which synthesizes them from the RTL. The spare flops of both
-levels are on no chain. Their D inputs are tied low, so they hold 0 through a scan test whatever the resets do.
+levels are on no chain. Their D inputs are tied low, so they hold 0 through a scan test whatever the resets do. The
+eleven registers that release 1.4's ECO adds to the AHB slave, the access address and the request flag, are on no
+chain either (scan_eco2_1, checks_layout_eco2_3).
 
 Pins
 ----
@@ -271,22 +277,22 @@ Scan enable
 -----------
 
 ``scan_en`` drives the scan-enable pin of every scan flop and the test enable of every clock gate in the block, 32,581
-flops and 248 gates over both levels in release 1.3. Both sign-off modes hold it by case analysis, so ``make
+flops and 248 gates over both levels in release 1.4. Both sign-off modes hold it by case analysis, so ``make
 check-scan-enable-slow`` and ``check-scan-enable-fast`` time it on its own, with both levels flat in shift mode and
 scan_en released. The chip must bring scan_en to the pin by 20.0 ns after the shift clock's mean arrival at the block's
 core_clk registers (half the 40 ns shift period, as for scan_in), and must not change it before that arrival. In
-release 1.3, from the pin to the scan-enable pins the block takes 1.044 to 12.584 ns at the slow corner and 0.358 to
-4.633 ns at the fast corner, which leaves 6.367 ns of setup slack at slow and 0.668 ns of hold slack at fast (run
-scan_enable13_1). A change of scan_en therefore need not wait a whole shift cycle before the capture edge, because a
+release 1.4, from the pin to the scan-enable pins the block takes 1.044 to 12.584 ns at the slow corner and 0.358 to
+4.633 ns at the fast corner, which leaves 6.366 ns of setup slack at slow and 0.669 ns of hold slack at fast (run
+scan_enable_eco2_3). A change of scan_en therefore need not wait a whole shift cycle before the capture edge, because a
 change launched on the last shift edge and at the pin within the budget is settled at every flop by the capture edge.
 The block's scan_en tree meets every slew and capacitance limit, the worst slew being 1.509 ns at slow against
-2.507 ns (scan_enable13_1).
+2.507 ns (scan_enable_eco2_3).
 
 ====== ============================== ================ ===============
 Corner Pin to scan-enable pins (ns)   Setup slack (ns) Hold slack (ns)
 ====== ============================== ================ ===============
-slow   1.044 to 12.584                6.367            2.032
-fast   0.358 to 4.633                 14.649           0.668
+slow   1.044 to 12.584                6.366            2.033
+fast   0.358 to 4.633                 14.649           0.669
 ====== ============================== ================ ===============
 
 Power
@@ -307,25 +313,26 @@ diffusion areas are given by layer. The top's inputs reach only buffers, delay c
 
 The kit's antenna deck found no violation in release 1.0's GDS of the top (antenna_kit_1). The project's stricter
 reading of the deck, which counts a net as protected only by a diode or driver already joined at each metal, finds no
-gate over the kit's ratio of 200 in release 1.3's GDS of either level (antenna_meco1_1), and OpenROAD's antenna report
-reads at most 189.27 in the partition and 189.07 at the top (antenna_report_meco1_1). Sign-off's notes on the kit let a
+gate over the kit's ratio of 200 in release 1.4's GDS of either level, and OpenROAD's antenna report reads at most
+189.27 in the partition and 189.07 at the top (both in checks_layout_eco2_3). Sign-off's notes on the kit let a
 ratio up to 220 stand in the stricter reading.
 
 Hand-off views
 --------------
 
-``make -j4 views`` collects the hand-off views of both levels, those of the top in build/views and those of the
-partition in build/views/head_group. They come from the signed-off databases (the flow variant eco3 of the top and eco
-of the partition) and from the netlists and parasitics that the two sign-off runs exported and extracted.
-``make views-verifier`` and ``make views-head_group`` make one level each. The target runs no step of the flow, and
-none of the views is committed. The chip integrates the views of ``verifier``. Those of ``head_group`` are there
-because release 1.2 changes the partition as well, and because flat timing of the top needs the partition's netlist
-and SPEF. The partition's Liberty views are the only timing views of the partition outside the flow. ``make signoff``
-writes them right after the partition's sign-off run (``make views-head_group-liberty``), and the top's sign-off, the
-top's own views and the checks below all read them from build/views/head_group.
+``make views-eco2`` collects the hand-off views of release 1.4's top in build/views_eco2, the files of the first table
+below. They come from the signed-off database (the flow variant func_eco2) and from the netlist and parasitics that
+the top's sign-off run exported and extracted. The partition is release 1.3's, and its Liberty views are the only
+timing views of the partition outside the flow: ``make release`` writes them right after the partition's sign-off run
+(``make views-meco1-liberty``, into build/views_meco1/head_group), and the top's sign-off, the top's views and the
+checks below all read them there. The target runs no step of the flow, and none of the views is committed. The chip
+integrates the views of ``verifier``, whose GDS holds the partitions. ``make -j4 views`` makes the same files for
+release 1.2's chain, the top's in build/views and the partition's in build/views/head_group (the second table), since
+flat timing of the top needs the partition's netlist and SPEF; ``make views-verifier`` and ``make views-head_group``
+make one level each.
 
 ============================================= =====================================================================
-File in build/views                           Contents
+File in build/views_eco2                      Contents
 ============================================= =====================================================================
 verifier.gds                                  the signed-off layout, with the four partitions, the two log SRAMs and
                                               the partitions' 16 SRAMs merged in
@@ -395,7 +402,8 @@ rd_clk     0.846 to 1.020   0.543 to 0.662   0.385 to 0.457
 wr_clk     0.754 to 0.943   0.484 to 0.614   0.343 to 0.423
 ========== ================ ================ ================
 
-The top's netlist is timed with the partition's views in build/views/head_group, as the top's sign-off timed it.
+The top's netlist is timed with the partition's Liberty views (in build/views_meco1/head_group for release 1.4), as
+the top's sign-off timed it.
 Up to release 1.2 the top's sign-off read the flow's abstracts instead, which are written on the flow's parasitics
 with the partition's input drivers in place. On release 1.2's partition their early core_clk insertion at slow is
 2.147 ns against 1.812 ns in the hand-off view (views_single_1). The flow's abstracts now serve only the top's own

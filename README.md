@@ -14,56 +14,47 @@ The routed top of the new outline, drawn from its GDS with the four partitions a
 make_signoff_3 and signed off in make_signoff_4, after the top's three ECO rounds; runs/verifier_routed.png is the
 full-size picture). Group 0 is at the north, the east strip with the two turned log SRAMs on the right.
 
-**Status: release 1.4 built and signed off, not yet released** (section "Release 1.4" below). Release 1.4 mends three
-faults found in release 1.3: a register read waiting at the core reset could end OKAY with 0, `hresetn` alone could
-change the register word that the core was still sampling, and flat timing did not time the west inputs' hold from
-the pin. The top is changed by a functional ECO on release 1.3's routed top (212 cells added, 150 removed, none
-resized or moved); the partition is release 1.3's. The new top gives SIGNOFF PASS verifier_eco2, 32 passed
-(verifier_eco2_signoff_3), and at the release bars 33 passed (release_verifier_eco2_1), and every project check passes
-on it (runs/eco2.rst). It was built on release 1.3's layout rebuilt on this machine byte for byte (rebuild13_1) with its
-partition signed off again (hg_meco1_signoff_5). `make release` then ran from a clean checkout of 975c81a into an
-empty build folder (make_release_7, runs/make_release_7.rst): both levels gave SIGNOFF PASS at the sign-off bars
-(hg_meco1_signoff_6, verifier_eco2_signoff_4) and the partition at the release bars (release_hg_meco1_7), every project
-check passed and every database equals the earlier build's, but the top's release run, beside its sign-off run, was
-ended by the out-of-memory killer, so the chain ended with exit status 2. That run passed alone in the same build
-(release_verifier_eco2_3, 33 passed). e8a3c99 runs the two one after the other; release 1.4 is not released until
-the mended chain has run whole from a clean checkout, and the open items of the section below say what else is left. The released design is
-release 1.3 (3a0d050, make_release_6, section "Release 1.3"), and the targets table below gives its figures. RTL
-freeze is declared below.
+**Status: release 1.4 released**: commit 71d3345, run make_release_8 (runs/make_release_8.rst), section "Release
+1.4" below. `make release NUM_CORES=8` from a clean checkout of that commit into an empty build folder gave SIGNOFF
+PASS at both levels at the sign-off bars (hg_meco1_signoff_7, verifier_eco2_signoff_5) and at the release bars
+(release_hg_meco1_8, release_verifier_eco2_4), and every project script passed. Release 1.4 mends three faults found
+in release 1.3: a register read waiting at the core reset could end OKAY with 0, `hresetn` alone could change the
+register word that the core was still sampling, and flat timing did not time the west inputs' hold from the pin. The
+top is changed by a functional ECO on release 1.3's routed top (212 cells added, 150 removed, none resized or moved);
+the partition is release 1.3's. The targets table below gives release 1.4's figures. RTL freeze is declared below.
 
 ## Targets and results
 
 P (Chien positions per cycle) is 4. "Run" names a record in runs/ (runs.csv lists every run) or the sign-off run that
-gave the figure. Every figure is release 1.3's, from the runs of make_release_5's build (runs/make_release_5.rst,
-runs/meco1.rst), unless a row says otherwise; make_release_6 rebuilt the same databases from a clean checkout and its
-sign-off runs read the same figures (runs/make_release_6.rst).
+gave the figure. Every figure is release 1.4's, from the runs of make_release_8 (runs/make_release_8.rst), unless a row
+says otherwise; the stage-by-stage build of release 1.4 gave the same figures (runs/eco2.rst).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | hg_meco1_signoff_3, verifier_meco1_signoff_2 |
+| Grade interval | 10 + 240/P = 70 core cycles | 70 in every group | hg_meco1_signoff_7, verifier_eco2_signoff_5 |
 | Verdict latency | 20 + 240/P = 80 core cycles | 78 | same |
-| Bench on RTL | every run passes | every run passes at both levels on the patched RTL, the full-correction case inside the errors run: 12 at the top; it fails on release 1.2's RTL at both levels | hg_meco1_signoff_3, verifier_meco1_signoff_2, bench13_2, bench13_3 |
-| Stop-restart simulation | passes on RTL and both netlists; service within 64 cycles of the restart | the stop cases pass on RTL and in the gate-level runs on the changed netlists at both levels; service resumes on the restart edge (0 of 64 cycles); doc/stop_restart.rst | hg_meco1_signoff_3, verifier_meco1_signoff_2 |
-| Resets | each reset alone, in traffic, with an access on the first cycle after it; no transfer taken in reset | checked in the resets, ahb and stop runs (doc/stop_restart.rst) | verifier_meco1_signoff_2 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 30 and 19; doc/mutants.rst | hg_meco1_signoff_3, verifier_meco1_signoff_2 |
-| Coverage | 90% of lines and branches | top 99.69% of lines and 97.30% of branches, partition 99.59% and 97.40% | verifier_meco1_signoff_2, hg_meco1_signoff_3 |
-| Setup and hold, partition | 0 ns at every corner and mode | setup +0.131 ns (slow), hold +0.035 ns (fast); flat with the kit's later Liberty (0.1.4) setup +0.017 ns (slow) and hold +0.020 ns (fast) | hg_meco1_signoff_3, flat_meco1_1 |
-| Setup and hold, top and flat | 0 ns | top setup +0.334 ns (slow), hold +0.055 ns (fast), timed with the changed partition's single set of views; flat across both levels setup +0.174 ns and hold +0.206 ns at slow, setup +2.645 ns and hold +0.049 ns at fast | verifier_meco1_signoff_2, flat_meco1_1 |
-| Recovery and removal | met on every reset at both corners | met on all 35 reset sources and the 312 spare flops, recovery +2.109 ns (slow) and +5.881 ns (fast), removal +0.621 ns (slow) and +0.209 ns (fast) | flat_meco1_1 |
-| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.906 to 3.550 ns, skew 0.644 ns, across both levels' 27,774 registers | clock_meco1_1 |
-| wr_clk, rd_clk, hclk skew | 0.5 ns | wr_clk 0.120 ns (1.645 to 1.766 ns); rd_clk 0.063 ns in each group (1.047 to 1.114 ns); hclk 0.015 ns (0.443 to 0.457 ns) | clock_meco1_1 |
-| Partition clock-pin slew | 150 ps at typical | every pin under 150 ps (`clocks` 22 of 22) | hg_meco1_signoff_3 |
-| Partition utilization | 54% over the placeable area (53% to 55%) | 54.62% with the spare cells | utilization_meco1_1 |
-| Partition outline | at most 2.59 mm2 | 2,400.00 x 1,050.84 um, 2.522 mm2 | hg_meco1_signoff_3 |
-| Top outline | at most 12.8 mm2, width over height 0.6 to 0.75 | 2,827.68 x 4,278.96 um, 12.10 mm2, 0.661 | verifier_meco1_signoff_2 |
-| Hold buffers | | partition 3,134 (5.14% of cell area), release 1.2's cells; by cause in runs/runs.csv | hold_buffers_5 |
-| Channels between partitions | at most 25 um | 20 um, no cells | checks_layout_meco1_1 |
-| Static IR drop | 2% partition, 1% top | partition 0.085%, top 0.187%, ideal supplies on the TopMetal2 pins | hg_meco1_signoff_3, verifier_meco1_signoff_2 |
-| DRC and LVS | clean | both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | hg_meco1_signoff_3, verifier_meco1_signoff_2 |
-| Antennas | the kit's ratios | sign-off's check passes at both levels; OpenROAD's report has no gate over 196 (worst 189.27 in the partition, 189.07 at the top; the changed nets' worst 109.23 with a spare diode); the strict reading of both GDS finds no gate over 200 | hg_meco1_signoff_3, verifier_meco1_signoff_2, antenna_report_meco1_1, antenna_meco1_1, meco1_route_2 |
-| Power | | 43.55 mW per partition and 200.75 mW for the whole verifier on the workload | hg_meco1_signoff_3, verifier_meco1_signoff_2 |
-| Partition size | about 17,000 instances, planned 37,600 logic cells | 37,675 logic cells, 40,625 with buffers and ties (the patched RTL's synthesis) | hg_meco1_signoff_3 |
-| Top size | about 14,000 instances, planned 13,000 | 13,295 synthesized cells | verifier_meco1_signoff_2 |
+| Bench on RTL | every run passes | every run passes at both levels on the patched RTL, the full-correction case inside the errors run: 12 at the top; release 1.3's new case fails on release 1.2's RTL at both levels, and release 1.4's new cases fail on release 1.3's RTL | hg_meco1_signoff_7, verifier_eco2_signoff_5, bench13_2, bench13_3, eco2_on_1_3_1 |
+| Stop-restart simulation | passes on RTL and both netlists; service within 64 cycles of the restart | the stop cases pass on RTL and in the gate-level runs on the changed netlists at both levels; service resumes on the restart edge (0 of 64 cycles); doc/stop_restart.rst | hg_meco1_signoff_7, verifier_eco2_signoff_5 |
+| Resets | each reset alone, in traffic, with an access on the first cycle after it; no transfer taken in reset | checked in the resets, ahb and stop runs (doc/stop_restart.rst), with the core reset against 48 waiting reads and `hresetn` against 64 writes and 72 LOG reads | verifier_eco2_signoff_5, eco2_bench_1 |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 29 and 18, top 30 and 19; doc/mutants.rst | hg_meco1_signoff_7, verifier_eco2_signoff_5 |
+| Coverage | 90% of lines and branches | top 99.69% of lines and 97.33% of branches, partition 99.59% and 97.40% | verifier_eco2_signoff_5, hg_meco1_signoff_7 |
+| Setup and hold, partition | 0 ns at every corner and mode | setup +0.131 ns (slow), hold +0.035 ns (fast); flat with the kit's later Liberty (0.1.4) setup +0.017 ns (slow) and hold +0.020 ns (fast) | hg_meco1_signoff_7, flat_eco2_3 |
+| Setup and hold, top and flat | 0 ns | top setup +0.321 ns (slow), hold +0.066 ns (fast), timed with the partition's single set of views; flat across both levels setup +0.174 ns and hold +0.211 ns at slow, setup +2.645 ns and hold +0.049 ns at fast; the west inputs' hold from the clock at the pin +2.633 ns (slow) and +1.073 ns (fast) | verifier_eco2_signoff_5, flat_eco2_3 |
+| Recovery and removal | met on every reset at both corners | met on all 48 reset sources, their 32,852 reset pins and the 312 spare flops, recovery +2.080 ns (slow) and +5.864 ns (fast), removal +0.621 ns (slow) and +0.219 ns (fast); 52 reset pins that the top's round ties inactive are counted apart | flat_eco2_3 |
+| core_clk insertion and skew | 5.1 ns, 0.8 ns | 2.905 to 3.550 ns, skew 0.645 ns, across both levels' 27,774 registers | clock_eco2_3 |
+| wr_clk, rd_clk, hclk skew | 0.5 ns | wr_clk 0.120 ns (1.645 to 1.766 ns); rd_clk 0.063 ns in each group (1.047 to 1.114 ns); hclk 0.073 ns (0.400 to 0.474 ns); the west insertion within the hold bounds of 2.2 ns (wr_clk) and 1.4 ns (rd_clk) | clock_eco2_3 |
+| Partition clock-pin slew | 150 ps at typical | every pin under 150 ps (`clocks` 22 of 22) | hg_meco1_signoff_7 |
+| Partition utilization | 54% over the placeable area (53% to 55%) | 54.62% with the spare cells | checks_layout_eco2_3 |
+| Partition outline | at most 2.59 mm2 | 2,400.00 x 1,050.84 um, 2.522 mm2 | hg_meco1_signoff_7 |
+| Top outline | at most 12.8 mm2, width over height 0.6 to 0.75 | 2,827.68 x 4,278.96 um, 12.10 mm2, 0.661 | verifier_eco2_signoff_5 |
+| Hold buffers | | partition 3,134 (5.14% of cell area), release 1.2's cells, which releases 1.3 and 1.4 keep; by cause in runs/runs.csv | hold_buffers_5 |
+| Channels between partitions | at most 25 um | 20 um, no cells | checks_layout_eco2_3 |
+| Static IR drop | 2% partition, 1% top | partition 0.085%, top 0.187%, ideal supplies on the TopMetal2 pins | hg_meco1_signoff_7, verifier_eco2_signoff_5 |
+| DRC and LVS | clean | both levels clean, the partition with the kit's extra rules, the top with the partitions and SRAMs as black boxes | hg_meco1_signoff_7, verifier_eco2_signoff_5 |
+| Antennas | the kit's ratios | sign-off's check passes at both levels; OpenROAD's report has no gate over 196 (worst 189.27 in the partition, 189.07 at the top; the partition's changed nets' worst 109.23 with a spare diode); the strict reading of both GDS finds no gate over 200 | hg_meco1_signoff_7, verifier_eco2_signoff_5, checks_layout_eco2_3, meco1_route_2 |
+| Power | | 43.55 mW per partition and 200.80 mW for the whole verifier on the workload | hg_meco1_signoff_7, verifier_eco2_signoff_5 |
+| Partition size | about 17,000 instances, planned 37,600 logic cells | 37,675 logic cells, 40,625 with buffers and ties (the patched RTL's synthesis) | hg_meco1_signoff_7 |
+| Top size | about 14,000 instances, planned 13,000 | 12,920 synthesized cells (the patched RTL's synthesis) | verifier_eco2_signoff_5 |
 
 ## Releases
 
@@ -73,25 +64,27 @@ sign-off runs read the same figures (runs/make_release_6.rst).
 | 1.1 | cc93a88 | make_release_1, rebuilt in make_release_2 (at 2e30006) | `git checkout cc93a88`, then `make release NUM_CORES=8` |
 | 1.2 | 0549290 | make_release_3 | `git checkout 0549290`, then `make release NUM_CORES=8` |
 | 1.3 | 3a0d050 | make_release_6 (runs/make_release_6.rst); records from make_release_5's build (runs/make_release_5.rst, runs/meco1.rst) | `git checkout 3a0d050`, then `make release NUM_CORES=8` |
+| 1.4 | 71d3345 | make_release_8 (runs/make_release_8.rst); records from the stage-by-stage build (runs/eco2.rst) | `git checkout 71d3345`, then `make release NUM_CORES=8` |
 
-Each release is built from its own commit into an empty build folder. At the head, `make release` builds release
-1.4 on release 1.3's layout, `make release-1.3` release 1.3's chain as 3a0d050 ran it, and `make release-1.2` release
-1.2's own chain. What release 1.3 ran on its top alone, which release 1.4's layout does not need, stays in the tree
-outside `make release` and CI and runs at 3a0d050: signoff/verifier_meco1.toml, `make release-1.3`,
-`meco1-top-unchanged`, `meco1-compare`, `meco1-paths`, `checks-meco1`, `views-meco1` and `image-meco1-region`.
-Release 1.1's ECO machinery (eco/*.patch of that commit, signoff/verifier_eco1.toml) lives in its commit only, since
-its patches no longer apply to the RTL of the head.
+Each release is built from its own commit into an empty build folder. At the head, `make release` builds release 1.4
+on release 1.3's layout. What release 1.3 ran on its top alone, which release 1.4 does not need, stays in the tree
+outside `make release` and CI and runs at 3a0d050: signoff/verifier_meco1.toml, `make release-1.3` (kept as that
+commit ran it), `meco1-top-unchanged`, `meco1-compare`, `meco1-paths`, `checks-meco1`, `views-meco1` and
+`image-meco1-region`. Release 1.2's chain is `make release` at 0549290; `make release-1.2` keeps it at the head but
+has not run there since the partition's views changed (section "Release 1.3", open items). Release 1.1's ECO machinery
+(eco/*.patch of that commit, signoff/verifier_eco1.toml) lives in its commit only, since its patches no longer apply
+to the RTL of the head.
 
 ## Release 1.4
 
 Release 1.4 mends three faults found in release 1.3 (the design review's U1 to U3). A reset of one side of the
-register handshake no longer changes what the other side is still sampling: the core reset leaves the register
-file's read data alone, and `hresetn` resets only the AHB slave's response and the access it holds, so a request
-that is up keeps its word until the core acknowledges it. Flat timing now times the west inputs' hold from the clock
-at the top's pin, and the clock-tree check holds the west insertion to 1.4 ns and 2.2 ns. The interface
-specification (Access timing) and the integration notes (Releases) give what the chip sees: a read takes one hclk
-cycle more, an access that the register file had answered when the core reset asserts ends OKAY (a read with the value read),
-and a write waiting at `hresetn` lands whole or not at all. The partition is release 1.3's.
+register handshake no longer changes what the other side is still sampling: the core reset leaves the register file's
+read data alone, and `hresetn` resets only the AHB slave's response and the access it holds, so a request that is up
+keeps its word until the core acknowledges it. Flat timing now times the west inputs' hold from the clock at the top's
+pin, and the clock-tree check holds the west insertion to 1.4 ns and 2.2 ns. The interface specification (Access
+timing) and the integration notes (Releases) give what the chip sees: a read takes one hclk cycle more, an access that
+the register file had answered when the core reset asserts ends OKAY (a read with the value read), and a write waiting
+at `hresetn` lands whole or not at all. The partition is release 1.3's.
 
 rtl/ stays release 1.2's, and release 1.3's patches stay in eco/. The patches of the AHB slave, the register file
 and the bench are in eco/eco2/, applied on release 1.3's patched copy under build/eco2 (`make eco2-sources`). The
@@ -131,27 +124,19 @@ added cells in red.
 | Release bars | verifier_meco1 32 passed | SIGNOFF PASS verifier_eco2, 33 passed (record 22 of 22) | release_verifier_meco1_2, release_verifier_eco2_1 |
 | Hand-off views of the top | 17 files | 17 files; GDS check, SDC read-back (0.000 ps) and inputs pass; the partition's are release 1.3's | views_eco2_1 |
 
-The layout runs of release 1.4 were made on this machine one target at a time (runs/eco2.rst): release 1.3's layout
-rebuilt with the release chain's steps (rebuild13_1), the partition's sign-off (hg_meco1_signoff_5), the round
-(eco2_round_2), the new top's sign-off (verifier_eco2_signoff_3), every project check and the top's views. The
-chain that `make release` runs was then run whole from a clean checkout (make_release_7, runs/make_release_7.rst) and
-failed only on memory, as the open items say.
+Release 1.4's column is from the stage-by-stage build (runs/eco2.rst). `make release` from a clean checkout of
+71d3345 made every database again byte for byte and gave every figure of the column again (make_release_8,
+runs/make_release_8.rst).
 
 Closed for release 1.4: the lock of verifier_eco2; the mends of U1 and U2 in the RTL and the specification, with the
 bench's new cases failing on release 1.3's RTL (eco2_on_1_3_1) and passing on the patched RTL (eco2_bench_1), the
-register file's check of the held word, and five planted faults of the handshake caught (verifier_eco2_signoff_3);
-U3, with flat timing of the west inputs' hold from the pin and the clock-tree check's west bounds, both seen failing
+register file's check of the held word, and five planted faults of the handshake caught (verifier_eco2_signoff_3); U3,
+with flat timing of the west inputs' hold from the pin and the clock-tree check's west bounds, both seen failing
 (west_hold_negative_1); the round on release 1.3's top with its frozen table and goals; the new top's sign-off and
 release bars (verifier_eco2_signoff_3, release_verifier_eco2_1) and every project check on it; the top's hand-off
-views; the integration notes and the design review's U1 to U3; the partition at the release bars from a clean
-checkout (release_hg_meco1_7, in make_release_7). Open, with their reasons:
+views; the integration notes and the design review's U1 to U3; the release run from a clean checkout of the release
+commit, with both levels at the sign-off and release bars (make_release_8). Open, with their reasons:
 
-* Release 1.4 is not released. make_release_7, `make release` from a clean checkout of 975c81a, ended with exit
-  status 2: its top release run (release_verifier_eco2_2) was ended by the kernel's out-of-memory killer while the
-  top's sign-off run beside it simulated the same 13 faults. Every other step passed, and the release run passed
-  alone in the same build (release_verifier_eco2_3), but that is not one uninterrupted run. The mended chain
-  (e8a3c99) runs the top's two sign-off runs one after the other and has not yet run whole; make_release_7 took
-  5 h 33 min with the two side by side, and the release run alone took 21 minutes (release_verifier_eco2_3).
 * Two variants of the handshake fault are not caught at the ports at the bench's clocks: the acknowledge synchronizer
   reset by `hresetn`, to 1 or to 0. They are not among the planted faults. The register file's word check is in the
   RTL only, so the gate-level runs do not have it.
@@ -227,7 +212,7 @@ views_crosscheck_1, top_views_signoff_1); the release run from a clean checkout 
 * verifier_meco1 carries no `[frozen]` table and no goals on the frozen figures (signoff/pending, 'tool:'): the
   top's database is release 1.2's byte for byte, and sign-off's frozen check stops with "frozen.start is the final
   layout itself", which a pending row does not turn into an open item (verifier_meco1_signoff_1,
-  frozen_pending_test_1; again with signoff 1.6d in frozen_retry_1). `make meco1-top-unchanged` stands in by SHA-256 of the top's database, DEF, netlist, SPEF
+  frozen_pending_test_1; again with signoff 1.6d in frozen_retry_1, frozen_retry_2 and frozen_retry_3). `make meco1-top-unchanged` stands in by SHA-256 of the top's database, DEF, netlist, SPEF
   and SDC (top_unchanged_1) and fails against another round's files (top_unchanged_negative_1).
 * Two variants of the new term that the bench does not tell apart survive as planted faults (faults13_0, not in the
   fault list): the term on the lost verdict's rewrite bit, which is always 1 there, and on the refused entry's slot
@@ -497,10 +482,12 @@ partition to its views in 1 h 46 min, then its sign-off (2 h 37 min) beside the 
 pull into a clone that shares a build folder, run `make source-stamps` before any flow target, or the stamps of the
 files that the pull changed are lost.
 
-`make -j4 views` collects the hand-off views of both signed-off levels, the top's in build/views and the partition's
-in build/views/head_group, from their final results and sign-off outputs, without running the flow. It checks the
-merged GDS, the abstracts' antenna values and reads each hand-off SDC back in sta against the sign-off constraints'
-worst slacks. The integration notes (Hand-off views) list the files.
+`make views-eco2` collects the hand-off views of the released top (release 1.4) in build/views_eco2, from its final
+database and sign-off outputs, without running the flow; the partition's Liberty views, which the top's sign-off read,
+are in build/views_meco1/head_group (`make views-meco1-liberty`). It checks the merged GDS and the abstract's antenna
+values, and reads each hand-off SDC back in sta against the sign-off constraints' worst slacks. `make -j4 views` does
+the same for release 1.2's chain, with both levels' views in build/views and build/views/head_group. The integration
+notes (Hand-off views) list the files.
 
 The top's sign-off configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release
 run does above 10,000 cells. Read flat, the top holds four copies of the partition and those decks would take hours.
